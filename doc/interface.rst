@@ -46,6 +46,7 @@ Reset of ``clk`` alone (``rst_n``)
    The AXI4-Lite slave accepts no new address while the ``clk`` domain is in reset.
    A transaction that it had already accepted is completed with SLVERR, and no register is changed by it.
    The TAP is not reset; a BIST run in progress is abandoned, and the BIST status reads as idle with no result.
+   A BIST start that crosses from the TAP while ``rst_n`` is low is lost, and one that arrives during the table initialization is refused.
 
 Reset of ``aclk`` alone (``aresetn``)
    The AXI4-Lite slave and the ``aclk`` half of the bridge are reset, and every ``s_axil_*ready`` and ``*valid`` output is low while ``aresetn`` is low.
@@ -298,11 +299,11 @@ Software must not rely on the values of reserved bits.
    * - 0x00008
      - ``COMMAND``
      - write
-     - 1 freeze, 2 unfreeze, 3 record clear, 4 stack clear, 5 BIST start; reads as zero
+     - 1 freeze, 2 unfreeze, 3 record clear, 4 stack clear, 5 BIST start; other values do nothing; reads as zero
    * - 0x0000C
      - ``BIST_CYCLES``
      - read
-     - ``clk`` cycles from the last BIST start to its end
+     - ``clk`` cycles from the grant of the last BIST start to its end, 16 bits, saturating
    * - 0x00010
      - ``BIST_RESULT``
      - read
@@ -353,7 +354,7 @@ Software must not rely on the values of reserved bits.
      - word w (0 or 1) of call-site record s of partition n
 
 Counters are 32 bits, saturate, and are zeroed by ``rst_n`` and by the record clear.
-Writes to read-only registers are ignored and answered OKAY.
+Writes to read-only registers are ignored and answered OKAY; a write to a record is answered like a read of it, OKAY when frozen and not busy and SLVERR otherwise.
 A write to an ``ENTRY`` low word is held in a staging register; the write to the high word writes the whole entry, with the staged low word, in one cycle.
 ``GROUP``, ``ENTRY`` and record accesses are refused with SLVERR unless the engine is frozen and not busy.
 
@@ -373,7 +374,7 @@ A TAP BIST start waits while an AXI4-Lite access to a table or a record is in pr
      - Effect
    * - freeze
      - always
-     - ready falls at the next cycle boundary; frozen rises once drained
+     - ready is low from the second cycle after the grant, before the write response; frozen rises once drained
    * - unfreeze
      - not busy
      - frozen and freeze requested fall, and the links accept events again
@@ -425,7 +426,7 @@ TDO and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is high in 
      - 1 bit; Update-DR with 1 requests a BIST start
    * - BIST_STATUS
      - 0b1001
-     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 busy, bit 3 last start refused, bit 4 last start granted, bits 9:5 as ``BIST_RESULT``
+     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 BIST running, bit 3 last TAP start refused, bit 4 last TAP start granted, bits 9:5 as ``BIST_RESULT``
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit, captures 0
