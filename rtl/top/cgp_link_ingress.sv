@@ -78,13 +78,24 @@ module cgp_link_ingress
       reserved_pulse <= port_valid & port_kind[2];
   end
 
+  // key hashes, from the port register; the group entry is applied in the next cycle
+  logic [KEY_BITS-1:0]   port_function_key;
+  logic [KEY_BITS-1:0]   port_site_key;
+
+  assign port_function_key = {1'b0, port_target};
+  assign port_site_key = {1'b1, port_return};
+
   // hash register
-  logic         hash_valid;
-  logic [1:0]   hash_kind;
-  logic [3:0]   hash_core;
-  logic [47:0]  hash_stamp;
-  logic [47:0]  hash_target;
-  logic [47:0]  hash_return;
+  logic                  hash_valid;
+  logic [1:0]            hash_kind;
+  logic [3:0]            hash_core;
+  logic [47:0]           hash_stamp;
+  logic [47:0]           hash_target;
+  logic [47:0]           hash_return;
+  logic [GROUP_BITS-1:0] function_group;
+  logic [GROUP_BITS-1:0] site_group;
+  logic [SLOT_BITS-1:0]  function_base [4];
+  logic [SLOT_BITS-1:0]  site_base [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -100,37 +111,27 @@ module cgp_link_ingress
       hash_stamp <= port_stamp;
       hash_target <= port_target;
       hash_return <= port_return;
+      function_group <= group_hash(port_function_key);
+      site_group <= group_hash(port_site_key);
+      function_base[0] <= base_hash(port_function_key, BASE0_MASKS);
+      function_base[1] <= base_hash(port_function_key, BASE1_MASKS);
+      function_base[2] <= base_hash(port_function_key, BASE2_MASKS);
+      function_base[3] <= base_hash(port_function_key, BASE3_MASKS);
+      site_base[0] <= base_hash(port_site_key, BASE0_MASKS);
+      site_base[1] <= base_hash(port_site_key, BASE1_MASKS);
+      site_base[2] <= base_hash(port_site_key, BASE2_MASKS);
+      site_base[3] <= base_hash(port_site_key, BASE3_MASKS);
     end
   end
 
-  // slot hash
-  logic [KEY_BITS-1:0]   function_key;
-  logic [KEY_BITS-1:0]   site_key;
-  logic [GROUP_BITS-1:0] function_group;
-  logic [GROUP_BITS-1:0] site_group;
+  // slot: selected base hash XOR displacement
   logic [12:0]           function_entry;
   logic [12:0]           site_entry;
-  logic [SLOT_BITS-1:0]  function_base [4];
-  logic [SLOT_BITS-1:0]  site_base [4];
   logic [10:0]           function_hash_slot;
   logic [10:0]           site_hash_slot;
 
-  assign function_key = {1'b0, hash_target};
-  assign site_key = {1'b1, hash_return};
-
-  assign function_group = group_hash(function_key);
-  assign site_group = group_hash(site_key);
   assign function_entry = function_groups[function_group*13 +: 13];
   assign site_entry = site_groups[site_group*13 +: 13];
-
-  assign function_base[0] = base_hash(function_key, BASE0_MASKS);
-  assign function_base[1] = base_hash(function_key, BASE1_MASKS);
-  assign function_base[2] = base_hash(function_key, BASE2_MASKS);
-  assign function_base[3] = base_hash(function_key, BASE3_MASKS);
-  assign site_base[0] = base_hash(site_key, BASE0_MASKS);
-  assign site_base[1] = base_hash(site_key, BASE1_MASKS);
-  assign site_base[2] = base_hash(site_key, BASE2_MASKS);
-  assign site_base[3] = base_hash(site_key, BASE3_MASKS);
 
   assign function_hash_slot = function_base[function_entry[12:11]] ^ function_entry[10:0];
   assign site_hash_slot = site_base[site_entry[12:11]] ^ site_entry[10:0];
