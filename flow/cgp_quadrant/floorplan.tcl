@@ -1,0 +1,128 @@
+# outline from the netlist's area, with every flop at its scan twin's size
+lassign [design_area] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height_um [expr {sqrt($core_area * $aspect_ratio)}]
+set core_width_um [expr {$core_area / $core_height_um}]
+
+set x_step [dbu $macro_x_step]
+set y_step [dbu $macro_y_step]
+set margin [dbu $core_margin]
+set core_width [snap_up [dbu $core_width_um] $x_step]
+set core_height [snap_up [dbu $core_height_um] $y_step]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [microns $die_x1] [microns $die_y1]] \
+  -core_area [list [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+write_report outline.rpt [format "cell area %.1f um2 (scan flops counted)\nmacro area %.1f um2\nutilization target %.2f\ncore %.3f x %.3f um\ndie %.3f x %.3f um" \
+  $cell_area $macro_area $utilization [microns $core_width] [microns $core_height] [microns $die_x1] [microns $die_y1]]
+
+# stack banks on the west side, in two rows of four
+# columns 0 and 2 are mirrored, so each channel has the pin edges of two columns facing it
+set stack_banks [find_macros fakeram_256x128]
+if {[llength $stack_banks] != 8} {
+  error "expected 8 stack banks, found [llength $stack_banks]"
+}
+lassign [master_size fakeram_256x128] bank_width bank_height
+set channel [snap_up [dbu $stack_channel] $x_step]
+set column_x [list $core_x0]
+lappend column_x [snap_up [expr {$core_x0 + $bank_width + $channel}] $x_step]
+lappend column_x [snap_up [expr {[lindex $column_x 1] + $bank_width}] $x_step]
+lappend column_x [snap_up [expr {[lindex $column_x 2] + $bank_width + $channel}] $x_step]
+set column_orient {MY R0 MY R0}
+set row_y [list $core_y0 [snap_down [expr {$core_y1 - $bank_height}] $y_step]]
+if {[lindex $row_y 1] < $core_y0 + $bank_height} {
+  error "core height [microns $core_height] um holds fewer than two rows of stack banks"
+}
+set stack_east [expr {[lindex $column_x 3] + $bank_width}]
+
+set index 0
+foreach bank $stack_banks {
+  set column [expr {$index % 4}]
+  place_fixed $bank [lindex $column_x $column] [lindex $row_y [expr {$index / 4}]] [lindex $column_orient $column]
+  incr index
+}
+
+# record banks in two groups, south and north of the return unit
+# each row is two back-to-back pairs whose pins face outwards and into the channel between them
+set record_banks [find_macros fakeregfile_128x64]
+if {[llength $record_banks] != 16} {
+  error "expected 16 record banks, found [llength $record_banks]"
+}
+lassign [master_size fakeregfile_128x64] record_width record_height
+set record_pitch [snap_up $record_width $x_step]
+set pair_channel [snap_up [dbu $record_pair_channel] $x_step]
+set group_width [expr {4 * $record_pitch + $pair_channel}]
+set free_width [expr {$core_x1 - $stack_east - $group_width}]
+set group_x [snap_up [expr {$stack_east + round($free_width * $record_west_share)}] $x_step]
+set west_gap [expr {$group_x - $stack_east}]
+set east_gap [expr {$core_x1 - $group_x - $group_width}]
+if {$west_gap < [dbu $min_logic_channel] || $east_gap < [dbu $min_logic_channel]} {
+  error "record banks leave channels of [microns $west_gap] and [microns $east_gap] um"
+}
+set slot_x [list $group_x [expr {$group_x + $record_pitch}] \
+  [expr {$group_x + 2 * $record_pitch + $pair_channel}] [expr {$group_x + 3 * $record_pitch + $pair_channel}]]
+set slot_orient {R0 MY R0 MY}
+set row_step [snap_up [expr {$record_height + [dbu $record_row_gap]}] $y_step]
+set record_row_y [list $core_y0 [expr {$core_y0 + $row_step}]]
+set north_top [snap_down [expr {$core_y1 - $record_height}] $y_step]
+lappend record_row_y $north_top [expr {$north_top - $row_step}]
+
+set index 0
+foreach bank $record_banks {
+  set slot [expr {$index % 4}]
+  place_fixed $bank [lindex $slot_x $slot] [lindex $record_row_y [expr {$index / 4}]] [lindex $slot_orient $slot]
+  incr index
+}
+
+foreach bank [concat $stack_banks $record_banks] {
+  add_halo $bank $macro_halo
+}
+
+# rows, taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# memories take their supply from the M5 straps that cross their M4 rails
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo $macro_halo
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# pins, all on the east edge: events from the south end, clock at the middle, scan above it
+set middle [snap_down [expr {$die_y1 / 2}] [dbu 0.048] [dbu 0.012]]
+set gap [dbu $pin_group_gap]
+set step [dbu $pin_step]
+
+set event_ports [ports_of {event_valid event_kind event_core event_stamp event_function event_site event_credit}]
+set status_ports [ports_of {idle underflow_pulse overflow_pulse mismatch_pulse}]
+set command_ports [ports_of {record_clear stack_clear clear_busy access_valid access_site access_id access_word access_done access_data bist_start bist_busy bist_fail_map rst_n}]
+set test_ports [ports_of {test_mode scan_en scan_in scan_out}]
+
+set position [place_pin_row $event_ports east [expr {$core_y0 + [dbu $pin_end_margin]}] [expr {$middle - $gap}] $pin_layers $step]
+set position [place_pin_row $status_ports east [expr {$position + $gap}] [expr {$middle - $gap}] $pin_layers $step]
+set position [place_pin_row $command_ports east [expr {$position + $gap}] [expr {$middle - $gap}] $pin_layers $step]
+place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list [microns $die_x1] [microns $middle]] -force_to_die_boundary
+place_pin_row $test_ports east [expr {$middle + $gap}] [expr {$core_y1 - [dbu $pin_end_margin]}] $pin_layers $step

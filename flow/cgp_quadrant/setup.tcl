@@ -1,0 +1,53 @@
+set design_name cgp_quadrant
+
+# outline
+set utilization 0.63
+set aspect_ratio 1.08
+set core_margin 2.16
+
+# placement grid for macros and blocks: rows and the M4 pin tracks meet every 2.16 um,
+# sites and the M5 tracks every 0.432 um
+set macro_x_step 0.432
+set macro_y_step 2.16
+set macro_halo 1.08
+
+# macro arrangement
+set stack_channel 19.008
+set record_pair_channel 8.64
+set record_row_gap 2.16
+set record_west_share 0.5
+set min_logic_channel 8.0
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+set supply_pin_layer M6
+set power_only_layers {}
+
+# pins
+set pin_edge east
+set pin_layers {M4}
+set pin_step 0.288
+set pin_group_gap 2.0
+set pin_end_margin 4.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 4.32
+
+# taps and placement
+set tap_distance 25
+set place_density 0.65
+
+# scan
+set scan_chains 16
+# flops with an asynchronous clear belong to the reset synchronizers, which stay off the chains
+set scan_exclude_masters {DFFASRHQN*}
+set scan_exclude {}
+
+# the top reads this block through an abstract written with each saved layout
+set abstract_view 1

@@ -1,0 +1,50 @@
+set design_name cgp_top
+
+# outline: partitions in two columns either side of the spine
+set spine_width 50.0
+set column_channel 10.0
+set core_margin 2.16
+
+set macro_x_step 0.432
+set macro_y_step 2.16
+set macro_halo 1.08
+
+# lookup banks in one column on the spine, centred on the die
+set lookup_min_gap 1.0
+
+# layers: signals up to M7, M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set power_only_layers {M8 M9}
+set supply_pin_layer M9
+
+# pins
+set trace_pin_layers {M5 M7}
+set north_pin_layers {M5 M7}
+set min_pin_step 0.06
+set pin_group_gap 0.5
+set clock_pin_gap 1.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 4.32
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_strap_width 1.6
+set mesh_strap_pitch 25.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# taps and placement
+set tap_distance 25
+set place_density 0.65
+
+# scan: the TAP's own flops stay out of the chains
+set scan_chains 64
+# flops with an asynchronous clear belong to the reset synchronizers, which stay off the chains
+set scan_exclude_masters {DFFASRHQN*}
+set scan_exclude {*u_tap*}

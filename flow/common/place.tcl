@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] init.tcl]
+
+read_stage 2_scan
+
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+check_placement
+
+# timing at the slow corner, ideal clocks until the tree is built
+estimate_parasitics -placement
+set timing_report [file join $reports place_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing_report
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $timing_report
+report_worst_slack -max -digits 3 >> $timing_report
+report_tns -digits 3 >> $timing_report
+report_design_area >> $timing_report
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 3_place
