@@ -255,8 +255,10 @@ It hits when the entry is valid and its kind and address equal the key's, and gi
 Loader
    Software computes the table with the loader in ``model/cgp_model.py``.
    It takes up to 511 distinct (address, ID) pairs of each kind, with IDs from 1 to 511.
-   It places groups in order of decreasing size, and for each group takes the first selector, then the first displacement, that puts every key of the group into its own free slot.
-   A key that no choice can place is reported and left out, so it looks up as a miss.
+   It places groups in order of decreasing size, and groups of equal size in order of their index 64k + g.
+   For each group it takes the first selector, then the first displacement, that puts every key of the group into its own free slot.
+   When no choice places a whole group, it takes the group's keys in the order given and leaves out each key that no choice can place together with the keys kept before it.
+   A key left out is reported, and looks up as a miss.
    It writes every slot and every group entry, including invalid ones, so that no earlier content survives.
 
 Lookup arbitration
@@ -353,7 +355,8 @@ Software must not rely on the values of reserved bits.
      - read when frozen
      - word w (0 or 1) of call-site record s of partition n
 
-Counters are 32 bits, saturate, and are zeroed by ``rst_n`` and by the record clear.
+Counters are 32 bits, saturate, can be read at any time, and are zeroed by ``rst_n`` and by the record clear.
+A BIST run leaves the counters and the group entries as they were.
 Writes to read-only registers are ignored and answered OKAY; a write to a record is answered like a read of it, OKAY when frozen and not busy and SLVERR otherwise.
 A write to an ``ENTRY`` low word is held in a staging register; the write to the high word writes the whole entry, with the staged low word, in one cycle.
 ``GROUP``, ``ENTRY`` and record accesses are refused with SLVERR unless the engine is frozen and not busy.
