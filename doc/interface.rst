@@ -135,6 +135,7 @@ Trace links
 A link transfers one event in each ``clk`` cycle in which ``trace<q>_valid`` and ``trace<q>_ready`` are both high.
 ``trace<q>_ready`` is a register output and does not depend on ``trace<q>_valid``.
 It is low while ``rst_n`` is low, while the engine is frozen or draining, and when the link's own buffers are full.
+Link q serves quadrant q: its events go to partition q, whose records, stacks and counters are those with index q in the register map.
 Each link keeps its own order from the port to the records, and the four links are independent.
 
 .. list-table:: Event word
@@ -355,6 +356,7 @@ Software must not rely on the values of reserved bits.
      - read when frozen
      - word w (0 or 1) of call-site record s of partition n
 
+Every address not listed, including words 6 and 7 of a ``FUNC`` slot and the space between the record windows, is unmapped.
 Counters are 32 bits, saturate, can be read at any time, and are zeroed by ``rst_n`` and by the record clear.
 A BIST run leaves the counters and the group entries as they were.
 Writes to read-only registers are ignored and answered OKAY; a write to a record is answered like a read of it, OKAY when frozen and not busy and SLVERR otherwise.
@@ -395,7 +397,7 @@ A refused command is answered with SLVERR over AXI4-Lite, and raises the refused
 The frozen bit rises when the top's pipelines have been empty and every partition has reported no event, spill or fill in progress for 4 consecutive cycles.
 The worst case from a granted freeze to frozen is 160 ``clk`` cycles, with all buffers full of calls that fall on one bank.
 
-The engine leaves ``rst_n`` frozen and busy with the table initialization.
+The engine leaves ``rst_n`` frozen, with freeze requested, and busy with the table initialization.
 The normal order is: load every group entry and table slot, run a record clear and a stack clear, then unfreeze.
 A table load that gives IDs to other functions needs a stack clear, since open frames keep the IDs they were pushed with.
 

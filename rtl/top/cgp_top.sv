@@ -1,6 +1,4 @@
-module cgp_top #(
-  parameter int CACHED_FRAMES = 4
-) (
+module cgp_top (
   input  logic         trace0_valid,
   output logic         trace0_ready,
   input  logic [159:0] trace0_data,
@@ -346,9 +344,7 @@ module cgp_top #(
   );
 
   // partitions
-  cgp_quadrant #(
-    .CACHED_FRAMES (CACHED_FRAMES)
-  ) u_quadrant0 (
+  cgp_quadrant u_quadrant0 (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .test_mode       (test_mode),
@@ -380,9 +376,7 @@ module cgp_top #(
     .mismatch_pulse  (mismatch_pulse[0])
   );
 
-  cgp_quadrant #(
-    .CACHED_FRAMES (CACHED_FRAMES)
-  ) u_quadrant1 (
+  cgp_quadrant u_quadrant1 (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .test_mode       (test_mode),
@@ -414,9 +408,7 @@ module cgp_top #(
     .mismatch_pulse  (mismatch_pulse[1])
   );
 
-  cgp_quadrant #(
-    .CACHED_FRAMES (CACHED_FRAMES)
-  ) u_quadrant2 (
+  cgp_quadrant u_quadrant2 (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .test_mode       (test_mode),
@@ -448,9 +440,7 @@ module cgp_top #(
     .mismatch_pulse  (mismatch_pulse[2])
   );
 
-  cgp_quadrant #(
-    .CACHED_FRAMES (CACHED_FRAMES)
-  ) u_quadrant3 (
+  cgp_quadrant u_quadrant3 (
     .clk             (clk),
     .rst_n           (partition_rst_n),
     .test_mode       (test_mode),

@@ -1,0 +1,27 @@
+# Reindeer-CGP build: synthesis, layout, checks and sign-off of cgp_quadrant and cgp_top
+SHELL := /bin/bash
+
+.PHONY: all test ci model signoff
+all: synth place
+
+include tools/tools.mk
+include mk/synth.mk
+include mk/flow.mk
+
+# model, loader and macro tests
+test:
+	python3 -m pytest -q tests
+	tests/march/run.sh
+
+# landing checks
+ci:
+	scripts/ci_steps.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# every check of the sign-off tool, partition first
+signoff: all
+	signoff run signoff/cgp_quadrant.toml
+	signoff run signoff/cgp_top.toml

@@ -1,0 +1,14 @@
+set here [file dirname [info script]]
+set clk_period 833.3
+source [file join $here clocks.sdc]
+
+# at-speed capture, with scan_en held low by the tester for the capture pulses
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the partition's views are written with port_drivers set to 0, since a driver
+# on the clock port would enter every arc of the view
+if {![info exists port_drivers] || $port_drivers} {
+  source [file join $here drive.sdc]
+}
+source [file join $here ports.sdc]

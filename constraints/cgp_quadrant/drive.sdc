@@ -1,0 +1,3 @@
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 10 [all_outputs]

@@ -1,0 +1,18 @@
+set here [file dirname [info script]]
+
+# periods and bounds, in ps
+set clk_period 833.3
+set aclk_period [expr {2 * $clk_period}]
+set tck_period 20000
+set crossing_bound 833.3
+set reset_bound 2000
+set scan_at_pin 0
+source [file join $here clocks.sdc]
+
+# test_mode bypasses the reset synchronizers, and the tester holds scan_en low
+# for the capture pulses
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $here ports.sdc]
+source [file join $here crossings.sdc]

@@ -1,0 +1,94 @@
+{
+  "top": "cgp_quadrant",
+  "files": [
+    "rtl/common/cgp_clock_gate.sv",
+    "rtl/common/cgp_march_engine.sv",
+    "rtl/common/cgp_record_ram.sv",
+    "rtl/common/cgp_stack_ram.sv",
+    "rtl/quadrant/cgp_event_input.sv",
+    "rtl/quadrant/cgp_quadrant.sv",
+    "rtl/quadrant/cgp_record_function_update.sv",
+    "rtl/quadrant/cgp_record_site_update.sv",
+    "rtl/quadrant/cgp_record_unit.sv",
+    "rtl/quadrant/cgp_stack_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cgp_tb",
+    "inc": [
+      "tb"
+    ],
+    "data": null,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=stacks",
+      "+test=tables",
+      "+test=freeze",
+      "+test=interlock",
+      "+test=resets",
+      "+test=resets_random +verilator+rand+reset+2",
+      "+test=bist_axi",
+      "+test=bist_tap",
+      "+test=pipeline"
+    ],
+    "files": [
+      "rtl/common/cgp_hash_pkg.sv",
+      "rtl/common/cgp_lookup_ram.sv",
+      "rtl/common/cgp_reset_sync.sv",
+      "rtl/common/cgp_sync.sv",
+      "rtl/top/cgp_axil_bridge.sv",
+      "rtl/top/cgp_control.sv",
+      "rtl/top/cgp_control_counter.sv",
+      "rtl/top/cgp_link_egress.sv",
+      "rtl/top/cgp_link_ingress.sv",
+      "rtl/top/cgp_lookup.sv",
+      "rtl/top/cgp_lookup_arbiter.sv",
+      "rtl/top/cgp_tap.sv",
+      "rtl/top/cgp_top.sv",
+      "tb/cgp_tb_pkg.sv",
+      "tb/cgp_tb.sv",
+      "tb/cgp_tb_axi.sv",
+      "tb/cgp_tb_tap.sv",
+      "tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_128x64.sv"
+    ],
+    "instance": "dut.u_quadrant0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cgp_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/cgp_quadrant/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,31 @@
+# synthesis of the partition alone and of the top with the partition as a black box
+QUADRANT_SYNTH = build/cgp_quadrant/synth
+TOP_SYNTH = build/cgp_top/synth
+QUADRANT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cgp_quadrant.json"))["files"]))')
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth synth-quadrant synth-top equiv-quadrant equiv-top
+
+synth: synth-quadrant synth-top
+synth-quadrant: $(QUADRANT_SYNTH)/cgp_quadrant.v
+synth-top: $(TOP_SYNTH)/cgp_top.v
+
+$(QUADRANT_SYNTH)/files.f: designs/cgp_quadrant.json
+	mkdir -p $(@D)
+	printf '%s\n' $(QUADRANT_RTL) > $@
+
+$(TOP_SYNTH)/files.f: design.json
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $@
+
+$(QUADRANT_SYNTH)/cgp_quadrant.v: $(QUADRANT_SYNTH)/files.f $(QUADRANT_RTL) $(wildcard constraints/cgp_quadrant/*.sdc) $(SYNTH_SCRIPT)
+	$(call synthesize,cgp_quadrant,$<,constraints/cgp_quadrant/func.sdc,$(@D),fakeram_256x128 fakeregfile_128x64)
+
+$(TOP_SYNTH)/cgp_top.v: $(TOP_SYNTH)/files.f $(TOP_RTL) $(wildcard constraints/cgp_top/*.sdc) $(SYNTH_SCRIPT)
+	$(call synthesize,cgp_top,$<,constraints/cgp_top/func.sdc,$(@D),fakeram_256x64,cgp_quadrant)
+
+equiv-quadrant: $(QUADRANT_SYNTH)/cgp_quadrant.v
+	$(call equivalence,cgp_quadrant,$(QUADRANT_SYNTH)/files.f,$<,$(QUADRANT_SYNTH),build/cgp_quadrant/equiv,fakeram_256x128 fakeregfile_128x64,clk,rst_n)
+
+equiv-top: $(TOP_SYNTH)/cgp_top.v
+	$(call equivalence,cgp_top,$(TOP_SYNTH)/files.f,$<,$(TOP_SYNTH),build/cgp_top/equiv,fakeram_256x64,clk aclk tck,rst_n aresetn trst_n,cgp_quadrant)

@@ -1,0 +1,50 @@
+#!/bin/bash
+# landing checks, one step after another; every step runs, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# model, loader and macro march tests
+step model_tests python3 -m pytest -q tests
+step march_tests tests/march/run.sh
+
+# specification checks of the sign-off tool: lock, design and bench
+step signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
+step signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
+
+# synthesis and the flow at full size, as far as it goes
+step synth make synth
+step place make place
+
+# constraints and taps on the placed databases
+step early_quadrant signoff run signoff/cgp_quadrant.toml --early build/cgp_quadrant/place/placed.def --out "$out/early_quadrant"
+step early_top signoff run signoff/cgp_top.toml --early build/cgp_top/place/placed.def --out "$out/early_top"
+
+# floorplan, scan and placed-timing targets
+step floorplan_check make check-floorplan
+step placed_timing make check-placed-timing
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,63 @@
+include = "signoff/cgp_quadrant.limits.toml"
+design = "designs/cgp_quadrant.json"
+
+[vars]
+layout = "build/cgp_quadrant/layout"
+
+[files]
+synth = "build/cgp_quadrant/synth/cgp_quadrant.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cgp_quadrant/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgp_quadrant/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cgp_quadrant/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cgp_quadrant/mbist.sdc"]
+
+# port budgets, from the mean clock arrival at the partition's registers
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "event_*", "record_clear", "stack_clear", "access_*", "bist_*", "idle", "clear_busy", "*_pulse"]
+input_ns = [-0.060, 0.250]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [-5, 50]
+output_pct = [0, 50]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
