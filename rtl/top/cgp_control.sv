@@ -403,7 +403,31 @@ module cgp_control (
   end
 
   // responses
+  // an immediate answer leaves one cycle after its request, so that the
+  // register read multiplexer and the refusal decode have a cycle of their own
+  logic        immediate_pending;
+  logic [1:0]  immediate_status;
+  logic [31:0] immediate_data;
   logic [31:0] record_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      immediate_pending <= 1'b0;
+    else
+      immediate_pending <= immediate_response;
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      if (axi_decerr)
+        immediate_status <= DECERR;
+      else if (axi_refused)
+        immediate_status <= SLVERR;
+      else
+        immediate_status <= OKAY;
+      immediate_data <= (base_space && !request_write) ? register_data : 32'd0;
+    end
+  end
 
   always_comb begin
     record_data = '0;
@@ -417,17 +441,12 @@ module cgp_control (
       response_status <= OKAY;
       response_read_data <= '0;
     end else begin
-      response_valid <= immediate_response
+      response_valid <= immediate_pending
                       | (access_busy & !access_record & table_access_done)
                       | (access_busy & access_record & access_done != '0);
-      if (immediate_response) begin
-        if (axi_decerr)
-          response_status <= DECERR;
-        else if (axi_refused)
-          response_status <= SLVERR;
-        else
-          response_status <= OKAY;
-        response_read_data <= (base_space && !request_write) ? register_data : 32'd0;
+      if (immediate_pending) begin
+        response_status <= immediate_status;
+        response_read_data <= immediate_data;
       end else if (access_busy && access_record && access_done != '0) begin
         response_status <= OKAY;
         response_read_data <= record_data;

@@ -78,12 +78,17 @@ module cgp_link_ingress
       reserved_pulse <= port_valid & port_kind[2];
   end
 
-  // key hashes, from the port register; the group entry is applied in the next cycle
+  // key hashes and group entries, from the port register; the group registers
+  // stand at the lookup, so their read takes the cycle that the hash leaves free
   logic [KEY_BITS-1:0]   port_function_key;
   logic [KEY_BITS-1:0]   port_site_key;
+  logic [GROUP_BITS-1:0] port_function_group;
+  logic [GROUP_BITS-1:0] port_site_group;
 
   assign port_function_key = {1'b0, port_target};
   assign port_site_key = {1'b1, port_return};
+  assign port_function_group = group_hash(port_function_key);
+  assign port_site_group = group_hash(port_site_key);
 
   // hash register
   logic                  hash_valid;
@@ -92,8 +97,8 @@ module cgp_link_ingress
   logic [47:0]           hash_stamp;
   logic [47:0]           hash_target;
   logic [47:0]           hash_return;
-  logic [GROUP_BITS-1:0] function_group;
-  logic [GROUP_BITS-1:0] site_group;
+  logic [12:0]           function_entry;
+  logic [12:0]           site_entry;
   logic [SLOT_BITS-1:0]  function_base [4];
   logic [SLOT_BITS-1:0]  site_base [4];
 
@@ -111,8 +116,8 @@ module cgp_link_ingress
       hash_stamp <= port_stamp;
       hash_target <= port_target;
       hash_return <= port_return;
-      function_group <= group_hash(port_function_key);
-      site_group <= group_hash(port_site_key);
+      function_entry <= function_groups[port_function_group*13 +: 13];
+      site_entry <= site_groups[port_site_group*13 +: 13];
       function_base[0] <= base_hash(port_function_key, BASE0_MASKS);
       function_base[1] <= base_hash(port_function_key, BASE1_MASKS);
       function_base[2] <= base_hash(port_function_key, BASE2_MASKS);
@@ -125,13 +130,8 @@ module cgp_link_ingress
   end
 
   // slot: selected base hash XOR displacement
-  logic [12:0]           function_entry;
-  logic [12:0]           site_entry;
   logic [10:0]           function_hash_slot;
   logic [10:0]           site_hash_slot;
-
-  assign function_entry = function_groups[function_group*13 +: 13];
-  assign site_entry = site_groups[site_group*13 +: 13];
 
   assign function_hash_slot = function_base[function_entry[12:11]] ^ function_entry[10:0];
   assign site_hash_slot = site_base[site_entry[12:11]] ^ site_entry[10:0];

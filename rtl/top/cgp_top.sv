@@ -62,9 +62,22 @@ module cgp_top (
     .rst_n       (clk_rst_n)
   );
 
+  // the synchronized reset is registered again near each group of units, so
+  // that no logic path starts at the rst_n pin when test_mode bypasses the
+  // synchronizer, and the spine is crossed by register-to-register paths
+  logic [3:0] link_rst_n;
+  logic       lookup_rst_n;
+  logic       north_rst_n;
+
+  always_ff @(posedge clk) begin
+    link_rst_n <= {4{clk_rst_n}};
+    lookup_rst_n <= clk_rst_n;
+    north_rst_n <= clk_rst_n;
+  end
+
   // two more stages carry the reset across to the partitions
   always_ff @(posedge clk) begin
-    if (!clk_rst_n)
+    if (!lookup_rst_n)
       partition_reset <= '0;
     else
       partition_reset <= {partition_reset[0], 1'b1};
@@ -90,7 +103,7 @@ module cgp_top (
     .aresetn            (aresetn),
     .clk                (clk),
     .rst_n              (rst_n),
-    .clk_rst_n          (clk_rst_n),
+    .clk_rst_n          (north_rst_n),
     .test_mode          (test_mode),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awprot      (s_axil_awprot),
@@ -128,7 +141,7 @@ module cgp_top (
     .tdo                (tdo),
     .tdo_en             (tdo_en),
     .clk                (clk),
-    .clk_rst_n          (clk_rst_n),
+    .clk_rst_n          (north_rst_n),
     .bist_start_request (bist_start_request),
     .bist_status        (bist_status)
   );
@@ -180,7 +193,7 @@ module cgp_top (
 
     cgp_link_ingress u_ingress (
       .clk                   (clk),
-      .rst_n                 (clk_rst_n),
+      .rst_n                 (link_rst_n[l]),
       .trace_valid           (trace_valid[l]),
       .trace_ready           (trace_ready[l]),
       .trace_data            (trace_data[l]),
@@ -212,7 +225,7 @@ module cgp_top (
 
     cgp_link_egress u_egress (
       .clk            (clk),
-      .rst_n          (clk_rst_n),
+      .rst_n          (link_rst_n[l]),
       .head_valid     (head_valid),
       .head_take      (head_take),
       .head_kind      (head_kind),
@@ -252,7 +265,7 @@ module cgp_top (
 
   cgp_lookup u_lookup (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (lookup_rst_n),
     .request           (lookup_request),
     .request_slot      (lookup_slot),
     .grant             (lookup_grant),
@@ -297,7 +310,7 @@ module cgp_top (
 
   cgp_control u_control (
     .clk                     (clk),
-    .rst_n                   (clk_rst_n),
+    .rst_n                   (north_rst_n),
     .request_valid           (request_valid),
     .request_write           (request_write),
     .request_address         (request_address),
