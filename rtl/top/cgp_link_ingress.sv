@@ -50,6 +50,8 @@ module cgp_link_ingress
   logic [47:0]  port_target;
   logic [47:0]  port_return;
   logic         port_event;
+  logic [GROUP_BITS-1:0] port_function_group;
+  logic [GROUP_BITS-1:0] port_site_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -65,6 +67,8 @@ module cgp_link_ingress
       port_stamp <= trace_data[63:16];
       port_target <= trace_data[111:64];
       port_return <= trace_data[159:112];
+      port_function_group <= group_hash({1'b0, trace_data[111:64]});
+      port_site_group <= group_hash({1'b1, trace_data[159:112]});
     end
   end
 
@@ -78,17 +82,14 @@ module cgp_link_ingress
       reserved_pulse <= port_valid & port_kind[2];
   end
 
-  // key hashes and group entries, from the port register; the group registers
-  // stand at the lookup, so their read takes the cycle that the hash leaves free
+  // base hashes and group entries, from the port register; the group registers
+  // stand at the lookup, so the group hash is taken at the pins and their read
+  // has most of this cycle
   logic [KEY_BITS-1:0]   port_function_key;
   logic [KEY_BITS-1:0]   port_site_key;
-  logic [GROUP_BITS-1:0] port_function_group;
-  logic [GROUP_BITS-1:0] port_site_group;
 
   assign port_function_key = {1'b0, port_target};
   assign port_site_key = {1'b1, port_return};
-  assign port_function_group = group_hash(port_function_key);
-  assign port_site_group = group_hash(port_site_key);
 
   // hash register
   logic                  hash_valid;
@@ -220,15 +221,24 @@ module cgp_link_ingress
     end
   end
 
+  // the tags travel with the request, so that the compare after the read
+  // starts from registers
+  logic [47:0] request_target;
+  logic [47:0] request_return;
+
   always_ff @(posedge clk) begin
     if (request_advance) begin
       request_index <= issue_index;
       if (issue_pending) begin
         function_slot <= queue_function_slot[issue_index];
         site_slot <= queue_site_slot[issue_index];
+        request_target <= queue_target[issue_index];
+        request_return <= queue_return[issue_index];
       end else begin
         function_slot <= function_hash_slot;
         site_slot <= site_hash_slot;
+        request_target <= hash_target;
+        request_return <= hash_return;
       end
     end
   end
@@ -246,10 +256,9 @@ module cgp_link_ingress
 
   always_ff @(posedge clk) begin
     result_index <= request_index;
+    function_tag <= request_target;
+    site_tag <= request_return;
   end
-
-  assign function_tag = queue_target[result_index];
-  assign site_tag = queue_return[result_index];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
