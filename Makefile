@@ -12,6 +12,7 @@ include mk/flow.mk
 test:
 	python3 -m pytest -q tests
 	tests/march/run.sh
+	tests/stack_unit/run.sh
 
 # landing checks
 ci:

@@ -169,6 +169,189 @@ No stage can be added without breaking the 12-cycle latency.
 The stalls are: a lookup that loses bank arbitration waits in T2, which holds its link; T4 waits for a credit; Q1 waits for a parent frame.
 Every other hazard is closed by a bypass: the push and depth are written at the end of Q1 for a return of the same core in the next cycle, the child total is forwarded into the accumulate and into the exclusive time, and record updates are forwarded from Q4, Q5 and the write landing at the read edge.
 
+Stack unit
+----------
+
+``cgp_stack_unit`` keeps the shadow call stacks of the 16 cores of a partition.
+It takes the head of the input buffer in Q1, pushes and pops frames, computes the duration and exclusive time of every popped frame, and adds the duration into the parent's child total.
+The unit has one parameter, ``CACHED_FRAMES`` (1 to 5, planned 4), the number of frames of each core held in flip-flops.
+
+Frames
+~~~~~~
+
+A frame has 115 bits and is stored in the low bits of a 128-bit stack bank row, with the upper 13 bits zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - function ID
+   * - 17:9
+     - call-site ID
+   * - 65:18
+     - entry stamp
+   * - 113:66
+     - child total
+   * - 114
+     - exception flag (1 for a frame pushed by an exception entry)
+
+Each core has a depth (0 to 128), an overflow depth (0 to 65,535) and a cached count (0 to ``CACHED_FRAMES``).
+Frame i of core c (frame 0 is the bottom of the stack) lives in stack bank c/2 at row (c mod 2) x 128 + i.
+
+Frame cache
+~~~~~~~~~~~
+
+The cache of a core is a shift register.
+Slot 0 holds the top frame, slot 1 its parent, and slot k the frame k places below the top, so that Q1 reads the top and parent of the event's core through one 16:1 multiplexer.
+A push shifts every slot down by one and writes the new frame into slot 0; a pop shifts every slot up by one.
+The cached frames are always the top ``count`` frames of the stack, and the top frame is always cached (count is at least 1 whenever the depth is nonzero).
+
+A push into a full cache spills the bottom slot into the spill buffer of the core's bank.
+After a pop, the frame just below the cached frames is refilled from the bank in the background, until the count equals the smaller of the depth and ``CACHED_FRAMES``.
+
+The frame registers of a core are clocked through their own clock gate, enabled in a cycle with a push, pop, fill landing or child total write of that core.
+
+Spill buffer and bank port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stack bank has a one-frame spill buffer and a single read/write port.
+The port serves, in this order:
+
+#. the fill of the parent of a return that waits in Q1,
+#. the drain of the spill buffer into the bank,
+#. a background refill, even-numbered core first.
+
+A fill whose frame is in the spill buffer is served from the buffer (read bypass) and does not use the port.
+A fill issued in one cycle lands in the next: the frame is written into the slot just below the cached frames at the clock edge that ends that cycle, after the push or pop of that edge.
+If that push has filled the cache the landing is dropped and the frame stays where it was.
+A landing taken from the spill buffer releases the buffer entry at the same edge.
+Only one fill of a core is in flight at a time.
+
+A push that must spill proceeds when the buffer is empty, is draining in the same cycle, or is being taken back by a landing of the other core.
+Otherwise it waits in Q1.
+
+With ``CACHED_FRAMES`` at 1, the drain also waits while Q3 computes a child total for the buffered frame, so that the bank never receives a frame with an update pending.
+
+Event processing in Q1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Q1 decides the event and writes the new depth, overflow depth and frames at the end of the cycle, so that an event of the same core in the next cycle sees them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event and state
+     - Action in Q1
+   * - push, overflow depth nonzero or depth 128
+     - overflow depth + 1 (saturating), ``overflow_pulse`` in the next cycle
+   * - push
+     - new frame into slot 0, depth + 1, a spill if the cache was full
+   * - pop, overflow depth nonzero
+     - overflow depth - 1, nothing else
+   * - pop, depth 0
+     - ``underflow_pulse`` in the next cycle
+   * - pop, depth 1
+     - pops the top frame, no parent
+   * - pop, parent cached or landing in this cycle
+     - pops the top frame, reads the parent's child total
+   * - pop, parent neither cached nor landing
+     - waits one cycle, the parent's fill goes first at the port
+
+``mismatch_pulse`` is given in the cycle after a pop whose frame flag differs from bit 1 of the event kind.
+A pop with a frame goes on to Q2.
+
+Return pipeline
+~~~~~~~~~~~~~~~
+
+Q2 subtracts the entry stamp from the event stamp (modulo 2\ :sup:`48`).
+Q3 adds the duration to the parent's child total, saturating at 2\ :sup:`48` - 1, and subtracts the popped frame's child total from the duration, clamped at zero.
+The sum goes into a write-back register, and in the next cycle it is written into the parent's frame wherever the parent is then: a cache slot, or the spill buffer (including a buffer entry that drains or returns to the cache in that cycle).
+The write-back tracks the parent's position below the top of stack through the pushes and pops of the cycles in between, and it is dropped when the parent has been popped meanwhile.
+
+Until it is written, the new child total is forwarded from the write-back register to the three places where a later return can hold a stale copy:
+
+- the Q1 read of the top and parent frames,
+- the popped frame and parent child totals as they move from Q2 to Q3,
+- the popped frame's child total in Q3.
+
+A parent cannot be owed by the return just ahead, since a push must come between two returns with the same parent, so the parent needs no forwarding in Q3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Cycle
+   * - ``event_ready``
+     - Q1, combinational from the head event and registers
+   * - ``update_valid``, ``update_function``, ``update_site``
+     - Q3, from registers
+   * - ``update_duration``, ``update_exclusive``
+     - Q4, registered
+   * - ``underflow_pulse``, ``overflow_pulse``, ``mismatch_pulse``
+     - Q2, registered
+   * - ``stack_idle``
+     - combinational from registers: Q2, Q3 and the write-back empty, no spill buffer entry, no fill in flight and no refill outstanding
+
+``stack_clear`` empties every stack within one cycle (depth, overflow depth and cached count to zero).
+It is only given while the unit is idle.
+
+Throughput
+~~~~~~~~~~
+
+The unit takes one event a cycle except in these cases:
+
+- a return whose parent is neither cached nor landing waits one cycle,
+- a push that must spill waits while the spill buffer of its bank is held for an accumulate, or lends its frame to a landing that will not take it.
+
+With ``CACHED_FRAMES`` at 1 every return of a stack deeper than one frame waits for its parent, and a call after a return can wait once more for the held drain.
+The unit testbench saw no push waiting with ``CACHED_FRAMES`` at 2 and 4 in 200,000 random events.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol was checked in Murphi before the RTL was written (``model/murphi``), with two cores sharing one bank, ``CACHED_FRAMES`` at 2 and 1, and a stack of 3 frames (and 4 frames in one run).
+A message model checks ownership, data, order and that everything can settle, with any order of messages.
+A cycle model of Q1 to Q3 with every table checks the same properties, that no event waits more than one cycle, and that the unit drains within 6 cycles once events stop.
+
+The models led to these rules, each from a counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Rule
+   * - A core pushes three frames and pops one, and the fill of the spilled frame reads the bank before the spill has reached the buffer.
+     - A spill enters the buffer at the edge of its push, and fills are issued from registers, so no fill overtakes a spill.
+   * - A frame returned from the spill buffer is spilled again while the buffer still holds the first copy, and the frame has two owners.
+     - The buffer entry is released at the edge where its landing is accepted, and stays when the landing is dropped.
+   * - A second fill of a core is served from the buffer before the first landing has been decided.
+     - One fill of a core is in flight at a time, and no fill is issued for a core whose landing is in progress.
+   * - With one cached frame both cores reach depth 3 and no return can proceed, since the cache is never short of frames and no refill starts.
+     - A return whose parent is missing requests the fill itself, ahead of every other use of the port.
+   * - Both cores wait for fills behind their own spills, the spills wait for the buffer, and the buffer waits behind the fills.
+     - Only a fill that uses the port in the cycle holds the drain back, and a push that cannot spill waits in Q1 instead of leaving its frame in flight.
+   * - Two calls and a return on one core with one cached frame, when the drain goes ahead of the return's fill: the return waits two cycles.
+     - The fill of a waiting return goes first at the port.
+
+In the unit testbench the RTL showed two further faults, both fixed: slot 4 took write-backs meant for slot 0 at ``CACHED_FRAMES`` 5 (a 2-bit cast of the slot number), and with background refills ahead of drains a call could wait behind a refill of the other core, which led to the port order above.
+
+Test cases
+~~~~~~~~~~
+
+Each counterexample is a case for the partition and top testbenches:
+
+#. Two calls and a return on one core at ``CACHED_FRAMES`` 1: the parent comes from the spill buffer and the return waits exactly one cycle.
+#. Three calls, a return and a second return on core 4, with calls of core 5 in between: the fill of a just-spilled frame returns the spilled frame.
+#. A return followed by calls on the same core in the next cycles at ``CACHED_FRAMES`` 1 and 2: the child total lands in the spill buffer and reaches the bank.
+#. Returns on one core in consecutive cycles, and return, call, return: the popped frame and the parent get the forwarded child totals.
+#. Calls on core 4 that spill in every cycle while core 5 returns: the return's fill goes first, and no call waits at ``CACHED_FRAMES`` 2 or more.
+#. Both cores of a bank at the stack limit with one cached frame, then returns on both: no deadlock.
+#. A return, then a call on the same core while its refill lands: the landing is dropped and the frame is fetched again.
+#. 135 calls and 140 returns on one core: overflow depth, then underflow.
+#. A stack clear after traffic leaves every core empty.
+
 Memories
 --------
 

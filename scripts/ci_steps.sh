@@ -28,6 +28,7 @@ step() {
 # model, loader and macro march tests
 step model_tests python3 -m pytest -q tests
 step march_tests tests/march/run.sh
+step stack_unit_tests tests/stack_unit/run.sh
 
 # specification checks of the sign-off tool: lock, design and bench
 step signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
