@@ -6,6 +6,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 detailed_placement
 check_placement
 

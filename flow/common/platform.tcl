@@ -10,8 +10,9 @@ set ::tap_master TAPCELL_ASAP7_75t_L
 
 set ::macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
-# no scan, clock-gate, latch or asynchronous-clear cells from repair, and no flop without a scan twin
-set ::dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# no scan, clock-gate, latch or asynchronous-clear cells from repair, and no flop without a scan twin.
+# The slow HB delay cells are kept out of setup and slew repair; hold repair frees them.
+set ::dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* HB*}
 
 # 5% on-chip variation at the slow corner, and 10% more on the macros' typical views
 set ::ocv_derate 0.05
