@@ -39,7 +39,7 @@ A reset shorter than its minimum length leaves the domain in an undefined state.
 
 Reset of ``clk`` alone (``rst_n``)
    The engine, the lookup, the four partitions and the control registers are reset.
-   Every ``trace<q>_ready`` is low while ``rst_n`` is low and stays low afterwards, because the engine leaves reset frozen.
+   Every ``trace<q>_ready`` falls with ``rst_n``, without waiting for a clock edge, and stays low afterwards, because the engine leaves reset frozen.
    After ``rst_n`` rises the design zeroes all 2,048 lookup entries, which takes 256 ``clk`` cycles with busy set (the table initialization).
    Group entries are reset to zero by ``rst_n`` directly.
    Stacks are empty, counters are zero, and records are undefined until a record clear.
@@ -57,9 +57,10 @@ Reset of ``aclk`` alone (``aresetn``)
 Reset of ``tck`` alone (``trst_n``)
    The TAP controller goes to Test-Logic-Reset and its instruction register to IDCODE.
    ``tdo_en`` is low while ``trst_n`` is low.
+   ``trst_n`` is synchronized to ``tck``, so the controller stays in Test-Logic-Reset through the first two rising edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows ``tms`` from the third.
    A BIST start that the TAP had not yet passed to the ``clk`` domain is lost; a BIST run that had started goes on.
 
-After any reset ends, the first access may be presented in the next cycle of its clock.
+After ``rst_n`` or ``aresetn`` ends, the first access may be presented in the next cycle of its clock; after ``trst_n`` the first TAP access begins at the third rising edge of ``tck``.
 It is accepted as soon as the logic behind the port is out of reset: an AXI4-Lite access waits (ready low) until the ``clk`` domain is also out of reset, and then gets its normal response.
 
 Ports

@@ -9,6 +9,7 @@ module cgp_link_ingress
   input  logic [159:0]   trace_data,
 
   input  logic           link_enable,
+  input  logic           port_open,
   output logic           reserved_pulse,
   output logic           empty,
 
@@ -298,12 +299,18 @@ module cgp_link_ingress
                    + (COUNT_BITS+2)'(port_event) + (COUNT_BITS+2)'(trace_ready);
   assign space = committed < (COUNT_BITS+2)'(QUEUE_DEPTH);
 
+  logic ready_register;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      trace_ready <= 1'b0;
+      ready_register <= 1'b0;
     else
-      trace_ready <= link_enable & space;
+      ready_register <= link_enable & space;
   end
+
+  // the synchronizer's output falls with the rst_n pin, so ready is low
+  // through the whole reset and not only from the next edge
+  assign trace_ready = ready_register & port_open;
 
   assign empty = !port_valid && !hash_valid && queue_count == '0 && !reserved_pulse;
 

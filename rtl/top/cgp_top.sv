@@ -198,6 +198,7 @@ module cgp_top (
       .trace_ready           (trace_ready[l]),
       .trace_data            (trace_data[l]),
       .link_enable           (link_enable),
+      .port_open             (clk_rst_n),
       .reserved_pulse        (reserved_pulse[l]),
       .empty                 (ingress_empty),
       .function_groups       (group_entries[0 +: 64*13]),

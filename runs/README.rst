@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of the flow at full size, at the slow corner (SS) in the func mode, with 5% on-chip variation and 25 ps setup uncertainty.
+Clocks are ideal until the tree is built, so hold is not judged at placement, and the rows leave it out.
+Global and detailed routing have not been run yet, so overflow and router DRC counts do not exist for any row.
+Cells are standard cells in the placed DEF, without taps and macros; synthesis counts are given where the run synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+     - Area
+     - Record
+   * - q-place-1
+     - ad41d1a
+     - cgp_quadrant
+     - placement
+     - -88.4
+     - -13.65
+     - 57,386 synthesized
+     - 24,710 um2 of cells, 65%
+     - quadrant_placement.rst
+   * - q-place-2
+     - 1883ff6
+     - cgp_quadrant
+     - placement
+     - +15.1
+     - 0
+     - 69,150 (19.4% SLVT)
+     - 24,765 um2, 65%; die 190.94 x 207.36 um
+     - quadrant_placement.rst
+   * - q-place-cf3
+     - 1883ff6, CACHED_FRAMES 3
+     - cgp_quadrant
+     - placement
+     - +27.6
+     - 0
+     - 55,440 (47,398 synthesized)
+     - 23,163 um2, 65%; die 185.76 x 200.88 um
+     - cached_frames.rst
+   * - t-place-1
+     - 153b823
+     - cgp_top
+     - placement
+     - -288.4
+     - -179.2
+     - 47,154 synthesized
+     - 94% of the die
+     - top_placement.rst
+   * - t-place-2
+     - ff51c88
+     - cgp_top
+     - placement
+     - -143.3
+     - -51.9
+     - 46,997 synthesized
+     - 94%
+     - top_placement.rst
+   * - t-place-3
+     - ad41d1a
+     - cgp_top
+     - placement
+     - -56.3
+     - -0.27
+     - 49,364 synthesized
+     - 94%
+     - top_placement.rst
+   * - t-place-4
+     - 1883ff6
+     - cgp_top
+     - placement
+     - +23.2
+     - 0
+     - 57,719 (7.4% SLVT)
+     - 94%; die 436.32 x 429.84 um
+     - top_placement.rst
+
+The layout pictures of the placed levels are layout_top_place.png and layout_quadrant_place.png, from run t-place-4 and q-place-2 (``make pictures``).
