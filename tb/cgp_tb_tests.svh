@@ -1,0 +1,1012 @@
+  logic [47:0] data_functions [$];
+  logic [47:0] data_sites [$];
+
+  // tap access
+  task automatic tap_load_ir(input logic [3:0] instruction);
+    logic [3:0] captured;
+    u_tap.shift_ir(instruction, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %04b", captured));
+  endtask
+
+  task automatic tap_status(output logic [15:0] status);
+    logic [63:0] data_out;
+    tap_load_ir(IR_BIST_STATUS);
+    u_tap.shift_dr(16, 64'd0, data_out);
+    status = data_out[15:0];
+  endtask
+
+  task automatic tap_bist_start();
+    logic [63:0] data_out;
+    tap_load_ir(IR_BIST_START);
+    u_tap.shift_dr(1, 64'd1, data_out);
+  endtask
+
+  task automatic tap_expect_idcode();
+    logic [63:0] data_out;
+    u_tap.shift_dr(32, 64'd0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08h", data_out[31:0]));
+  endtask
+
+  task automatic expect_engine_reset_status();
+    logic [31:0] status;
+    read_status(status);
+    if (!status[STATUS_FROZEN] || status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after rst_n", status));
+  endtask
+
+  // small tables with every key in a chosen bank
+  logic [47:0] bank_functions [LINKS][4];
+  logic [47:0] bank_sites [LINKS][4];
+
+  function automatic cgp_tb_table banked_table(input int function_bank_base, input int site_bank_base,
+                                               input int bank_step);
+    cgp_tb_table image;
+    image = new();
+    foreach (slot_taken[i])
+      slot_taken[i] = 1'b0;
+    for (int q = 0; q < LINKS; q++)
+      for (int i = 0; i < 4; i++) begin
+        bank_functions[q][i] = pick_address(1'b0, function_bank_base + bank_step * q);
+        bank_sites[q][i] = pick_address(1'b1, site_bank_base + bank_step * q);
+        image.add(1'b0, bank_functions[q][i], 9'(1 + 4 * q + i));
+        image.add(1'b1, bank_sites[q][i], 9'(1 + 4 * q + i));
+      end
+    image.load();
+    return image;
+  endfunction
+
+  // one call and one return per core and round, so no frame ever waits for a fill
+  task automatic add_shallow_rounds(input int q, input int events, input logic [47:0] functions [4],
+                                    input logic [47:0] sites [4]);
+    int count;
+    int round;
+    logic exception;
+    count = 0;
+    round = 0;
+    while (count < events) begin
+      exception = (round % 8 == 7);
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, exception ? KIND_EXC_ENTRY : KIND_CALL, c, functions[round % 4], sites[(round + c) % 4], 6);
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, exception ? KIND_EXC_RETURN : KIND_RETURN, c, 48'd0, 48'd0, 6);
+      count += 2 * CORES;
+      round++;
+    end
+  endtask
+
+  task automatic test_workload();
+    cgp_tb_table image;
+    int events;
+    longint total;
+    longint rate;
+    events = 2400;
+    void'($value$plusargs("events=%d", events));
+    image = banked_table(0, 1, 2);
+    if (image.left_out != 0)
+      fail("workload keys not placed");
+    bring_up(image);
+
+    reset_counts();
+    window_length = longint'(events - 400);
+    window_armed = 1'b1;
+    for (int q = 0; q < LINKS; q++)
+      add_shallow_rounds(q, events, bank_functions[q], bank_sites[q]);
+    wait_links_drained();
+
+    total = 0;
+    for (int q = 0; q < LINKS; q++) begin
+      $display("link %0d accepted %0d in %0d cycles", q, window_count[q], window_length);
+      total += window_count[q];
+    end
+    rate = total * 1000 / window_length;
+    $display("FIGURE events_per_kcycle %0d", rate);
+    if (rate < 3960)
+      fail($sformatf("workload rate %0d events per 1000 cycles", rate));
+    freeze_and_check(1'b0);
+  endtask
+
+  // random keys, kinds, cores and stamp gaps
+  task automatic add_random_traffic(input int q, input int events, input logic [47:0] functions [$],
+                                    input logic [47:0] sites [$]);
+    for (int i = 0; i < events; i++) begin
+      int choice;
+      int core;
+      choice = rng.below(100);
+      core = rng.below(CORES);
+      if (rng.below(100) == 0)
+        traffic.stamp[q] = traffic.stamp[q] + 48'(rng.next());
+      if (choice < 4)
+        traffic.add(q, 3'(4 + rng.below(4)), core, 48'(rng.next()), 48'(rng.next()), 40);
+      else if (choice < 50)
+        traffic.add(q, rng.below(5) == 0 ? KIND_EXC_ENTRY : KIND_CALL, core,
+                  functions[rng.below(functions.size())], sites[rng.below(sites.size())], 40);
+      else
+        traffic.add(q, rng.below(5) == 0 ? KIND_EXC_RETURN : KIND_RETURN, core, 48'd0, 48'd0, 40);
+    end
+  endtask
+
+  task automatic random_key_table(output cgp_tb_table image, output logic [47:0] functions [$],
+                                  output logic [47:0] sites [$], input int loaded, input int missing);
+    image = new();
+    functions.delete();
+    sites.delete();
+    for (int i = 0; i < loaded + missing; i++) begin
+      functions.push_back(random_address());
+      sites.push_back(random_address());
+      if (i < loaded) begin
+        image.add(1'b0, functions[i], 9'(1 + rng.below(IDS - 1)));
+        image.add(1'b1, sites[i], 9'(1 + rng.below(IDS - 1)));
+      end
+    end
+    image.load();
+  endtask
+
+  task automatic test_random();
+    cgp_tb_table image;
+    logic [47:0] functions [$];
+    logic [47:0] sites [$];
+    int events;
+    longint total;
+    longint rate;
+    events = 1200;
+    void'($value$plusargs("events=%d", events));
+    random_key_table(image, functions, sites, 24, 6);
+    bring_up(image);
+
+    reset_counts();
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, events, functions, sites);
+    wait_links_drained();
+    total = accepted[0] + accepted[1] + accepted[2] + accepted[3];
+    rate = total * 1000 / (last_accept_cycle - first_accept_cycle + 1);
+    $display("FIGURE random_events_per_kcycle %0d", rate);
+    freeze_and_check(1'b0);
+  endtask
+
+  task automatic test_stacks();
+    cgp_tb_table image;
+    logic [47:0] functions [$];
+    logic [47:0] sites [$];
+    logic [47:0] stamp;
+    random_key_table(image, functions, sites, 6, 2);
+    bring_up(image);
+
+    // deep stack with overflow, matching dropped returns and underflow
+    for (int i = 0; i < 140; i++)
+      traffic.add(0, i % 5 == 4 ? KIND_EXC_ENTRY : KIND_CALL, 3, functions[i % 8], sites[(i / 3) % 8], 30);
+    for (int i = 0; i < 145; i++)
+      traffic.add(0, i % 7 == 6 ? KIND_EXC_RETURN : KIND_RETURN, 3, 48'd0, 48'd0, 30);
+    for (int i = 0; i < 3; i++)
+      traffic.add(0, KIND_RETURN, 4, 48'd0, 48'd0, 3);
+
+    // child total beyond 48 bits, stamp wrap and exclusive clamped at zero
+    traffic.add_at(1, KIND_CALL, 0, 48'd0, functions[0], sites[0]);
+    traffic.add_at(1, KIND_CALL, 0, 48'd1, functions[1], sites[1]);
+    traffic.add_at(1, KIND_RETURN, 0, 48'h8000_0000_0000, 48'd0, 48'd0);
+    traffic.add_at(1, KIND_CALL, 0, 48'h8000_0000_0001, functions[1], sites[1]);
+    traffic.add_at(1, KIND_RETURN, 0, 48'hffff_ffff_fffe, 48'd0, 48'd0);
+    traffic.add_at(1, KIND_CALL, 0, 48'hffff_ffff_ffff, functions[1], sites[2]);
+    traffic.add_at(1, KIND_RETURN, 0, 48'h7fff_ffff_fffe, 48'd0, 48'd0);
+    traffic.add_at(1, KIND_RETURN, 0, 48'h8000_0000_0000, 48'd0, 48'd0);
+
+    // durations of 2^48 - 1 saturate every sum, and min and max at 32 bits
+    stamp = 48'h1234_5678_9abc;
+    for (int i = 0; i < 3; i++) begin
+      traffic.add_at(1, KIND_CALL, 1, stamp, functions[2], sites[3]);
+      traffic.add_at(1, KIND_RETURN, 1, stamp - 48'd1, 48'd0, 48'd0);
+      stamp = stamp + 48'd1000;
+    end
+    traffic.add_at(1, KIND_CALL, 2, 48'd100, functions[3], sites[4]);
+    traffic.add_at(1, KIND_RETURN, 2, 48'd107, 48'd0, 48'd0);
+    traffic.add_at(1, KIND_CALL, 2, 48'd200, functions[3], sites[4]);
+    traffic.add_at(1, KIND_RETURN, 2, 48'h0001_0000_00c8, 48'd0, 48'd0);
+    traffic.add_at(1, KIND_CALL, 2, 48'h0001_0000_0100, functions[3], sites[4]);
+    traffic.add_at(1, KIND_RETURN, 2, 48'h0001_0000_0103, 48'd0, 48'd0);
+
+    // exception frames, kind mismatches both ways and reserved kinds
+    traffic.stamp[2] = 48'hffff_ffff_ff00;
+    for (int i = 0; i < 40; i++) begin
+      int core;
+      core = i % 4;
+      traffic.add(2, KIND_EXC_ENTRY, core, functions[i % 8], sites[i % 8], 50);
+      traffic.add(2, 3'(4 + i % 4), core, 48'(rng.next()), 48'(rng.next()), 5);
+      traffic.add(2, KIND_CALL, core, functions[(i + 1) % 8], sites[(i + 2) % 8], 50);
+      traffic.add(2, i % 3 == 0 ? KIND_EXC_RETURN : KIND_RETURN, core, 48'd0, 48'd0, 50);
+      traffic.add(2, i % 2 == 0 ? KIND_EXC_RETURN : KIND_RETURN, core, 48'd0, 48'd0, 50);
+    end
+
+    // two cores of one stack bank, interleaved past the frame cache
+    for (int i = 0; i < 60; i++) begin
+      traffic.add(3, KIND_CALL, 6, functions[i % 8], sites[(i + 1) % 8], 20);
+      traffic.add(3, KIND_CALL, 7, functions[(i + 3) % 8], sites[i % 8], 20);
+    end
+    for (int i = 0; i < 200; i++) begin
+      int core;
+      core = 6 + rng.below(2);
+      if (rng.below(2) == 0)
+        traffic.add(3, KIND_CALL, core, functions[rng.below(8)], sites[rng.below(8)], 20);
+      else
+        traffic.add(3, KIND_RETURN, core, 48'd0, 48'd0, 20);
+    end
+    for (int i = 0; i < 70; i++) begin
+      traffic.add(3, KIND_RETURN, 7, 48'd0, 48'd0, 20);
+      traffic.add(3, KIND_RETURN, 6, 48'd0, 48'd0, 20);
+    end
+    freeze_and_check(1'b0);
+
+    // a stack clear empties the stacks and the overflow depths
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int i = 0; i < 133; i++)
+      traffic.add(0, KIND_CALL, 9, functions[i % 8], sites[i % 8], 3);
+    for (int i = 0; i < 6; i++)
+      traffic.add(1, KIND_CALL, 9, functions[i % 8], sites[i % 8], 3);
+    freeze_and_check(1'b0);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    begin
+      logic [31:0] status;
+      wait_not_busy(status);
+    end
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int i = 0; i < 4; i++) begin
+      traffic.add(0, KIND_RETURN, 9, 48'd0, 48'd0, 3);
+      traffic.add(1, KIND_RETURN, 9, 48'd0, 48'd0, 3);
+    end
+    traffic.add(0, KIND_CALL, 9, functions[1], sites[1], 3);
+    traffic.add(0, KIND_RETURN, 9, 48'd0, 48'd0, 3);
+    freeze_and_check(1'b0);
+  endtask
+
+  task automatic test_tables();
+    cgp_tb_table image;
+    cgp_tb_table reload;
+    logic [47:0] functions [$];
+    logic [47:0] sites [$];
+    logic [47:0] missing [$];
+    logic        known [logic [48:0]];
+    logic [31:0] status;
+    int omitted;
+    int order [$];
+
+    image = new();
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 511 + 24; i++) begin
+        logic [47:0] address;
+        do
+          address = random_address();
+        while (known.exists(make_key(1'(kind), address)));
+        known[make_key(1'(kind), address)] = 1'b1;
+        if (i >= 511)
+          missing.push_back(address);
+        else if (kind == 0) begin
+          functions.push_back(address);
+          image.add(1'b0, address, 9'(i + 1));
+        end else begin
+          sites.push_back(address);
+          image.add(1'b1, address, 9'(i + 1));
+        end
+      end
+    image.load();
+    $display("loader placed %0d of %0d keys", image.key_address.size() - image.left_out, image.key_address.size());
+    if (image.left_out != 0)
+      $display("note: %0d keys left out by the loader look up as misses", image.left_out);
+
+    wait_not_busy(status);
+    load_table(image, 1'b0);
+    check_table(48);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_UNFREEZE, RESP_OKAY);
+
+    // every function key i is called from site key 5i mod 511 on link i mod 4
+    for (int i = 0; i < 511; i += 4 * CORES) begin
+      for (int q = 0; q < LINKS; q++) begin
+        for (int c = 0; c < CORES; c++)
+          if (i + 4 * c + q < 511)
+            traffic.add(q, KIND_CALL, c, functions[i + 4 * c + q], sites[(5 * (i + 4 * c + q)) % 511], 9);
+        for (int c = 0; c < CORES; c++)
+          if (i + 4 * c + q < 511)
+            traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 9);
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      traffic.add(i % 4, KIND_CALL, 0, i % 2 == 0 ? missing[i] : functions[i], i % 3 == 0 ? sites[i] : missing[24 + i], 9);
+      traffic.add(i % 4, KIND_RETURN, 0, 48'd0, 48'd0, 9);
+    end
+    freeze_and_check(1'b1);
+
+    // reload after rst_n without one key, whose group keeps its entry
+    omitted = -1;
+    for (int i = 0; i < image.key_address.size() && omitted < 0; i++)
+      if (image.key_kind[i] == 1'b0 && image.key_placed[i]) begin
+        int group;
+        int members;
+        group = group_index(make_key(1'b0, image.key_address[i]));
+        members = 0;
+        foreach (image.key_address[k])
+          if (image.key_placed[k] && group_index(make_key(image.key_kind[k], image.key_address[k])) == group)
+            members++;
+        if (members >= 2)
+          omitted = i;
+      end
+    if (omitted < 0) begin
+      fail("no group with two keys");
+      return;
+    end
+
+    reload = new();
+    foreach (image.key_address[k]) begin
+      int group;
+      group = group_index(make_key(image.key_kind[k], image.key_address[k]));
+      if (image.key_placed[k] && k != omitted
+          && (group == group_index(make_key(1'b0, image.key_address[omitted])) || rng.below(40) == 0)) begin
+        reload.add(image.key_kind[k], image.key_address[k], image.key_id[k]);
+        reload.group_entry[group] = image.group_entry[group];
+        reload.slot_entry[image.key_slot[k]] = image.slot_entry[image.key_slot[k]];
+        order.push_back(k);
+      end
+    end
+    $display("reload keeps %0d keys without function key %0d", order.size(), omitted);
+
+    pulse_rst_n(16);
+    expect_engine_reset_status();
+    wait_not_busy(status);
+    check_counters();
+    reg_expect(REG_GROUP + 20'(4 * group_index(make_key(1'b0, image.key_address[omitted]))), 32'h1fff, 32'd0);
+    reg_expect(REG_ENTRY + 20'(8 * image.key_slot[omitted] + 4), 32'h07ff_ffff, 32'd0);
+    load_table(reload, 1'b0);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int r = 0; r < 3; r++) begin
+      traffic.add(r, KIND_CALL, 1, image.key_address[omitted], sites[r], 5);
+      traffic.add(r, KIND_RETURN, 1, 48'd0, 48'd0, 5);
+    end
+    foreach (order[i]) begin
+      int k;
+      k = order[i];
+      traffic.add(i % 4, KIND_CALL, 2, image.key_kind[k] ? functions[i] : image.key_address[k],
+                image.key_kind[k] ? image.key_address[k] : sites[i], 5);
+      traffic.add(i % 4, KIND_RETURN, 2, 48'd0, 48'd0, 5);
+    end
+    freeze_and_check(1'b0);
+    if (model.lookup(1'b0, image.key_address[omitted]) != 9'd0)
+      fail("omitted key still in the reference table");
+  endtask
+
+  // freeze with every link's calls on one bank
+  task automatic add_conflict_burst(input int q);
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, KIND_CALL, c, bank_functions[q][c % 2 + 2 * round], bank_sites[q][(c + 1) % 2 + 2 * round], 4);
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, KIND_CALL, c, bank_functions[q][c % 2], bank_sites[q][c % 2], 4);
+      for (int c = 0; c < 2 * CORES; c++)
+        traffic.add(q, KIND_RETURN, c % CORES, 48'd0, 48'd0, 4);
+    end
+  endtask
+
+  task automatic freeze_timed();
+    logic [31:0] status;
+    longint granted_by;
+    longint requested;
+    longint seen;
+    int polls;
+    command(CMD_FREEZE, RESP_OKAY);
+    requested = u_axi.address_cycle;
+    granted_by = u_axi.response_cycle;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (!status[STATUS_FREEZE_REQUESTED])
+        fail("freeze requested not set after freeze");
+      if (!status[STATUS_FROZEN] && u_axi.read_address_cycle >= granted_by + 160)
+        fail($sformatf("not frozen %0d cycles after the freeze response", u_axi.read_address_cycle - granted_by));
+    end while (!status[STATUS_FROZEN] && polls < 200);
+    seen = u_axi.response_cycle - requested;
+    $display("frozen seen %0d cycles after the freeze request", seen);
+  endtask
+
+  task automatic test_freeze();
+    cgp_tb_table image;
+    logic [31:0] status;
+    image = banked_table(0, 0, 0);
+    if (image.left_out != 0)
+      fail("freeze keys not placed");
+    bring_up(image);
+
+    // a clear right after frozen must leave every record at zero
+    for (int q = 0; q < LINKS; q++)
+      add_conflict_burst(q);
+    repeat (40)
+      @(posedge clk);
+    freeze_timed();
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    check_engine(1'b0);
+
+    // a read right after frozen must see every update
+    command(CMD_UNFREEZE, RESP_OKAY);
+    read_status(status);
+    if (status[STATUS_FROZEN] || status[STATUS_FREEZE_REQUESTED])
+      fail($sformatf("STATUS %08h after unfreeze", status));
+    for (int q = 0; q < LINKS; q++)
+      add_conflict_burst(q);
+    repeat (60)
+      @(posedge clk);
+    freeze_timed();
+    check_engine(1'b0);
+
+    command(CMD_UNFREEZE, RESP_OKAY);
+    freeze_and_check(1'b0);
+  endtask
+
+  // refused accesses while not frozen, while busy and during bist
+  task automatic expect_refused_accesses();
+    logic [31:0] data;
+    reg_write(REG_GROUP + 20'd8, 32'h0155, RESP_SLVERR);
+    reg_write(REG_ENTRY + 20'd16, 32'h1234_5678, RESP_SLVERR);
+    reg_read(REG_ENTRY + 20'd20, data, RESP_SLVERR);
+    reg_read(REG_GROUP + 20'h100, data, RESP_SLVERR);
+    reg_read(func_address(1, 5, 2), data, RESP_SLVERR);
+    reg_read(site_address(2, 7, 1), data, RESP_SLVERR);
+    command(CMD_RECORD_CLEAR, RESP_SLVERR);
+    command(CMD_STACK_CLEAR, RESP_SLVERR);
+    command(CMD_BIST_START, RESP_SLVERR);
+    reg_read(REG_RESERVED_COUNT + 20'd4, data, RESP_OKAY);
+  endtask
+
+  task automatic expect_unmapped();
+    logic [31:0] data;
+    logic [19:0] addresses [8];
+    addresses = '{20'h00028, 20'h0003c, 20'h00080, 20'h00ffc, 20'h01200, 20'h03ffc, 20'h10000, 20'h7fffc};
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], data, RESP_DECERR);
+      reg_write(addresses[i], 32'hffff_ffff, RESP_DECERR);
+    end
+  endtask
+
+  // one offset of an axi command against a tap bist start; positive offsets
+  // put the axi command later, one clk cycle a step
+  task automatic race_trial(input int offset, input logic [31:0] code, output logic axi_granted,
+                            output logic engine_busy, output logic engine_frozen);
+    int exits;
+    int response;
+    int steps;
+    int delay;
+    logic [63:0] data_out;
+    logic [31:0] status;
+    steps = (offset + 1) / 2;
+    delay = (40 + 2 * steps - offset) * clk_period_ps;
+    exits = u_tap.exit_count;
+    response = RESP_NONE;
+    fork
+      u_tap.shift(1'b0, 1, 64'd1, data_out, delay);
+      begin
+        wait (u_tap.exit_count != exits);
+        repeat (steps + 1)
+          @(posedge aclk);
+        if (code == CMD_UNFREEZE)
+          links_may_accept = 1'b1;
+        u_axi.write(REG_COMMAND, code, response);
+      end
+    join
+    repeat (80)
+      @(posedge clk);
+    read_status(status);
+    if (response != RESP_OKAY && response != RESP_SLVERR)
+      fail($sformatf("command %0d response %0d in a race", code, response));
+    axi_granted = (response == RESP_OKAY);
+    engine_busy = status[STATUS_BUSY];
+    engine_frozen = status[STATUS_FROZEN];
+    if (!engine_frozen)
+      links_may_accept = 1'b1;
+  endtask
+
+  task automatic race_restore(input logic engine_busy, input logic engine_frozen);
+    logic [31:0] status;
+    if (engine_busy) begin
+      pulse_rst_n(16);
+      expect_engine_reset_status();
+      wait_not_busy(status);
+    end else if (!engine_frozen) begin
+      command(CMD_FREEZE, RESP_OKAY);
+      wait_frozen(status);
+    end
+  endtask
+
+  task automatic unfreeze_race(input int offset, output logic axi_granted);
+    logic engine_busy;
+    logic engine_frozen;
+    race_trial(offset, CMD_UNFREEZE, axi_granted, engine_busy, engine_frozen);
+    if (axi_granted == engine_busy)
+      fail($sformatf("offset %0d: unfreeze %0s and tap bist %0s", offset, axi_granted ? "granted" : "refused",
+                     engine_busy ? "running" : "not running"));
+    if (axi_granted && engine_frozen)
+      fail($sformatf("offset %0d: unfreeze granted and still frozen", offset));
+    race_restore(engine_busy, engine_frozen);
+    tap_load_ir(IR_BIST_START);
+  endtask
+
+  task automatic test_interlock();
+    cgp_tb_table image;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [15:0] tap;
+    int low;
+    int high;
+    logic granted;
+    random_key_table(image, data_functions, data_sites, 4, 0);
+    bring_up(image);
+
+    // running engine
+    expect_refused_accesses();
+    expect_unmapped();
+    reg_write(REG_IDENT, 32'h0, RESP_OKAY);
+    reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
+    reg_write(REG_STATUS, 32'hffff_ffff, RESP_OKAY);
+    reg_expect(REG_COMMAND, MAX32, 32'd0);
+    command(CMD_UNFREEZE, RESP_OKAY);
+    tap_bist_start();
+    repeat (100)
+      @(posedge clk);
+    tap_status(tap);
+    if (!tap[3] || tap[4])
+      fail($sformatf("tap start while running: status %04h", tap));
+    read_status(status);
+    if (status[STATUS_BUSY])
+      fail("busy after a refused tap start");
+
+    // record clear walk
+    command(CMD_FREEZE, RESP_OKAY);
+    wait_frozen(status);
+    expect_unmapped();
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    command(CMD_UNFREEZE, RESP_SLVERR);
+    reg_read(func_address(3, 9, 0), data, RESP_SLVERR);
+    read_status(status);
+    if (!status[STATUS_FROZEN] || !status[STATUS_BUSY])
+      fail($sformatf("STATUS %08h during a record clear", status));
+    wait_not_busy(status);
+
+    // bist from axi
+    command(CMD_BIST_START, RESP_OKAY);
+    command(CMD_UNFREEZE, RESP_SLVERR);
+    expect_refused_accesses();
+    command(CMD_FREEZE, RESP_OKAY);
+    tap_bist_start();
+    tap_status(tap);
+    if (!tap[3] || tap[4] || !tap[2])
+      fail($sformatf("tap start during bist: status %04h", tap));
+    wait_not_busy(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after bist", status));
+
+    // axi unfreeze against a tap bist start: find where the winner changes
+    tap_load_ir(IR_BIST_START);
+    low = 0;
+    high = 128;
+    unfreeze_race(low, granted);
+    if (!granted) begin
+      fail("unfreeze lost at the earliest offset");
+      return;
+    end
+    unfreeze_race(high, granted);
+    if (granted) begin
+      fail("unfreeze won at the latest offset");
+      return;
+    end
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      unfreeze_race(middle, granted);
+      if (granted)
+        low = middle;
+      else
+        high = middle;
+    end
+    $display("unfreeze and tap start meet at offset %0d", low);
+
+    // both bist starts around the same cycle
+    for (int offset = low - 1; offset <= low + 2; offset++) begin
+      logic axi_granted;
+      logic engine_busy;
+      logic engine_frozen;
+      race_trial(offset, CMD_BIST_START, axi_granted, engine_busy, engine_frozen);
+      tap_status(tap);
+      if (!engine_busy)
+        fail($sformatf("offset %0d: no bist running", offset));
+      if (axi_granted == tap[4] || tap[3] == tap[4])
+        fail($sformatf("offset %0d: axi start %0s, tap status %04h", offset, axi_granted ? "granted" : "refused", tap));
+      if (offset == low && !axi_granted)
+        fail("tap start taken before the axi start in the same cycle");
+      race_restore(engine_busy, engine_frozen);
+      tap_load_ir(IR_BIST_START);
+    end
+  endtask
+
+  task automatic test_resets();
+    cgp_tb_table image;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] data_out;
+    int response;
+    logic reset_done;
+    reset_done = 1'b0;
+    random_key_table(image, data_functions, data_sites, 8, 2);
+    bring_up(image);
+
+    // rst_n alone in traffic, with the tap and the slave busy around it
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 400, data_functions, data_sites);
+    tap_load_ir(IR_BYPASS);
+    fork
+      begin
+        repeat (150)
+          @(posedge clk);
+        pulse_rst_n(16);
+        reset_done = 1'b1;
+      end
+      begin
+        while (!reset_done) begin
+          u_axi.read(REG_RESERVED_COUNT, data, response);
+          if (response != RESP_OKAY && response != RESP_SLVERR)
+            fail($sformatf("response %0d around rst_n", response));
+        end
+        read_status(status);
+        if (!status[STATUS_FROZEN] || !status[STATUS_BUSY] || !status[STATUS_TABLE_INIT])
+          fail($sformatf("STATUS %08h after rst_n", status));
+      end
+      begin
+        logic [63:0] pattern;
+        pattern = rng.next();
+        u_tap.shift_dr(33, pattern, data_out);
+        if (data_out[32:1] != pattern[31:0] || data_out[0])
+          fail($sformatf("bypass across rst_n %h", data_out));
+      end
+    join
+    wait_not_busy(status);
+    check_counters();
+    load_table(image, 1'b0);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_UNFREEZE, RESP_OKAY);
+    freeze_and_check(1'b0);
+
+    // aresetn alone with a read outstanding
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 400, data_functions, data_sites);
+    fork
+      begin
+        u_axi.read(REG_UNDERFLOW_COUNT, data, response);
+        while (response != RESP_NONE)
+          u_axi.read(REG_UNDERFLOW_COUNT, data, response);
+      end
+      begin
+        int reads;
+        reads = u_axi.handshakes;
+        repeat (100)
+          @(posedge clk);
+        wait (u_axi.address_reads > u_axi.read_responses);
+        pulse_aresetn(8);
+      end
+    join
+    reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
+    freeze_and_check(1'b0);
+
+    // trst_n alone in the middle of a scan
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 300, data_functions, data_sites);
+    tap_load_ir(IR_BYPASS);
+    fork
+      u_tap.shift_dr(40, 64'hffff_ffff_ffff, data_out);
+      begin
+        repeat (12)
+          @(posedge tck);
+        u_tap.abort = 1'b1;
+        pulse_trst_n(2);
+        u_tap.abort = 1'b0;
+        u_tap.step_now(1'b0, 1'b0);
+      end
+    join
+    tap_expect_idcode();
+    freeze_and_check(1'b0);
+
+    // rst_n falling in each clk cycle of a transfer from the slave
+    for (int offset = 0; offset < 8; offset++) begin
+      int handshakes;
+      handshakes = u_axi.handshakes;
+      fork
+        begin
+          if (offset % 2 == 0)
+            u_axi.read(REG_IDENT, data, response);
+          else
+            u_axi.write(REG_COMMAND, CMD_FREEZE, response);
+          if (response != RESP_OKAY && response != RESP_SLVERR)
+            fail($sformatf("offset %0d: response %0d with rst_n in flight", offset, response));
+          if (offset % 2 == 0 && response == RESP_OKAY && data != IDENT_VALUE)
+            fail($sformatf("offset %0d: IDENT %08h", offset, data));
+        end
+        begin
+          wait (u_axi.handshakes != handshakes);
+          repeat (offset)
+            @(posedge clk);
+          pulse_rst_n(16);
+        end
+      join
+    end
+
+    // rst_n rising in each clk cycle of a waiting access
+    for (int offset = 0; offset < 4; offset++)
+      fork
+        pulse_rst_n(16 + offset);
+        begin
+          repeat (6)
+            @(posedge clk);
+          reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
+        end
+      join
+    pulse_rst_n(16);
+    expect_engine_reset_status();
+    wait_not_busy(status);
+    bring_up(image);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 100, data_functions, data_sites);
+    freeze_and_check(1'b0);
+  endtask
+
+  task automatic test_resets_random();
+    cgp_tb_table image;
+    logic [31:0] data;
+    logic [31:0] status;
+    expect_engine_reset_status();
+    tap_expect_idcode_from_reset();
+    random_key_table(image, data_functions, data_sites, 8, 2);
+    bring_up(image);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 200, data_functions, data_sites);
+    freeze_and_check(1'b0);
+
+    // all three together, in traffic
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 200, data_functions, data_sites);
+    repeat (100)
+      @(posedge clk);
+    fork
+      pulse_rst_n(16);
+      pulse_aresetn(8);
+      pulse_trst_n(2);
+    join
+    reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
+    tap_expect_idcode_from_reset();
+    expect_engine_reset_status();
+    bring_up(image);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 200, data_functions, data_sites);
+    freeze_and_check(1'b0);
+  endtask
+
+  // from test-logic-reset straight to the idcode register
+  // the resets test presents its first access in the first cycle; here
+  // test-logic-reset is held for two more cycles
+  task automatic tap_expect_idcode_from_reset();
+    u_tap.step(1'b1, 1'b0);
+    u_tap.step(1'b1, 1'b0);
+    u_tap.step(1'b0, 1'b0);
+    tap_expect_idcode();
+  endtask
+
+  task automatic bist_check_result();
+    logic [31:0] data;
+    logic [15:0] tap;
+    reg_expect(REG_BIST_RESULT, 32'h1f, 32'd0);
+    for (int n = 0; n < LINKS; n++)
+      reg_expect(REG_BIST_MAP + 20'(4 * n), 32'h00ff_ffff, 32'd0);
+    reg_expect(REG_BIST_MAP_TOP, 32'hff, 32'd0);
+    tap_status(tap);
+    if (!tap[0] || tap[1] || tap[2] || tap[9:5] != 5'd0)
+      fail($sformatf("tap bist status %04h after bist", tap));
+  endtask
+
+  // every macro holds zeros after the march
+  task automatic bist_check_zeros(cgp_tb_table image);
+    logic [31:0] data;
+    foreach (image.key_slot[k])
+      if (image.key_placed[k]) begin
+        reg_expect(REG_ENTRY + 20'(8 * image.key_slot[k]), MAX32, 32'd0);
+        reg_expect(REG_ENTRY + 20'(8 * image.key_slot[k] + 4), 32'h07ff_ffff, 32'd0);
+      end
+    model.note_touched();
+    for (int n = 0; n < LINKS; n++)
+      for (int i = 0; i < IDS; i++) begin
+        if (i == 0 || model.func_seen[n][i])
+          check_function(n, i, 1'b0);
+        if (i == 0 || model.site_seen[n][i])
+          check_site(n, i, 1'b0);
+      end
+  endtask
+
+  // open frames before the march are gone after it
+  task automatic bist_check_stacks(cgp_tb_table image);
+    logic [31:0] status;
+    load_table(image, 1'b0);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++)
+      for (int c = 0; c < 4; c++)
+        traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 3);
+    freeze_and_check(1'b0);
+  endtask
+
+  task automatic test_bist_axi();
+    cgp_tb_table image;
+    logic [31:0] status;
+    logic [31:0] count;
+    longint started;
+    random_key_table(image, data_functions, data_sites, 8, 0);
+    bring_up(image);
+    for (int q = 0; q < LINKS; q++) begin
+      add_random_traffic(q, 100, data_functions, data_sites);
+      for (int c = 0; c < 4; c++)
+        traffic.add(q, KIND_CALL, c, data_functions[c], data_sites[c], 5);
+    end
+    freeze_and_check(1'b0);
+
+    command(CMD_BIST_START, RESP_OKAY);
+    started = u_axi.address_cycle;
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_BIST_DONE])
+      fail($sformatf("STATUS %08h after bist start", status));
+    wait_not_busy(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || !status[STATUS_FROZEN])
+      fail($sformatf("STATUS %08h after bist", status));
+    reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+    $display("FIGURE bist_cycles %0d", count);
+    if (count < 2560 || count > 10000 || longint'(count) > u_axi.response_cycle - started)
+      fail($sformatf("BIST_CYCLES %0d against %0d cycles seen", count, u_axi.response_cycle - started));
+    bist_check_result();
+    bist_check_zeros(image);
+    bist_check_stacks(image);
+
+    // a second run clears done at its start
+    command(CMD_BIST_START, RESP_OKAY);
+    read_status(status);
+    if (status[STATUS_BIST_DONE])
+      fail("done still set after a new start");
+    wait_not_busy(status);
+    bist_check_result();
+  endtask
+
+  task automatic test_bist_tap();
+    cgp_tb_table image;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+    logic [3:0] captured;
+    logic [15:0] tap;
+    int polls;
+
+    // identification, bypass and reset by tms
+    tap_expect_idcode_from_reset();
+    tap_load_ir(IR_BYPASS);
+    pattern = rng.next();
+    u_tap.shift_dr(24, pattern, data_out);
+    if (data_out[23:0] != {pattern[22:0], 1'b0})
+      fail($sformatf("BYPASS shifted %06h for %06h", data_out[23:0], pattern[23:0]));
+    tap_load_ir(4'b0101);
+    u_tap.shift_dr(8, 64'h5a, data_out);
+    if (data_out[7:0] != 8'hb4)
+      fail($sformatf("unused instruction shifted %02h", data_out[7:0]));
+    u_tap.reset_by_tms();
+    tap_expect_idcode();
+    u_tap.idle(3);
+
+    // a start while the engine runs is refused
+    random_key_table(image, data_functions, data_sites, 8, 0);
+    bring_up(image);
+    for (int q = 0; q < LINKS; q++)
+      add_random_traffic(q, 100, data_functions, data_sites);
+    tap_bist_start();
+    tap_status(tap);
+    if (!tap[3] || tap[4])
+      fail($sformatf("tap start while running: status %04h", tap));
+    freeze_and_check(1'b0);
+
+    tap_bist_start();
+    model.note_touched();
+    model.bist();
+    repeat (60)
+      @(posedge clk);
+    tap_status(tap);
+    if (!tap[4] || tap[3] || !tap[2])
+      fail($sformatf("tap start while frozen: status %04h", tap));
+    command(CMD_UNFREEZE, RESP_SLVERR);
+    reg_write(REG_GROUP, 32'd1, RESP_SLVERR);
+    polls = 0;
+    while (tap[2] && polls < 40) begin
+      tap_status(tap);
+      polls++;
+    end
+    if (tap[2] || !tap[0] || tap[1] || tap[9:5] != 5'd0)
+      fail($sformatf("tap status %04h at the end of bist", tap));
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || status[STATUS_BUSY])
+      fail($sformatf("STATUS %08h after tap bist", status));
+    reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+    $display("bist from the tap took %0d cycles", count);
+    if (count < 2560 || count > 10000)
+      fail($sformatf("BIST_CYCLES %0d", count));
+    bist_check_result();
+    bist_check_zeros(image);
+    bist_check_stacks(image);
+  endtask
+
+  task automatic test_pipeline();
+    cgp_tb_table image;
+    logic [47:0] shared_function;
+    logic [47:0] shared_site;
+    logic [2:0] pattern [16];
+    image = banked_table(0, 1, 2);
+    shared_function = bank_functions[0][0];
+    shared_site = bank_sites[0][0];
+    bring_up(image);
+
+    // one core at full rate: call then return, return after return, push after pop
+    pattern = '{KIND_CALL, KIND_RETURN, KIND_CALL, KIND_CALL, KIND_RETURN, KIND_RETURN, KIND_CALL, KIND_RETURN,
+                KIND_CALL, KIND_CALL, KIND_CALL, KIND_RETURN, KIND_CALL, KIND_RETURN, KIND_RETURN, KIND_RETURN};
+    for (int q = 0; q < LINKS; q++)
+      for (int r = 0; r < 6; r++)
+        foreach (pattern[i])
+          traffic.add(q, pattern[i], 5, bank_functions[q][(i + r) % 4], bank_sites[q][i % 4], 3);
+    wait_links_drained();
+
+    // two cores of one stack bank, interleaved across spills and fills
+    for (int q = 0; q < LINKS; q++) begin
+      int depths [2];
+      depths = '{0, 0};
+      for (int i = 0; i < 300; i++) begin
+        int side;
+        side = i % 2;
+        if (depths[side] < 2 || (depths[side] < 14 && rng.below(100) < 55)) begin
+          traffic.add(q, KIND_CALL, 2 * q + side, bank_functions[q][rng.below(4)], bank_sites[q][rng.below(4)], 7);
+          depths[side]++;
+        end else begin
+          traffic.add(q, KIND_RETURN, 2 * q + side, 48'd0, 48'd0, 7);
+          depths[side]--;
+        end
+      end
+    end
+    wait_links_drained();
+
+    // four links calling one function from one site
+    reset_counts();
+    window_length = 400;
+    window_armed = 1'b1;
+    for (int q = 0; q < LINKS; q++)
+      for (int r = 0; r < 15; r++) begin
+        for (int c = 0; c < CORES; c++)
+          traffic.add(q, KIND_CALL, c, shared_function, shared_site, 2);
+        for (int c = 0; c < CORES; c++)
+          traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 2);
+      end
+    wait_links_drained();
+    for (int q = 0; q < LINKS; q++) begin
+      $display("link %0d accepted %0d in %0d cycles with one shared key pair", q, window_count[q], window_length);
+      if (window_count[q] < window_length - 2)
+        fail($sformatf("link %0d below one event a cycle on a shared key", q));
+    end
+    freeze_and_check(1'b0);
+  endtask
