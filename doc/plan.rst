@@ -388,6 +388,42 @@ Call-site record s lies in bank s mod 4, row s / 4.
 Stack frame i of core c lies in bank c / 2, row 128 (c mod 2) + i.
 The project's own models of the three macros (tb/macros) replace the kit's, which OR each write into the old word.
 
+Floorplan
+---------
+
+The partition's outline follows from 63% utilization of its synthesized netlist, with every flop counted at the size of its scan twin, and a height-to-width ratio of 1.08.
+For the RTL at commit 1883ff6 (run q-place-2 in runs/README.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - standard-cell area, scan flops counted
+     - 7,927.0 um2
+   * - macro area, 8 x 16.72 x 84.0 + 16 x 8.36 x 33.6
+     - 15,730.2 um2
+   * - core area, (7,927.0 + 15,730.2) / 0.63
+     - 37,551 um2
+   * - core
+     - 186.62 x 203.04 um
+   * - die, with a 2.16 um margin
+     - 190.94 x 207.36 um
+
+The eight stack banks stand in two rows of four on the side away from the pins, mirrored in pairs so that each 19 um channel has the pin edges of four banks facing it.
+The sixteen record banks stand in back-to-back pairs north and south of the return unit near the pins, and the frame cache fills the middle.
+Macros keep a 1.08 um halo and are placed only in R0, MY, MX or R180 on a 0.432 x 2.16 um grid, on which the rows, sites and M4 pin tracks meet.
+Every pin is on the east edge in the reference orientation (P2), on M4: event pins at the south end, the clock at the middle, scan pins above it.
+
+The top places the partition four times around a central spine: P0 south-west (MX), P1 south-east (R180), P2 north-west (R0) and P3 north-east (MY), so every partition's pins face the spine and its event pins the die's centre.
+The spine is 50.1 um wide and the channels between the partitions of a column are 9.72 um.
+The eight lookup banks stand in one column centred on the die, the ingress at the spine's south end behind the trace pins, and the AXI4-Lite slave, bridge, control, BIST control and TAP at the north end beside their pins.
+Trace pins are on the south edge in link order from west to east on M5 and M7, with ``clk`` and ``rst_n`` on the spine's centre line; AXI4-Lite, TAP and scan pins are on the north edge.
+The die is 436.32 x 429.84 um, larger than the plan's 425 um square by the partitions' final outline.
+
+The partition routes on M1 to M6 with its supply pins on M6 (M1 and M2 rails, M5 and M6 straps).
+The top routes signals on M1 to M7; M7 straps join the partitions' M6 pins, and an M8 and M9 mesh at a 25 um pitch carries the supply from the bumps, whose pitch is 50 um.
+
 Power
 -----
 
@@ -464,3 +500,89 @@ The top drives every partition input from a register and takes every partition o
      - out
      - 1
      - counter increments for the top's registers
+
+Partition port budgets
+----------------------
+
+The partition's port delays count from the mean clock arrival at its own registers (``at_mean_arrival clk``), which lies near 410 ps from the ``clk`` pin, in the middle of the 380 to 440 ps window.
+The top drives every partition input from a register and takes every partition output into a register, placed beside the partition's pins across the spine (at most 50 um of wire).
+Top registers see the clock at 330 to 380 ps, so relative to the partition's mean they stand 30 to 80 ps early.
+The figures below are at the slow corner for maximum delays and the fast corner for minimum delays, with 5% derates.
+
+.. list-table:: Input from a top register
+   :header-rows: 1
+
+   * - Term
+     - Setup (max)
+     - Hold (min)
+   * - launching clock against the partition's mean
+     - -30 ps (top flop at 380 ps)
+     - -80 ps (top flop at 330 ps)
+   * - clock to output of the top register
+     - 70 ps
+     - 15 ps
+   * - wire and buffer across the spine
+     - 50 ps
+     - 5 ps
+   * - derate on both
+     - 6 ps
+     - 0 ps
+   * - arrival at the partition pin
+     - 96 ps
+     - -60 ps
+   * - budget in the SDC and in signoff/cgp_quadrant.toml
+     - 250 ps
+     - -60 ps
+   * - left inside the partition, pin to first register, at 833.3 ps less 25 ps uncertainty, 20 ps setup and 30 ps skew to its earliest register
+     - 508 ps
+     - hold buffers for 60 ps plus the 30 ps to its latest register
+
+.. list-table:: Output into a top register
+   :header-rows: 1
+
+   * - Term
+     - Setup (max)
+     - Hold (min)
+   * - capturing clock against the partition's mean
+     - -80 ps (top flop at 330 ps)
+     - -30 ps (top flop at 380 ps)
+   * - setup or hold of the top register
+     - 25 ps
+     - 10 ps
+   * - wire and buffer across the spine
+     - 50 ps
+     - 5 ps
+   * - time the top needs after the pin, before the next edge at the partition's mean
+     - 155 ps
+     - data may change 25 ps before the partition's mean edge
+   * - budget in the SDC and in signoff/cgp_quadrant.toml
+     - 200 ps
+     - 0 ps
+   * - left inside the partition, from a registered output launched at most 30 ps after the mean, at 833.3 ps less 25 ps uncertainty
+     - 578 ps
+     - 8 ps beyond the top's need
+
+.. list-table:: Scan ports, shift at 5 ns
+   :header-rows: 1
+
+   * - Port
+     - Max
+     - Min
+   * - ``scan_en``, ``scan_in``: 2 ns at the top's pin, up to 500 ps across the die, less the partition's 410 ps mean
+     - 2500 ps (50% of the period)
+     - -250 ps (at least 160 ps of top wire and buffers from the pin)
+   * - ``scan_out``, into the top's lockup latch and chain segment
+     - 2500 ps (50% of the period)
+     - 0 ps
+
+.. list-table:: Static and clock ports
+   :header-rows: 1
+
+   * - Port
+     - Treatment
+   * - ``clk``
+     - clock, driven by BUFx2_ASAP7_75t_L like every input (``drive.sdc``, left out for the partition's views by ``set port_drivers 0``)
+   * - ``test_mode``
+     - case analysis in every mode (0 in func and mbist, 1 in shift and capture)
+   * - ``rst_n``
+     - registered twice at the top, so it has the budget of a functional input

@@ -19,7 +19,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: floorplan scan place floorplan-quadrant floorplan-top place-quadrant place-top \
+.PHONY: floorplan scan place floorplan-quadrant floorplan-top place-quadrant place-top check-placed-timing check-placed-timing-bad \
   check-floorplan check-floorplan-bad pictures early
 
 floorplan: floorplan-quadrant floorplan-top
@@ -92,3 +92,12 @@ $(TOP_PNR)/cgp_top_place.png: $(TOP_PNR)/3_place.odb scripts/layout_picture.tcl
 early: $(QUADRANT_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 	signoff run signoff/cgp_quadrant.toml --early $(QUADRANT_PNR)/3_place.def
 	signoff run signoff/cgp_top.toml --early $(TOP_PNR)/3_place.def
+
+# placed setup slack at SS, against the open items
+check-placed-timing: $(QUADRANT_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
+	python3 scripts/check_placed_timing.py --level cgp_quadrant=$(QUADRANT_PNR)/reports/place_timing.rpt \
+	  --level cgp_top=$(TOP_PNR)/reports/place_timing.rpt
+
+# the check must fail on a negative slack that no open item lists
+check-placed-timing-bad:
+	python3 scripts/check_placed_timing.py --level cgp_quadrant=tests/cases/placed_timing_negative.rpt; test $$? -eq 1

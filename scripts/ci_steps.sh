@@ -35,16 +35,18 @@ step signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench
 step signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
 
 # synthesis and the flow at full size, as far as it goes
-step synth make synth
-step place make place
+step synth make synth THREADS=8
+step place make place THREADS=8
 
 # constraints and taps on the placed databases
-step early_quadrant signoff run signoff/cgp_quadrant.toml --early build/cgp_quadrant/place/placed.def --out "$out/early_quadrant"
-step early_top signoff run signoff/cgp_top.toml --early build/cgp_top/place/placed.def --out "$out/early_top"
+step early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
+step early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
 
 # floorplan, scan and placed-timing targets
 step floorplan_check make check-floorplan
+step floorplan_check_fails_on_bad_input make check-floorplan-bad
 step placed_timing make check-placed-timing
+step placed_timing_fails_on_bad_input make check-placed-timing-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
