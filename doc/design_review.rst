@@ -78,7 +78,7 @@ Runs named ``bench:NAME`` are runs of the top-level testbench ``cgp_tb`` (``+tes
      - Open frames survive a table reload or BIST; after BIST a popped frame with entry stamp 0 counts the whole stamp as its duration.
      - high
      - A separate stack clear empties every stack; a BIST run ends with the same clear. The record clear leaves stacks alone.
-     - bench:interlock and bench:bist_axi
+     - bench:stacks (stack clear with open frames) and bench:bist_axi (BIST after traffic that leaves open frames)
    * - DR-14
      - An AXI4-Lite unfreeze and a TAP BIST start in the same cycle are both accepted, so BIST runs while links accept events.
      - high
