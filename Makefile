@@ -1,5 +1,6 @@
 # Reindeer-CGP build: synthesis, layout, checks and sign-off of cgp_quadrant and cgp_top
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 
 .PHONY: all test ci model signoff
 all: synth place

@@ -1,13 +1,28 @@
-# settings of the clock tree stage, which runs on the placed database after the scan chains are stitched
+# a buffer beside the clk pin drives a double-width M7 trunk north along the spine's centre line to the die
+# centre, where one buffer starts the register tree and another branches to the four partitions' clock pins.
+# The partitions' flops see the clock 380 to 440 ps after the pin and the top's own flops 330 to 380 ps
+# after it (times in ps, as in the constraints).
+set clock_latency_min 330
+set clock_latency_max 380
+set clock_skew_max 60
+set clock_partition_masters {cgp_quadrant}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_layers M6-M7
+set clock_trunk_inset 3.0
 
-# a double-width M7 trunk runs north from the clk pin on the spine's centre line and branches at the die
-# centre to the four partitions' clock pins, which it reaches about 150 ps after the pin; the top's own
-# flops, at both ends of the spine, take the clock 330 to 380 ps after the pin
-set clock_trunk_layers {M7}
-set partition_clock_latency 0.150
-set clock_latency_min 0.330
-set clock_latency_max 0.380
-set clock_skew_max 0.060
+# the lookup column stands on the die centre, so the centre buffers go beside it
+set clock_trunk_offset 12.0
+
+# tree cells and targets
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_target 50
+set clock_slew_target 60
+set clock_ndr_levels half
+set clock_estimate_layer M5
 
 # the lookup banks come off the clock net while the tree is built and are hung on the register tree after it
 set clock_macro_masters {fakeram_256x64}
+
+# hold at the slow corner, with room for the fast corner
+set hold_margin 20
