@@ -9,7 +9,7 @@ TOP_NETLIST ?= $(TOP_SYNTH)/cgp_top.v
 # the top sees the partition through the abstract of its latest layout
 QUADRANT_ABSTRACT ?= $(QUADRANT_PNR)/cgp_quadrant.lef
 
-FLOW_COMMON = $(wildcard flow/common/*.tcl)
+FLOW_COMMON = $(addprefix flow/common/,init.tcl procs.tcl platform.tcl floorplan.tcl)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -101,3 +101,78 @@ check-placed-timing: $(QUADRANT_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 # the check must fail on a negative slack that no open item lists
 check-placed-timing-bad:
 	python3 scripts/check_placed_timing.py --level cgp_quadrant=tests/cases/placed_timing_negative.rpt; test $$? -eq 1
+
+# scan chains stitched by location on the placed levels, the partition first
+.PHONY: stitch stitch-quadrant stitch-top scan-chains check-scan-chains-bad check-scan-shift check-scan-shift-bad
+stitch: stitch-quadrant stitch-top
+stitch-quadrant: $(QUADRANT_PNR)/3b_stitch.odb
+stitch-top: $(TOP_PNR)/3b_stitch.odb
+scan-chains: $(TOP_PNR)/scan_chains.json
+
+$(QUADRANT_PNR)/3b_stitch.odb: $(QUADRANT_PNR)/3_place.odb flow/common/scan_stitch.tcl
+	$(call layout_stage,cgp_quadrant,scan_stitch,$(QUADRANT_NETLIST),$(@D))
+	cat $(@D)/reports/scan_stitch.rpt
+
+$(TOP_PNR)/3b_stitch.odb: $(TOP_PNR)/3_place.odb $(QUADRANT_PNR)/3b_stitch.odb flow/common/scan_stitch.tcl
+	$(call layout_stage,cgp_top,scan_stitch,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
+	cat $(@D)/reports/scan_stitch.rpt
+
+# chain definitions, traced through both layouts of a stage from the stitch on
+SCAN_STAGE ?= 3b_stitch
+$(TOP_PNR)/scan_chains.json: $(QUADRANT_PNR)/$(SCAN_STAGE).odb $(TOP_PNR)/$(SCAN_STAGE).odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py --quadrant-def $(QUADRANT_PNR)/$(SCAN_STAGE).def --top-def $(TOP_PNR)/$(SCAN_STAGE).def \
+	  --output $@
+
+# the trace must fail where a lockup latch has lost its input
+check-scan-chains-bad: $(QUADRANT_PNR)/3b_stitch.odb $(TOP_PNR)/3b_stitch.odb
+	sed 's/ ( scan_lockup_chain5_entry D )//' $(TOP_PNR)/3b_stitch.def > $(TOP_PNR)/scan_chains_bad.def
+	python3 scripts/scan_chains.py --quadrant-def $(QUADRANT_PNR)/3b_stitch.def --top-def $(TOP_PNR)/scan_chains_bad.def \
+	  --output $(TOP_PNR)/scan_chains_bad.json; test $$? -eq 1
+
+# shift through every chain of the stitched netlists of both levels
+SCAN_SHIFT_DIR ?= build/scan_shift
+check-scan-shift: $(TOP_PNR)/scan_chains.json
+	tests/scan/run.py --top $(TOP_PNR)/$(SCAN_STAGE).v --quadrant $(QUADRANT_PNR)/$(SCAN_STAGE).v --chains $< \
+	  --work $(SCAN_SHIFT_DIR)/good
+
+# the shift must fail with one chain cut in the top's netlist
+check-scan-shift-bad: $(TOP_PNR)/scan_chains.json
+	tests/scan/run.py --top $(TOP_PNR)/$(SCAN_STAGE).v --quadrant $(QUADRANT_PNR)/$(SCAN_STAGE).v --chains $< \
+	  --work $(SCAN_SHIFT_DIR)/bad --cut-chain 37; test $$? -eq 1
+
+# clock tree, then global and detailed routing, partition first; the tree starts from the placed database
+# unless a stage between placement and the tree names its own
+QUADRANT_CTS_INPUT ?= $(QUADRANT_PNR)/3_place.odb
+TOP_CTS_INPUT ?= $(TOP_PNR)/3_place.odb
+
+.PHONY: cts route cts-quadrant cts-top route-quadrant route-top
+
+cts: cts-quadrant cts-top
+cts-quadrant: $(QUADRANT_PNR)/4_cts.odb
+cts-top: $(TOP_PNR)/4_cts.odb
+route: route-quadrant route-top
+route-quadrant: $(QUADRANT_PNR)/5_route.odb
+route-top: $(TOP_PNR)/5_route.odb
+
+$(QUADRANT_PNR)/4_cts.odb: export FLOW_INPUT_DB = $(abspath $(QUADRANT_CTS_INPUT))
+$(QUADRANT_PNR)/4_cts.odb: $(QUADRANT_CTS_INPUT) flow/common/clock.tcl flow/cgp_quadrant/clock.tcl
+	$(call layout_stage,cgp_quadrant,clock,$(QUADRANT_NETLIST),$(@D))
+	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
+
+$(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb flow/common/route.tcl
+	$(call layout_stage,cgp_quadrant,route,$(QUADRANT_NETLIST),$(@D))
+	cat $(@D)/reports/route_summary.rpt
+
+$(TOP_PNR)/4_cts.odb: export FLOW_INPUT_DB = $(abspath $(TOP_CTS_INPUT))
+$(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) flow/common/clock.tcl flow/cgp_top/clock.tcl
+	$(call layout_stage,cgp_top,clock,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
+	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
+
+$(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb flow/common/route.tcl
+	$(call layout_stage,cgp_top,route,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
+	cat $(@D)/reports/route_summary.rpt
+
+# setup and hold at SS after the clock tree, against the open items
+check-cts-timing: $(QUADRANT_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
+	python3 scripts/check_placed_timing.py --stage cts --level cgp_quadrant=$(QUADRANT_PNR)/reports/clock_timing.rpt \
+	  --level cgp_top=$(TOP_PNR)/reports/clock_timing.rpt

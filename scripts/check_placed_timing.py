@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Holds each placed level's setup slack at SS to zero, unless signoff/pending lists the miss.
+"""Holds each level's setup slack at SS, and its hold slack where the report has it, to zero,
+unless signoff/pending lists the miss.
 
-A level's miss is listed under the key placed_slack_LEVEL (no colon: the key is the
-project's own). A report without both figures fails.
+A level's miss is listed under the key STAGE_slack_LEVEL (placed_slack_cgp_top, say; no
+colon: the key is the project's own). A report without its setup figures fails.
 """
 
 import argparse
@@ -15,9 +16,10 @@ def read_figures(report):
     text = report.read_text()
     worst = re.search(r"^worst slack max (-?[0-9.]+)", text, re.M)
     total = re.search(r"^tns max (-?[0-9.]+)", text, re.M)
+    hold = re.search(r"^worst slack min (-?[0-9.]+)", text, re.M)
     if not worst or not total:
         return None
-    return float(worst.group(1)), float(total.group(1))
+    return float(worst.group(1)), float(total.group(1)), float(hold.group(1)) if hold else None
 
 
 def pending_keys(path):
@@ -34,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, help="LEVEL=REPORT")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="placed", help="placed or cts, the first word of the key")
     args = parser.parse_args()
 
     listed = pending_keys(Path(args.pending))
@@ -46,14 +49,17 @@ def main():
             print(f"FAIL {level}: no worst slack and TNS in {report}")
             failures += 1
             continue
-        worst, total = figures
-        key = f"placed_slack_{level}"
-        if worst >= 0:
-            print(f"PASS {level}: placed WNS {worst:+.1f} ps, TNS {total:.1f} ps")
+        worst, total, hold = figures
+        key = f"{args.stage}_slack_{level}"
+        text = f"{args.stage} setup WNS {worst:+.1f} ps, TNS {total:.1f} ps"
+        if hold is not None:
+            text += f", hold WNS {hold:+.1f} ps"
+        if worst >= 0 and (hold is None or hold >= 0):
+            print(f"PASS {level}: {text}")
         elif key in listed:
-            print(f"OPEN {level}: placed WNS {worst:+.1f} ps, TNS {total:.1f} ps, listed as {key}")
+            print(f"OPEN {level}: {text}, listed as {key}")
         else:
-            print(f"FAIL {level}: placed WNS {worst:+.1f} ps, TNS {total:.1f} ps, not listed in {args.pending}")
+            print(f"FAIL {level}: {text}, not listed in {args.pending}")
             failures += 1
     return 1 if failures else 0
 

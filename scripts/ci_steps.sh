@@ -48,6 +48,15 @@ step floorplan_check_fails_on_bad_input make check-floorplan-bad
 step placed_timing make check-placed-timing
 step placed_timing_fails_on_bad_input make check-placed-timing-bad
 
+# scan chains stitched on the placed levels, traced and shifted
+step scan_stitch make stitch scan-chains THREADS=8
+step scan_chains_fail_on_bad_input make check-scan-chains-bad
+step scan_shift make check-scan-shift
+
+# clock trees from the placed levels; routing joins once a level routes clean
+step cts make cts THREADS=8
+step cts_timing make check-cts-timing
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
