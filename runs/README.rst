@@ -82,4 +82,70 @@ Cells are standard cells in the placed DEF, without taps and macros; synthesis c
      - 94%; die 436.32 x 429.84 um
      - top_placement.rst
 
+Later rows use the partition's tree from the partition's clock pin and the top's from the ``clk`` pin; hold is at SS with a 20 ps repair margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Record
+   * - q-cts-1
+     - 24d5b05 RTL, tree stage of this landing
+     - cgp_quadrant
+     - clock tree
+     - +12.6
+     - 0
+     - +24.3
+     - not routed
+     - not routed
+     - clock_and_route.rst
+   * - q-route-1
+     - as q-cts-1
+     - cgp_quadrant
+     - detailed route, not clean
+     - -17.8 (global route)
+     - -0.09
+     - +30.9
+     - none against the real tracks
+     - 2,858
+     - clock_and_route.rst
+   * - t-cts-1
+     - as q-cts-1
+     - cgp_top
+     - clock tree
+     - +2.4
+     - 0
+     - +19.2
+     - not routed
+     - not routed
+     - clock_and_route.rst
+   * - t-route-1
+     - as q-cts-1, earlier trunk
+     - cgp_top
+     - detailed route, stopped
+     - -11.8 (global route)
+     - -0.02
+     - +21.6
+     - none against the real tracks
+     - 9 to 61 when stopped
+     - clock_and_route.rst
+   * - q-cts-stitched, t-cts-stitched
+     - as q-cts-1, on the stitched layouts
+     - both
+     - clock tree
+     - -310.8 and -104.7
+     - -4.07 and -0.20
+     - +9.7 and +13.1
+     - not routed
+     - not routed
+     - clock_and_route.rst
+
 The layout pictures of the placed levels are layout_top_place.png and layout_quadrant_place.png, from run t-place-4 and q-place-2 (``make pictures``).

@@ -50,3 +50,14 @@ The partition's violations all lie at the pin edges of the eight record banks in
 The mirrored record banks route clean, so the cause is taken to be the supply straps over the pin edge of the R0 banks, and the next floorplan moves the straps or gives those banks the mirrored orientation.
 At the top, the four branch buffers to the partitions' clock pins put the pins near 366 to 425 ps, which would place the partition flops near 600 to 660 ps against the 380 to 440 ps window; the top has no timing view of the partition yet, and the estimate routes around its obstruction.
 Neither level is routed, so CI runs the flow through the clock tree and not further.
+
+Trees on the stitched layouts
+-----------------------------
+
+Runs q-cts-stitched and t-cts-stitched built the same trees on the layouts with stitched scan chains.
+Setup at SS fell to -310.8 ps in the partition and -104.7 ps at the top::
+
+  scan_lockup_chain12_exit (negative level-sensitive latch clocked by clk) -> scan_out[12] (output port)   -310.789
+
+The partition's exit latches open on the falling edge, so in the func mode each ``scan_out`` path has half a cycle against a port budget written for a flop, and the stitch stage leaves scan wires of up to 417 um at the top without repair.
+The tree stage therefore still starts from the unstitched placement, and the next step is a port budget for ``scan_out`` that follows the latch, and repair after stitching.
