@@ -33,6 +33,8 @@ step stack_unit_tests tests/stack_unit/run.sh
 # specification checks of the sign-off tool: lock, design and bench
 step signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
 step signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
+step signoff_top_coverage_mutants signoff run signoff/cgp_top.toml -j 8 --only coverage,mutants --out "$out/signoff_top_coverage_mutants"
+step signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 8 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants"
 
 # synthesis and the flow at full size, as far as it goes
 step synth make synth THREADS=8

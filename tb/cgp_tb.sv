@@ -226,7 +226,14 @@ module cgp_tb;
         trace_valid[q] <= 1'b0;
     end
 
-    assert property (@(posedge clk) cycle > 1 && !rst_n && $past(!rst_n) |-> !trace_ready[q])
+    // ready must fall with rst_n itself, without a clock edge. The first edge
+    // is skipped, since the flops hold no value before the first reset acts.
+    always @(negedge rst_n) begin
+      #0.001;
+      if (cycle > 0 && trace_ready[q] !== 1'b0)
+        fail($sformatf("link %0d ready did not fall with rst_n", q));
+    end
+    assert property (@(posedge clk) cycle > 0 && !rst_n |-> !trace_ready[q])
       else fail($sformatf("link %0d ready in rst_n", q));
     assert property (@(posedge clk) reset_seen && rst_n |-> !$isunknown(trace_ready[q]))
       else fail($sformatf("link %0d ready unknown", q));
@@ -261,10 +268,8 @@ module cgp_tb;
     @(posedge clk);
     #(SKEW);
     rst_n = 1'b0;
-    @(posedge clk);
-    #(SKEW);
     links_may_accept = 1'b0;
-    repeat (length - 1)
+    repeat (length)
       @(posedge clk);
     #(SKEW);
     rst_n = 1'b1;
@@ -454,16 +459,20 @@ module cgp_tb;
     end
   endtask
 
-  task automatic bring_up(cgp_tb_table image);
+  // after rst_n the stacks must already be empty, so the stack clear can be left out
+  task automatic bring_up(cgp_tb_table image, input logic clear_stacks = 1'b1);
     logic [31:0] status;
     wait_not_busy(status);
     if (!status[STATUS_FROZEN])
       fail("engine not frozen before the table load");
+    expect_no_bist_result();
     load_table(image, 1'b0);
     command(CMD_RECORD_CLEAR, RESP_OKAY);
     wait_not_busy(status);
-    command(CMD_STACK_CLEAR, RESP_OKAY);
-    wait_not_busy(status);
+    if (clear_stacks) begin
+      command(CMD_STACK_CLEAR, RESP_OKAY);
+      wait_not_busy(status);
+    end
     command(CMD_UNFREEZE, RESP_OKAY);
   endtask
 

@@ -92,9 +92,11 @@ module cgp_tb_axi
   // last handshake, never in the time step of a clock edge
   localparam realtime SKEW = 0.1;
 
+  // bready and rready stay low for up to three cycles of a waiting response
   task automatic serve_write(input logic [19:0] address, input logic [31:0] data, output int response);
     logic address_done;
     logic data_done;
+    int hold;
     response = RESP_NONE;
     #(SKEW);
     noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
@@ -129,10 +131,22 @@ module cgp_tb_axi
       if (data_done)
         wvalid = 1'b0;
     end
+    hold = int'(noise[9:8]);
+    bready = (hold == 0);
     do begin
       @(posedge aclk);
-      if (!aresetn)
+      if (!aresetn) begin
+        #(SKEW);
+        bready = 1'b1;
         return;
+      end
+      if (bvalid && !bready) begin
+        hold--;
+        if (hold == 0) begin
+          #(SKEW);
+          bready = 1'b1;
+        end
+      end
     end while (!(bvalid && bready));
     response = int'(bresp);
     response_cycle = cycle;
@@ -140,6 +154,7 @@ module cgp_tb_axi
   endtask
 
   task automatic serve_read(input logic [19:0] address, output logic [31:0] data, output int response);
+    int hold;
     response = RESP_NONE;
     data = 32'd0;
     #(SKEW);
@@ -161,10 +176,22 @@ module cgp_tb_axi
     check_clk_reset();
     #(SKEW);
     arvalid = 1'b0;
+    hold = int'(noise[9:8]);
+    rready = (hold == 0);
     do begin
       @(posedge aclk);
-      if (!aresetn)
+      if (!aresetn) begin
+        #(SKEW);
+        rready = 1'b1;
         return;
+      end
+      if (rvalid && !rready) begin
+        hold--;
+        if (hold == 0) begin
+          #(SKEW);
+          rready = 1'b1;
+        end
+      end
     end while (!(rvalid && rready));
     data = rdata;
     response = int'(rresp);

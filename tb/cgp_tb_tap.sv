@@ -45,7 +45,15 @@ module cgp_tb_tap
   always @(posedge tck)
     edges <= edges + 1;
 
-  assert property (@(posedge tck) edges > 1 && !trst_n && $past(!trst_n) |-> !tdo_en)
+  always @(negedge trst_n) begin
+    #0.001;
+    if (edges > 0 && tdo_en !== 1'b0) begin
+      $display("ERROR tdo_en did not fall with trst_n");
+      protocol_errors++;
+    end
+  end
+
+  assert property (@(posedge tck) edges > 0 && !trst_n |-> !tdo_en)
     else begin
       $display("ERROR tdo_en high in trst_n");
       protocol_errors++;
@@ -92,8 +100,11 @@ module cgp_tb_tap
 
   // from run-test/idle through the shift state and back; the extra low time
   // before update lets a test place the update edge against clk
+  // a pause after bit pause_at goes through Exit1, Pause and Exit2 and comes
+  // back to the shift state, or goes on to Update after the last bit; a
+  // length of zero leaves Capture for Exit1 at once
   task automatic serve_shift(input logic instruction, input int length, input logic [63:0] data_in,
-                             output logic [63:0] data_out, input int update_delay_ps);
+                             output logic [63:0] data_out, input int update_delay_ps, input int pause_at);
     data_out = 64'd0;
     if (at_reset)
       serve_step(1'b0, 1'b0);
@@ -101,13 +112,20 @@ module cgp_tb_tap
     if (instruction)
       serve_step(1'b1, 1'b0);
     serve_step(1'b0, 1'b0);
-    serve_step(1'b0, 1'b0);
+    serve_step(length == 0, 1'b0);
     for (int i = 0; i < length && !abort; i++) begin
-      serve_step(i == length - 1, data_in[i]);
+      serve_step(i == length - 1 || i == pause_at, data_in[i]);
       data_out[i] = tdo;
       if (tdo_en !== 1'b1 && !abort && trst_n) begin
         $display("ERROR tdo_en low in shift at bit %0d", i);
         protocol_errors++;
+      end
+      if (i == pause_at) begin
+        serve_step(1'b0, 1'b0);
+        serve_step(1'b0, 1'b0);
+        serve_step(1'b1, 1'b0);
+        if (i != length - 1)
+          serve_step(1'b0, 1'b0);
       end
     end
     if (abort)
@@ -139,6 +157,7 @@ module cgp_tb_tap
   int          request_length = 0;
   logic [63:0] request_in = 64'd0;
   int          request_delay_ps = 0;
+  int          request_pause_at = -1;
   logic [63:0] result_out = 64'd0;
   int          requests = 0;
   int          served = 0;
@@ -151,7 +170,8 @@ module cgp_tb_tap
         OP_STEP_NOW: serve_step_now(request_mode, request_data);
         OP_RESET: serve_reset_by_tms();
         OP_IDLE: serve_idle(request_length);
-        default: serve_shift(request_instruction, request_length, request_in, result_out, request_delay_ps);
+        default: serve_shift(request_instruction, request_length, request_in, result_out, request_delay_ps,
+                             request_pause_at);
       endcase
       served++;
     end
@@ -190,11 +210,17 @@ module cgp_tb_tap
 
   task automatic shift(input logic instruction, input int length, input logic [63:0] data_in,
                        output logic [63:0] data_out, input int update_delay_ps);
+    shift_paused(instruction, length, data_in, data_out, update_delay_ps, -1);
+  endtask
+
+  task automatic shift_paused(input logic instruction, input int length, input logic [63:0] data_in,
+                              output logic [63:0] data_out, input int update_delay_ps, input int pause_at);
     wait (requests == served);
     request_instruction = instruction;
     request_length = length;
     request_in = data_in;
     request_delay_ps = update_delay_ps;
+    request_pause_at = pause_at;
     request(OP_SHIFT);
     data_out = result_out;
   endtask

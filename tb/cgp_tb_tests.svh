@@ -34,6 +34,7 @@
     read_status(status);
     if (!status[STATUS_FROZEN] || status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
       fail($sformatf("STATUS %08h after rst_n", status));
+    expect_no_bist_result();
   endtask
 
   // small tables with every key in a chosen bank
@@ -143,16 +144,98 @@
     image.load();
   endtask
 
+  // another address of the same group and base slot under one selector;
+  // the hashes are linear, so the difference is a random vector of the null
+  // space of the group masks and the selector's base masks
+  function automatic logic [47:0] colliding_address(input logic [47:0] address, input logic [1:0] selector);
+    logic [SLOT_BITS*KEY_BITS-1:0] masks;
+    logic [47:0] rows [GROUP_BITS + SLOT_BITS];
+    int pivot [GROUP_BITS + SLOT_BITS];
+    int count;
+    logic [47:0] delta;
+    case (selector)
+      2'd0: masks = BASE0_MASKS;
+      2'd1: masks = BASE1_MASKS;
+      2'd2: masks = BASE2_MASKS;
+      default: masks = BASE3_MASKS;
+    endcase
+    for (int j = 0; j < GROUP_BITS; j++)
+      rows[j] = GROUP_MASKS[j*KEY_BITS +: 48];
+    for (int j = 0; j < SLOT_BITS; j++)
+      rows[GROUP_BITS + j] = masks[j*KEY_BITS +: 48];
+
+    // reduced row echelon form over GF(2)
+    count = 0;
+    for (int column = 0; column < 48 && count < GROUP_BITS + SLOT_BITS; column++) begin
+      int found;
+      logic [47:0] row;
+      found = -1;
+      for (int r = count; r < GROUP_BITS + SLOT_BITS; r++)
+        if (found < 0 && rows[r][column])
+          found = r;
+      if (found < 0)
+        continue;
+      row = rows[found];
+      rows[found] = rows[count];
+      rows[count] = row;
+      for (int r = 0; r < GROUP_BITS + SLOT_BITS; r++)
+        if (r != count && rows[r][column])
+          rows[r] = rows[r] ^ rows[count];
+      pivot[count] = column;
+      count++;
+    end
+
+    // random free bits, and each pivot bit from its row
+    do begin
+      delta = 48'(rng.next());
+      for (int r = 0; r < count; r++)
+        delta[pivot[r]] = 1'b0;
+      for (int r = 0; r < count; r++)
+        delta[pivot[r]] = ^(rows[r] & delta);
+    end while (delta == 48'd0);
+    return address ^ delta;
+  endfunction
+
+  // a group of n + 1 keys whose first key shares its slot with another key
+  // under each selector below n, so that only selector n can place it
+  task automatic add_selector_group(cgp_tb_table image, input logic kind, input int selector,
+                                    input logic [47:0] first, inout logic [47:0] addresses [$]);
+    image.add(kind, first, 9'(1 + rng.below(IDS - 1)));
+    addresses.push_back(first);
+    for (int s = 0; s < selector; s++) begin
+      logic [47:0] other;
+      other = colliding_address(first, 2'(s));
+      if (group_index(make_key(kind, other)) != group_index(make_key(kind, first))
+          || base_slot(2'(s), make_key(kind, other)) != base_slot(2'(s), make_key(kind, first)))
+        fail("colliding key not in the group and slot of its partner");
+      image.add(kind, other, 9'(1 + rng.below(IDS - 1)));
+      addresses.push_back(other);
+    end
+  endtask
+
   task automatic test_random();
     cgp_tb_table image;
     logic [47:0] functions [$];
     logic [47:0] sites [$];
+    logic [47:0] leaders [$];
     int events;
     longint total;
     longint rate;
     events = 1200;
     void'($value$plusargs("events=%d", events));
     random_key_table(image, functions, sites, 24, 6);
+    for (int selector = 1; selector < 4; selector++) begin
+      leaders.push_back(random_address());
+      add_selector_group(image, 1'b0, selector, leaders[$], functions);
+    end
+    for (int selector = 1; selector < 4; selector++) begin
+      leaders.push_back(random_address());
+      add_selector_group(image, 1'b1, selector, leaders[$], sites);
+    end
+    image.load();
+    foreach (leaders[i])
+      $display("group of %0d keys placed with selector %0d", i % 3 + 2,
+               image.group_entry[group_index(make_key(1'(i / 3), leaders[i]))][12:11]);
     bring_up(image);
 
     reset_counts();
@@ -256,6 +339,82 @@
     traffic.add(0, KIND_CALL, 9, functions[1], sites[1], 3);
     traffic.add(0, KIND_RETURN, 9, 48'd0, 48'd0, 3);
     freeze_and_check(1'b0);
+
+    // every core of every link around the frame cache, then every counter
+    // of every partition past 1,024
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++)
+      add_deep_cores(q, 1600, functions, sites);
+    freeze_and_check(1'b0);
+    command(CMD_UNFREEZE, RESP_OKAY);
+    for (int q = 0; q < LINKS; q++) begin
+      add_counter_traffic(q, 15, 1100, functions, sites);
+      for (int c = 0; c < CORES - 1; c++) begin
+        for (int i = 0; i < 130; i++)
+          traffic.add(q, KIND_CALL, c, functions[i % 8], sites[(i + c) % 8], 1);
+        for (int i = 0; i < 130; i++)
+          traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 1);
+      end
+    end
+    freeze_and_check(1'b0);
+
+    // the last event before each freeze spills a frame into one stack bank
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [31:0] status;
+      command(CMD_UNFREEZE, RESP_OKAY);
+      for (int q = 0; q < LINKS; q++)
+        for (int i = 0; i < 6; i++)
+          traffic.add(q, KIND_CALL, 2 * bank + q % 2, functions[i], sites[i], 2);
+      wait_links_drained();
+      command(CMD_FREEZE, RESP_OKAY);
+      wait_frozen(status);
+      command(CMD_UNFREEZE, RESP_OKAY);
+      for (int q = 0; q < LINKS; q++)
+        for (int i = 0; i < 6; i++)
+          traffic.add(q, KIND_RETURN, 2 * bank + q % 2, 48'd0, 48'd0, 2);
+      freeze_and_check(1'b1);
+    end
+  endtask
+
+  // random pushes and pops over all cores, each kept between depth 0 and 12
+  task automatic add_deep_cores(input int q, input int events, input logic [47:0] functions [$],
+                                input logic [47:0] sites [$]);
+    int depths [CORES];
+    foreach (depths[c])
+      depths[c] = 0;
+    for (int i = 0; i < events; i++) begin
+      int core;
+      core = rng.below(CORES);
+      if (depths[core] == 0 || (depths[core] < 12 && rng.below(100) < 55)) begin
+        traffic.add(q, rng.below(6) == 0 ? KIND_EXC_ENTRY : KIND_CALL, core, functions[rng.below(functions.size())],
+                    sites[rng.below(sites.size())], 1 + rng.below(4));
+        depths[core]++;
+      end else begin
+        traffic.add(q, rng.below(6) == 0 ? KIND_EXC_RETURN : KIND_RETURN, core, 48'd0, 48'd0, 1 + rng.below(4));
+        depths[core]--;
+      end
+    end
+    foreach (depths[c])
+      repeat (depths[c])
+        traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 2);
+  endtask
+
+  // count mismatches, underflows, reserved kinds and dropped pushes with
+  // their returns on one core
+  task automatic add_counter_traffic(input int q, input int core, input int count, input logic [47:0] functions [$],
+                                     input logic [47:0] sites [$]);
+    for (int i = 0; i < count; i++) begin
+      traffic.add(q, KIND_EXC_ENTRY, core, functions[i % functions.size()], sites[i % sites.size()], 2);
+      traffic.add(q, KIND_RETURN, core, 48'd0, 48'd0, 2);
+    end
+    for (int i = 0; i < count; i++) begin
+      traffic.add(q, KIND_RETURN, core, 48'd0, 48'd0, 1);
+      traffic.add(q, 3'(4 + i % 4), core, 48'(rng.next()), 48'(rng.next()), 1);
+    end
+    for (int i = 0; i < 128 + count; i++)
+      traffic.add(q, KIND_CALL, core, functions[i % functions.size()], sites[(i + 1) % sites.size()], 1);
+    for (int i = 0; i < 128 + count; i++)
+      traffic.add(q, KIND_RETURN, core, 48'd0, 48'd0, 1);
   endtask
 
   task automatic test_tables();
@@ -301,17 +460,17 @@
     wait_not_busy(status);
     command(CMD_UNFREEZE, RESP_OKAY);
 
-    // every function key i is called from site key 5i mod 511 on link i mod 4
-    for (int i = 0; i < 511; i += 4 * CORES) begin
-      for (int q = 0; q < LINKS; q++) begin
+    // link q calls every function key i from site key 5i + q mod 511, so
+    // every key of both kinds is looked up on every link
+    for (int q = 0; q < LINKS; q++)
+      for (int i = 0; i < 511; i += CORES) begin
         for (int c = 0; c < CORES; c++)
-          if (i + 4 * c + q < 511)
-            traffic.add(q, KIND_CALL, c, functions[i + 4 * c + q], sites[(5 * (i + 4 * c + q)) % 511], 9);
+          if (i + c < 511)
+            traffic.add(q, KIND_CALL, c, functions[i + c], sites[(5 * (i + c) + q) % 511], 9);
         for (int c = 0; c < CORES; c++)
-          if (i + 4 * c + q < 511)
+          if (i + c < 511)
             traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 9);
       end
-    end
     for (int i = 0; i < 24; i++) begin
       traffic.add(i % 4, KIND_CALL, 0, i % 2 == 0 ? missing[i] : functions[i], i % 3 == 0 ? sites[i] : missing[24 + i], 9);
       traffic.add(i % 4, KIND_RETURN, 0, 48'd0, 48'd0, 9);
@@ -374,7 +533,7 @@
                 image.key_kind[k] ? image.key_address[k] : sites[i], 5);
       traffic.add(i % 4, KIND_RETURN, 2, 48'd0, 48'd0, 5);
     end
-    freeze_and_check(1'b0);
+    freeze_and_check(1'b1);
     if (model.lookup(1'b0, image.key_address[omitted]) != 9'd0)
       fail("omitted key still in the reference table");
   endtask
@@ -673,12 +832,10 @@
     join
     wait_not_busy(status);
     check_counters();
-    load_table(image, 1'b0);
-    command(CMD_RECORD_CLEAR, RESP_OKAY);
-    wait_not_busy(status);
-    command(CMD_STACK_CLEAR, RESP_OKAY);
-    wait_not_busy(status);
-    command(CMD_UNFREEZE, RESP_OKAY);
+    bring_up(image, 1'b0);
+    for (int q = 0; q < LINKS; q++)
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 2);
     freeze_and_check(1'b0);
 
     // aresetn alone with a read outstanding
@@ -716,9 +873,18 @@
         u_tap.abort = 1'b1;
         pulse_trst_n(2);
         u_tap.abort = 1'b0;
-        u_tap.step_now(1'b0, 1'b0);
+        tap_release_steps(1'b0, 1'b1);
+        u_tap.step(1'b0, 1'b0);
       end
     join
+    tap_expect_idcode();
+
+    // a second trst_n whose ignored edges would reach run-test/idle, so a
+    // controller that followed tms before the third edge leaves it there
+    pulse_trst_n(2);
+    tap_release_steps(1'b0, 1'b0);
+    u_tap.step(1'b1, 1'b0);
+    u_tap.step(1'b0, 1'b0);
     tap_expect_idcode();
     freeze_and_check(1'b0);
 
@@ -746,6 +912,26 @@
       join
     end
 
+    // rst_n falling in each clk cycle between the request and its address handshake
+    for (int offset = 0; offset < 6; offset++)
+      fork
+        begin
+          if (offset % 2 == 0)
+            u_axi.read(REG_IDENT, data, response);
+          else
+            u_axi.write(REG_COMMAND, CMD_FREEZE, response);
+          if (response != RESP_OKAY && response != RESP_SLVERR)
+            fail($sformatf("offset %0d: response %0d with rst_n before the handshake", offset, response));
+          if (offset % 2 == 0 && response == RESP_OKAY && data != IDENT_VALUE)
+            fail($sformatf("offset %0d: IDENT %08h", offset, data));
+        end
+        begin
+          repeat (offset)
+            @(posedge clk);
+          pulse_rst_n(16);
+        end
+      join
+
     // rst_n rising in each clk cycle of a waiting access
     for (int offset = 0; offset < 4; offset++)
       fork
@@ -756,12 +942,23 @@
           reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
         end
       join
-    pulse_rst_n(16);
-    expect_engine_reset_status();
+    // open frames and overflow depths on every core, gone after rst_n
     wait_not_busy(status);
     bring_up(image);
     for (int q = 0; q < LINKS; q++)
+      for (int c = 0; c < CORES; c++)
+        repeat (128 + c)
+          traffic.add(q, KIND_CALL, c, data_functions[c % 8], data_sites[c % 8], 1);
+    wait_links_drained();
+    pulse_rst_n(16);
+    expect_engine_reset_status();
+    wait_not_busy(status);
+    bring_up(image, 1'b0);
+    for (int q = 0; q < LINKS; q++) begin
+      for (int c = 0; c < CORES; c++)
+        traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 1);
       add_random_traffic(q, 100, data_functions, data_sites);
+    end
     freeze_and_check(1'b0);
   endtask
 
@@ -772,7 +969,7 @@
     expect_engine_reset_status();
     tap_expect_idcode_from_reset();
     random_key_table(image, data_functions, data_sites, 8, 2);
-    bring_up(image);
+    bring_up(image, 1'b0);
     for (int q = 0; q < LINKS; q++)
       add_random_traffic(q, 200, data_functions, data_sites);
     freeze_and_check(1'b0);
@@ -791,20 +988,35 @@
     reg_expect(REG_IDENT, MAX32, IDENT_VALUE);
     tap_expect_idcode_from_reset();
     expect_engine_reset_status();
-    bring_up(image);
+    bring_up(image, 1'b0);
     for (int q = 0; q < LINKS; q++)
       add_random_traffic(q, 200, data_functions, data_sites);
     freeze_and_check(1'b0);
   endtask
 
-  // from test-logic-reset straight to the idcode register
-  // the resets test presents its first access in the first cycle; here
-  // test-logic-reset is held for two more cycles
+  // tms at the first two rising tck edges after trst_n, which the
+  // controller must ignore
+  task automatic tap_release_steps(input logic first, input logic second);
+    u_tap.step_now(first, 1'b0);
+    u_tap.step(second, 1'b0);
+  endtask
+
+  // from test-logic-reset straight to the idcode register; unlike the resets
+  // test, which enters run-test/idle at the third edge, this holds
+  // test-logic-reset until the fourth
   task automatic tap_expect_idcode_from_reset();
     u_tap.step(1'b1, 1'b0);
     u_tap.step(1'b1, 1'b0);
     u_tap.step(1'b0, 1'b0);
     tap_expect_idcode();
+  endtask
+
+  task automatic expect_no_bist_result();
+    reg_expect(REG_STATUS, 32'h30, 32'd0);
+    reg_expect(REG_BIST_RESULT, 32'h1f, 32'd0);
+    for (int n = 0; n < LINKS; n++)
+      reg_expect(REG_BIST_MAP + 20'(4 * n), 32'h00ff_ffff, 32'd0);
+    reg_expect(REG_BIST_MAP_TOP, 32'hff, 32'd0);
   endtask
 
   task automatic bist_check_result();
@@ -914,6 +1126,27 @@
     tap_expect_idcode();
     u_tap.idle(3);
 
+    // pauses in both shift states, before the last bit and after it
+    u_tap.shift_paused(1'b1, 4, 64'(IR_IDCODE), data_out, 0, 1);
+    if (data_out[3:0] != 4'b0001)
+      fail($sformatf("instruction register captured %04b around a pause", data_out[3:0]));
+    u_tap.shift_paused(1'b0, 32, 64'd0, data_out, 0, 13);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE %08h around a pause", data_out[31:0]));
+    u_tap.shift_paused(1'b1, 4, 64'(IR_BYPASS), data_out, 0, 3);
+    pattern = rng.next();
+    u_tap.shift_paused(1'b0, 12, pattern, data_out, 0, 11);
+    if (data_out[11:0] != {pattern[10:0], 1'b0})
+      fail($sformatf("BYPASS shifted %03h for %03h after paused updates", data_out[11:0], pattern[11:0]));
+    u_tap.shift(1'b0, 0, 64'd0, data_out, 0);
+    u_tap.shift_dr(12, pattern, data_out);
+    if (data_out[11:0] != {pattern[10:0], 1'b0})
+      fail($sformatf("BYPASS shifted %03h for %03h after an empty scan", data_out[11:0], pattern[11:0]));
+
+    // an empty instruction scan updates with the captured 0b0001
+    u_tap.shift(1'b1, 0, 64'd0, data_out, 0);
+    tap_expect_idcode();
+
     // a start while the engine runs is refused
     random_key_table(image, data_functions, data_sites, 8, 0);
     bring_up(image);
@@ -973,23 +1206,80 @@
           traffic.add(q, pattern[i], 5, bank_functions[q][(i + r) % 4], bank_sites[q][i % 4], 3);
     wait_links_drained();
 
-    // two cores of one stack bank, interleaved across spills and fills
-    for (int q = 0; q < LINKS; q++) begin
-      int depths [2];
-      depths = '{0, 0};
-      for (int i = 0; i < 300; i++) begin
-        int side;
-        side = i % 2;
-        if (depths[side] < 2 || (depths[side] < 14 && rng.below(100) < 55)) begin
-          traffic.add(q, KIND_CALL, 2 * q + side, bank_functions[q][rng.below(4)], bank_sites[q][rng.below(4)], 7);
-          depths[side]++;
-        end else begin
-          traffic.add(q, KIND_RETURN, 2 * q + side, 48'd0, 48'd0, 7);
-          depths[side]--;
+    // the two cores of each stack bank, interleaved across spills and fills
+    for (int q = 0; q < LINKS; q++)
+      for (int pair = 0; pair < 8; pair++) begin
+        int bank;
+        int depths [2];
+        bank = (q + pair) % 8;
+        depths = '{0, 0};
+        for (int i = 0; i < 300; i++) begin
+          int side;
+          side = i % 2;
+          if (depths[side] < 2 || (depths[side] < 14 && rng.below(100) < 55)) begin
+            traffic.add(q, KIND_CALL, 2 * bank + side, bank_functions[q][rng.below(4)], bank_sites[q][rng.below(4)], 7);
+            depths[side]++;
+          end else begin
+            traffic.add(q, KIND_RETURN, 2 * bank + side, 48'd0, 48'd0, 7);
+            depths[side]--;
+          end
         end
+        foreach (depths[side])
+          repeat (depths[side])
+            traffic.add(q, KIND_RETURN, 2 * bank + side, 48'd0, 48'd0, 7);
       end
-    end
     wait_links_drained();
+
+    // the same with a random core of the pair and depths across the cache size
+    for (int q = 0; q < LINKS; q++)
+      for (int pair = 0; pair < 8; pair++) begin
+        int bank;
+        int depths [2];
+        bank = (q + pair) % 8;
+        depths = '{0, 0};
+        for (int i = 0; i < 400; i++) begin
+          int side;
+          side = rng.below(2);
+          if (depths[side] == 0 || (depths[side] < 7 && rng.below(100) < 50)) begin
+            traffic.add(q, KIND_CALL, 2 * bank + side, bank_functions[q][rng.below(4)], bank_sites[q][rng.below(4)], 3);
+            depths[side]++;
+          end else begin
+            traffic.add(q, KIND_RETURN, 2 * bank + side, 48'd0, 48'd0, 3);
+            depths[side]--;
+          end
+        end
+        foreach (depths[side])
+          repeat (depths[side])
+            traffic.add(q, KIND_RETURN, 2 * bank + side, 48'd0, 48'd0, 3);
+      end
+    wait_links_drained();
+
+    // the returns above wait for fills, so the design's own queues are left
+    // to empty before a rate is measured
+    repeat (100)
+      @(posedge clk);
+
+    // calls that spill, one a cycle, into each stack bank in turn
+    reset_counts();
+    window_length = 96;
+    window_armed = 1'b1;
+    for (int q = 0; q < LINKS; q++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int i = 0; i < 12; i++)
+          traffic.add(q, KIND_CALL, 2 * bank + i % 2, bank_functions[q][i % 4], bank_sites[q][i % 4], 1);
+    wait_links_drained();
+    for (int q = 0; q < LINKS; q++) begin
+      $display("link %0d accepted %0d spilling calls in %0d cycles", q, window_count[q], window_length);
+      if (window_count[q] < window_length - 2)
+        fail($sformatf("link %0d below one event a cycle with spills", q));
+    end
+    for (int q = 0; q < LINKS; q++)
+      for (int c = 0; c < CORES; c++)
+        repeat (6)
+          traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 1);
+    wait_links_drained();
+    repeat (100)
+      @(posedge clk);
 
     // four links calling one function from one site
     reset_counts();
