@@ -283,6 +283,7 @@ Registers
 Addresses are byte addresses of 32-bit registers.
 Every access is a full word: ``s_axil_wstrb`` and the protection inputs are ignored, and bits 1:0 of the address are ignored.
 Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an unmapped address.
+A read answered with SLVERR or DECERR returns zero data.
 Software must not rely on the values of reserved bits.
 
 .. list-table::
