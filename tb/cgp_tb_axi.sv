@@ -197,6 +197,12 @@ module cgp_tb_axi
     response = int'(rresp);
     response_cycle = cycle;
     reads++;
+
+    // error responses carry zero data
+    if ((response == RESP_SLVERR || response == RESP_DECERR) && data !== 32'd0) begin
+      $display("ERROR cycle %0d read %05h answered %0d with data %08h", cycle, address, response, data);
+      protocol_errors++;
+    end
   endtask
 
   // one transaction at a time from a single process, which keeps the

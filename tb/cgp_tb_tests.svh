@@ -623,8 +623,20 @@
 
   task automatic expect_unmapped();
     logic [31:0] data;
-    logic [19:0] addresses [8];
+    logic [19:0] addresses [$];
     addresses = '{20'h00028, 20'h0003c, 20'h00080, 20'h00ffc, 20'h01200, 20'h03ffc, 20'h10000, 20'h7fffc};
+
+    // words 6 and 7 of function slots, and the gaps after the record windows
+    addresses.push_back(func_address(0, 0, 6));
+    addresses.push_back(func_address(1, 1 + rng.below(IDS - 1), 7));
+    addresses.push_back(func_address(2, rng.below(IDS), 6));
+    addresses.push_back(func_address(3, IDS - 1, 7));
+    for (int n = 0; n < LINKS; n += 3) begin
+      addresses.push_back(func_address(n, IDS, 0));
+      addresses.push_back(site_address(n, 0, 0) - 20'd4);
+      addresses.push_back(site_address(n, IDS, 0));
+      addresses.push_back(site_address(n, 0, 0) + 20'h0fffc);
+    end
     foreach (addresses[i]) begin
       reg_read(addresses[i], data, RESP_DECERR);
       reg_write(addresses[i], 32'hffff_ffff, RESP_DECERR);
@@ -1277,6 +1289,73 @@
       for (int c = 0; c < CORES; c++)
         repeat (6)
           traffic.add(q, KIND_RETURN, c, 48'd0, 48'd0, 1);
+    wait_links_drained();
+    repeat (100)
+      @(posedge clk);
+
+    // spills in consecutive cycles right after the other core of the bank
+    // has returned to depth 0
+    reset_counts();
+    window_length = 8 * (8 + 10 * 12) - 16;
+    window_armed = 1'b1;
+    for (int q = 0; q < LINKS; q++)
+      for (int bank = 0; bank < 8; bank++) begin
+        int spiller;
+        spiller = 2 * bank + (bank + q) % 2;
+        for (int i = 0; i < 4; i++)
+          traffic.add(q, KIND_CALL, spiller, bank_functions[q][i], bank_sites[q][i], 2);
+        for (int r = 0; r < 12; r++) begin
+          for (int i = 0; i < 3; i++) begin
+            traffic.add(q, KIND_CALL, spiller ^ 1, bank_functions[q][(r + i) % 4], bank_sites[q][i], 2);
+            traffic.add(q, KIND_RETURN, spiller ^ 1, 48'd0, 48'd0, 2);
+          end
+          for (int i = 0; i < 2; i++)
+            traffic.add(q, KIND_CALL, spiller, bank_functions[q][(r + i) % 4], bank_sites[q][(bank + i) % 4], 2);
+          for (int i = 0; i < 2; i++)
+            traffic.add(q, KIND_RETURN, spiller, 48'd0, 48'd0, 2);
+        end
+        for (int i = 0; i < 4; i++)
+          traffic.add(q, KIND_RETURN, spiller, 48'd0, 48'd0, 2);
+      end
+    wait_links_drained();
+    for (int q = 0; q < LINKS; q++) begin
+      $display("link %0d accepted %0d in %0d cycles with spills behind returns to depth 0", q, window_count[q],
+               window_length);
+      if (window_count[q] < window_length - 2)
+        fail($sformatf("link %0d below one event a cycle with spills behind returns to depth 0", q));
+    end
+    repeat (100)
+      @(posedge clk);
+
+    // spills of one core in turn with returns of the other, whose fills land
+    // meanwhile, and returns right behind a spill
+    for (int q = 0; q < LINKS; q++)
+      for (int pair = 0; pair < 8; pair++) begin
+        int bank;
+        int spiller;
+        bank = (q + 3 * pair) % 8;
+        spiller = pair % 2;
+        for (int i = 0; i < 4; i++)
+          traffic.add(q, KIND_CALL, 2 * bank + spiller, bank_functions[q][i], bank_sites[q][i], 2);
+        for (int i = 0; i < 9; i++)
+          traffic.add(q, KIND_CALL, 2 * bank + 1 - spiller, bank_functions[q][i % 4], bank_sites[q][(i + 1) % 4], 2);
+        for (int i = 0; i < 5; i++) begin
+          traffic.add(q, KIND_CALL, 2 * bank + spiller, bank_functions[q][i % 4], bank_sites[q][(i + 2) % 4], 2);
+          traffic.add(q, KIND_RETURN, 2 * bank + 1 - spiller, 48'd0, 48'd0, 2);
+        end
+        for (int i = 0; i < 6; i++) begin
+          traffic.add(q, KIND_CALL, 2 * bank + spiller, bank_functions[q][(i + 1) % 4], bank_sites[q][i % 4], 2);
+          traffic.add(q, KIND_RETURN, 2 * bank + spiller, 48'd0, 48'd0, 2);
+          traffic.add(q, KIND_CALL, 2 * bank + spiller, bank_functions[q][(i + 3) % 4], bank_sites[q][(i + 1) % 4], 2);
+          traffic.add(q, KIND_CALL, 2 * bank + 1 - spiller, bank_functions[q][i % 4], bank_sites[q][(i + 2) % 4], 2);
+          traffic.add(q, KIND_RETURN, 2 * bank + 1 - spiller, 48'd0, 48'd0, 2);
+          traffic.add(q, KIND_RETURN, 2 * bank + spiller, 48'd0, 48'd0, 2);
+        end
+        repeat (9)
+          traffic.add(q, KIND_RETURN, 2 * bank + spiller, 48'd0, 48'd0, 2);
+        repeat (4)
+          traffic.add(q, KIND_RETURN, 2 * bank + 1 - spiller, 48'd0, 48'd0, 2);
+      end
     wait_links_drained();
     repeat (100)
       @(posedge clk);
