@@ -33,6 +33,7 @@ module cgp_axil_bridge (
   input  logic [31:0] response_read_data
 );
 
+  localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   typedef enum logic [1:0] {
@@ -177,11 +178,19 @@ module cgp_axil_bridge (
   // response channels
   // a command cut off by rst_n is answered with SLVERR here
   always_ff @(posedge aclk) begin
-    if (cut_off) begin
+    if (!aclk_rst_n) begin
+      response_resp <= RESP_OKAY;
+    end else if (cut_off) begin
       response_resp <= RESP_SLVERR;
-      response_rdata <= 32'h0000_0000;
     end else if (answered) begin
       response_resp <= held_status;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (cut_off) begin
+      response_rdata <= 32'h0000_0000;
+    end else if (answered) begin
       response_rdata <= held_read_data;
     end
   end
