@@ -6,8 +6,18 @@ TOP_PNR = build/cgp_top/pnr
 QUADRANT_NETLIST ?= $(QUADRANT_SYNTH)/cgp_quadrant.v
 TOP_NETLIST ?= $(TOP_SYNTH)/cgp_top.v
 
-# the top sees the partition through the abstract of its latest layout
-QUADRANT_ABSTRACT ?= $(QUADRANT_PNR)/cgp_quadrant.lef
+QUADRANT_LAYOUT = build/cgp_quadrant/layout
+QUADRANT_VIEWS = build/cgp_quadrant/views
+TOP_LAYOUT = build/cgp_top/layout
+
+# the top sees the partition through the abstract and timing views of its routed layout
+QUADRANT_ABSTRACT ?= $(QUADRANT_VIEWS)/cgp_quadrant.lef
+QUADRANT_LIB_SLOW ?= $(QUADRANT_VIEWS)/cgp_quadrant_slow.lib
+QUADRANT_LIB_FAST ?= $(QUADRANT_VIEWS)/cgp_quadrant_fast.lib
+$(TOP_PNR)/%: export FLOW_BLOCK_LIBS_SLOW = $(abspath $(QUADRANT_LIB_SLOW))
+$(TOP_PNR)/%: export FLOW_BLOCK_LIBS_FAST = $(abspath $(QUADRANT_LIB_FAST))
+$(TOP_LAYOUT)/%: export FLOW_BLOCK_LIBS_SLOW = $(abspath $(QUADRANT_LIB_SLOW))
+$(TOP_LAYOUT)/%: export FLOW_BLOCK_LIBS_FAST = $(abspath $(QUADRANT_LIB_FAST))
 
 FLOW_COMMON = $(addprefix flow/common/,init.tcl procs.tcl platform.tcl floorplan.tcl)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -43,8 +53,6 @@ $(QUADRANT_PNR)/1_floorplan.odb: $(QUADRANT_NETLIST) $(FLOW_COMMON) flow/cgp_qua
 	$(call layout_stage,cgp_quadrant,floorplan,$<,$(@D))
 	cat $(@D)/reports/outline.rpt
 
-$(QUADRANT_ABSTRACT): $(QUADRANT_PNR)/1_floorplan.odb
-	test -f $@
 
 $(QUADRANT_PNR)/2_scan.odb: $(QUADRANT_PNR)/1_floorplan.odb flow/common/scan_swap.tcl
 	$(call layout_stage,cgp_quadrant,scan_swap,$(QUADRANT_NETLIST),$(@D))
@@ -54,7 +62,7 @@ $(QUADRANT_PNR)/3_place.odb: $(QUADRANT_PNR)/2_scan.odb flow/common/place.tcl
 	$(call layout_stage,cgp_quadrant,place,$(QUADRANT_NETLIST),$(@D))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/place_timing.rpt
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(QUADRANT_ABSTRACT) $(FLOW_COMMON) flow/cgp_top/setup.tcl \
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(QUADRANT_ABSTRACT) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(FLOW_COMMON) flow/cgp_top/setup.tcl \
   flow/cgp_top/floorplan.tcl $(wildcard constraints/cgp_top/*.sdc)
 	$(call layout_stage,cgp_top,floorplan,$<,$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 
@@ -140,10 +148,9 @@ check-scan-shift-bad: $(TOP_PNR)/scan_chains.json
 	tests/scan/run.py --top $(TOP_PNR)/$(SCAN_STAGE).v --quadrant $(QUADRANT_PNR)/$(SCAN_STAGE).v --chains $< \
 	  --work $(SCAN_SHIFT_DIR)/bad --cut-chain 37; test $$? -eq 1
 
-# clock tree, then global and detailed routing, partition first; the tree starts from the placed database
-# unless a stage between placement and the tree names its own
-QUADRANT_CTS_INPUT ?= $(QUADRANT_PNR)/3_place.odb
-TOP_CTS_INPUT ?= $(TOP_PNR)/3_place.odb
+# clock tree, then global and detailed routing, partition first; the tree starts from the stitched placement
+QUADRANT_CTS_INPUT ?= $(QUADRANT_PNR)/3b_stitch.odb
+TOP_CTS_INPUT ?= $(TOP_PNR)/3b_stitch.odb
 
 .PHONY: cts route cts-quadrant cts-top route-quadrant route-top
 
@@ -176,3 +183,52 @@ $(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb flow/common/route.tcl
 check-cts-timing: $(QUADRANT_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
 	python3 scripts/check_placed_timing.py --stage cts --level cgp_quadrant=$(QUADRANT_PNR)/reports/clock_timing.rpt \
 	  --level cgp_top=$(TOP_PNR)/reports/clock_timing.rpt
+
+# fillers, the hand-off netlist, parasitics and the merged GDS of each routed level
+.PHONY: final final-quadrant final-top views-quadrant
+final: final-quadrant final-top
+final-quadrant: $(QUADRANT_LAYOUT)/final.gds views-quadrant
+final-top: $(TOP_LAYOUT)/final.gds
+views-quadrant: $(QUADRANT_ABSTRACT) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUADRANT_VIEWS)/cgp_quadrant_typical.lib
+
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the kit ships no layout of its memories, so they stay LEF abstracts in the GDS
+GDS_ABSTRACTS = fakeram_* fakeregfile_*
+
+$(QUADRANT_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
+$(QUADRANT_LAYOUT)/final.def: $(QUADRANT_PNR)/5_route.odb flow/common/final.tcl
+	$(call layout_stage,cgp_quadrant,final,$(QUADRANT_NETLIST),$(QUADRANT_PNR))
+	tail -7 $(QUADRANT_PNR)/reports/final_timing.rpt
+
+$(QUADRANT_LAYOUT)/final.gds: $(QUADRANT_LAYOUT)/final.def scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
+
+# timing views, one corner a session; the slow one also writes the abstract
+$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
+$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_VIEWS = $(abspath $(QUADRANT_VIEWS))
+$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_CORNERS = $*
+$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: $(QUADRANT_LAYOUT)/final.def flow/common/views.tcl $(wildcard constraints/cgp_quadrant/*.sdc)
+	mkdir -p $(@D)
+	FLOW_BLOCK=cgp_quadrant FLOW_RESULTS=$(QUADRANT_PNR) FLOW_SDC=constraints/cgp_quadrant/func.sdc \
+	  FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(QUADRANT_ABSTRACT): $(QUADRANT_LIB_SLOW)
+	test -f $@
+
+$(TOP_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(TOP_LAYOUT))
+$(TOP_LAYOUT)/final.def: $(TOP_PNR)/5_route.odb flow/common/final.tcl
+	$(call layout_stage,cgp_top,final,$(TOP_NETLIST),$(TOP_PNR),$(abspath $(QUADRANT_ABSTRACT)))
+	tail -7 $(TOP_PNR)/reports/final_timing.rpt
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(QUADRANT_LAYOUT)/final.gds scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)) $(addprefix --gds ,$(CELL_GDS) $(QUADRANT_LAYOUT)/final.gds) \
+	  $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
+
+# setup and hold at both corners on the extracted routed levels, against the open items
+.PHONY: check-route-timing
+check-route-timing: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	python3 scripts/check_placed_timing.py --stage routed --level cgp_quadrant=$(QUADRANT_PNR)/reports/final_timing.rpt \
+	  --level cgp_top=$(TOP_PNR)/reports/final_timing.rpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds each level's setup slack at SS, and its hold slack where the report has it, to zero,
+"""Holds each level's setup slack, and its hold slack where the report has it, to zero,
 unless signoff/pending lists the miss.
 
 A level's miss is listed under the key STAGE_slack_LEVEL (placed_slack_cgp_top, say; no
@@ -36,7 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, help="LEVEL=REPORT")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--stage", default="placed", help="placed or cts, the first word of the key")
+    parser.add_argument("--stage", default="placed", help="placed, cts or routed, the first word of the key")
     args = parser.parse_args()
 
     listed = pending_keys(Path(args.pending))

@@ -49,10 +49,14 @@ name = ["rst_n", "event_*", "record_clear", "stack_clear", "access_*", "bist_*",
 input_ns = [-0.060, 0.250]
 output_ns = [0.0, 0.200]
 
+# scan_out leaves through a falling-edge lockup latch, and the top's lockup latch takes it in the same low phase
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 25]
+
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [-5, 50]
-output_pct = [0, 50]
 
 # scan
 

@@ -12,3 +12,9 @@ if {![info exists port_drivers] || $port_drivers} {
   source [file join $here drive.sdc]
 }
 source [file join $here ports.sdc]
+
+# scan_en is held low, so every scan flop takes its D input and scan_in reaches no register state.
+# Setup from scan_in is therefore no path in this mode, while its hold check stays, because shifting
+# needs scan_in delayed by the clock's insertion and that delay cannot also meet an at-speed setup.
+# The equivalence of the netlist with scan_en at 0 against the RTL, where scan_in drives nothing, proves it.
+set_false_path -setup -from [get_ports {scan_in[*]}]

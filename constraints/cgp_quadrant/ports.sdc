@@ -13,5 +13,7 @@ set_output_delay {*}$outside -min 0 $outputs
 # scan, carried across the top from its pins
 set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -250 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports scan_out[*]]
+# each chain leaves through a lockup latch that opens on the falling edge, and the top takes it into a
+# latch of the same phase, so the two levels share the low half of the cycle and the partition keeps the first half of it
+set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -17,8 +17,8 @@ set clock_estimate_layer M5
 # tree after it, because the tree builder would otherwise give them a macro tree of their own
 set clock_macro_masters {fakeram_256x128 fakeregfile_128x64}
 
-# hold at the slow corner, with room for the fast corner
-set hold_margin 20
+# hold at both corners, with room for the few picoseconds that flat timing loses against the block alone
+set hold_margin 5
 
 # the partition has no trunk of its own beyond the tree
 set clock_partition_masters {}

@@ -70,6 +70,12 @@ if {$west_gap < [dbu $min_logic_channel] || $east_gap < [dbu $min_logic_channel]
 set slot_x [list $group_x [expr {$group_x + $record_pitch}] \
   [expr {$group_x + 2 * $record_pitch + $pair_channel}] [expr {$group_x + 3 * $record_pitch + $pair_channel}]]
 set slot_orient {R0 MY R0 MY}
+
+# the unmirrored banks move west by five sites, so that their pins fall between M5 tracks as the
+# mirrored banks' pins do. With each pin on a track the router drops the via access of neighbouring pins
+# onto that one track, and they break the M5 spacing and end-of-line rules.
+set track_shift [dbu $record_track_shift]
+set slot_shift [list $track_shift 0 $track_shift 0]
 set row_step [snap_up [expr {$record_height + [dbu $record_row_gap]}] $y_step]
 set record_row_y [list $core_y0 [expr {$core_y0 + $row_step}]]
 set north_top [snap_down [expr {$core_y1 - $record_height}] $y_step]
@@ -78,7 +84,8 @@ lappend record_row_y $north_top [expr {$north_top - $row_step}]
 set index 0
 foreach bank $record_banks {
   set slot [expr {$index % 4}]
-  place_fixed $bank [lindex $slot_x $slot] [lindex $record_row_y [expr {$index / 4}]] [lindex $slot_orient $slot]
+  place_fixed $bank [expr {[lindex $slot_x $slot] + [lindex $slot_shift $slot]}] [lindex $record_row_y [expr {$index / 4}]] \
+    [lindex $slot_orient $slot]
   incr index
 }
 

@@ -16,6 +16,7 @@ set stack_channel 19.008
 set record_pair_channel 8.64
 set record_row_gap 2.16
 set record_west_share 0.5
+set record_track_shift -0.270
 set min_logic_channel 8.0
 
 # layers

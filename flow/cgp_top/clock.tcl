@@ -24,5 +24,5 @@ set clock_estimate_layer M5
 # the lookup banks come off the clock net while the tree is built and are hung on the register tree after it
 set clock_macro_masters {fakeram_256x64}
 
-# hold at the slow corner, with room for the fast corner
-set hold_margin 20
+# hold at both corners, with room for the few picoseconds that flat timing loses against the block alone
+set hold_margin 5

@@ -4,9 +4,12 @@ set ::lib_dir [file join $::platform_dir lib NLDM]
 # LVT carries the design, SLVT is for repair on critical paths
 set ::threshold_flavors {L SL}
 set ::flavor_lib_names {L LVT SL SLVT R RVT}
+set ::corner_process {slow SS typical TT fast FF}
 
 set ::site_name asap7sc7p5t
 set ::tap_master TAPCELL_ASAP7_75t_L
+# fillers of both flavours, since each flavour has its own implant
+set ::filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 set ::macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
@@ -30,17 +33,27 @@ proc load_libraries {} {
     read_lef $lef
   }
 
-  foreach flavor $::threshold_flavors {
-    set vt [dict get $::flavor_lib_names $flavor]
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty [file join $::lib_dir asap7sc7p5t_[format $group $vt]]
+  # slow and fast corners unless a session names its own; the memories have one typical view,
+  # read into every corner with its own derates
+  set corners [flow_list FLOW_CORNERS]
+  if {[llength $corners] == 0} {
+    set corners {slow fast}
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get $::corner_process $corner]
+    foreach flavor $::threshold_flavors {
+      set vt [dict get $::flavor_lib_names $flavor]
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty -corner $corner [file join $::lib_dir asap7sc7p5t_[format $group $vt $process]]
+      }
     }
-  }
-  foreach macro $::macro_masters {
-    read_liberty [file join $::lib_dir $macro.lib]
-  }
-  foreach lib [flow_list FLOW_BLOCK_LIBS] {
-    read_liberty $lib
+    foreach macro $::macro_masters {
+      read_liberty -corner $corner [file join $::lib_dir $macro.lib]
+    }
+    foreach lib [flow_list FLOW_BLOCK_LIBS_[string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -104,6 +104,8 @@ if {$violations > 0} {
 
 # timing on extracted wires, after the database is saved because extraction drops the router's patches
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $results 5_route.spef]
+read_spef [file join $results 5_route.spef]
 timing_figures "detailed route, extracted"
 report_stage_timing route_timing.rpt
 report_wire_length -summary >> [file join $reports route_timing.rpt]

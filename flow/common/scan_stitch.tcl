@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] init.tcl]
 read_stage 3_place
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set latch_inset [dbu 2.0]
 set tie_masters {TIELO* TIEHI*}
 set sync_first_stages {*_sync.stage1*}
 
@@ -475,9 +476,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   if {[llength $partitions] == 0} {
-    # the partition's exit latch, beside the last flop
+    # the partition's exit latch stands beside the scan_out pin, since the flop before it has the whole
+    # cycle to reach it and the latch itself only part of the low phase to reach the pin
     set last_flop [$block findInst [lindex $previous 0]]
-    set latch [add_lockup "scan_lockup_chain${chain}_exit" [[$last_flop findITerm CLK] getNet] {*}$here]
+    set core [$block getCoreArea]
+    set latch_x [expr {min(max([lindex $end 0], [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
+    set latch_y [expr {min(max([lindex $end 1], [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+    set latch [add_lockup "scan_lockup_chain${chain}_exit" [[$last_flop findITerm CLK] getNet] $latch_x $latch_y]
     [$latch findITerm D] connect $net
     set net [new_net "scan_chain${chain}_exit"]
     [$latch findITerm Q] connect $net
@@ -516,6 +521,22 @@ close $stream
 if {$longest > 1.05 * $mean} {
   error "the longest chain is more than 5% over the mean"
 }
+
+# the chain wires run far between some flops and to the pins, so they are buffered and timed before the tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set timing_report [file join $reports stitch_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing_report
+report_worst_slack -max -digits 3 >> $timing_report
+report_tns -digits 3 >> $timing_report
+report_design_area >> $timing_report
+report_worst_slack -max -digits 3
+report_tns -digits 3
 
 save_stage 3b_stitch
 write_verilog -remove_cells [list $tap_master] [file join $results 3b_stitch.v]
