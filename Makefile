@@ -8,6 +8,9 @@ all: synth place
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/checks.mk
+include mk/verify.mk
+include mk/ir.mk
 
 # model, loader and macro tests
 test:
