@@ -1,0 +1,128 @@
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $default
+}
+
+set level [setting IR_LEVEL]
+set database [setting IR_DB]
+set feeds [setting IR_FEEDS]
+set out [file normalize [setting IR_OUT]]
+set corner [setting IR_CORNER typical]
+set activity [setting IR_ACTIVITY 0.1]
+set load_scale [setting IR_LOAD_SCALE 1.25]
+set platform_dir [setting PLATFORM_DIR [file join [setting FLOW_HOME] platforms asap7]]
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+file mkdir $out
+
+read_db $database
+
+# cell and macro views of one corner
+set process [dict get {typical TT slow SS} $corner]
+set supply [dict get {typical 0.7 slow 0.63} $corner]
+set lib_dir [file join $platform_dir lib NLDM]
+foreach vt {LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty [file join $lib_dir asap7sc7p5t_[format $group $vt $process]]
+  }
+}
+set macro_estimate_mw {fakeram_256x128 3.0 fakeregfile_128x64 1.8 fakeram_256x64 2.0}
+foreach macro [dict keys $macro_estimate_mw] {
+  read_liberty [file join $lib_dir $macro.lib]
+}
+
+# BIST mode, with the platform's layer resistance and the power-only layers' own values
+read_sdc [file join $flow_root constraints $level mbist.sdc]
+source [file join $platform_dir setRC.tcl]
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+estimate_parasitics -placement
+
+# the RTL BIST run toggles 0.07 of the partition's signal bits a cycle and 0.03 of the
+# top's, so every net takes 0.1; clocks run at their full rate with every gate open
+set_power_activity -global -activity $activity
+set_power_activity -input -activity $activity
+
+# every macro runs the March test in every cycle of the run
+set macro_power 0.0
+set macro_count 0
+dict for {macro milliwatts} $macro_estimate_mw {
+  foreach inst [get_cells -quiet -filter "ref_name == $macro"] {
+    set power [expr {$milliwatts * 1e-3 * $load_scale}]
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
+    set macro_power [expr {$macro_power + $power}]
+    incr macro_count
+  }
+}
+
+# partitions draw their own BIST power through their M6 supply pins
+set block_power 0.0
+set block_count 0
+set blocks [get_cells -quiet -filter "ref_name == cgp_quadrant"]
+if {[llength $blocks] > 0} {
+  set block_summary [setting IR_BLOCK_SUMMARY]
+  set handle [open $block_summary]
+  set summary_text [read $handle]
+  close $handle
+  if {![regexp -line {^power_w total (\S+)$} $summary_text -> block_each]} {
+    error "no total power in $block_summary"
+  }
+  foreach inst $blocks {
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $block_each
+    set block_power [expr {$block_power + $block_each}]
+    incr block_count
+  }
+}
+
+# logic at the BIST activity, scaled like the macros
+set logic_power 0.0
+set scene [sta::cmd_scene]
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[dict exists $macro_estimate_mw $master] || $master eq "cgp_quadrant"} {
+    continue
+  }
+  set power [expr {[lindex [sta::instance_power $inst $scene] 3] * $load_scale}]
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
+  set logic_power [expr {$logic_power + $power}]
+}
+
+set summary [open [file join $out summary.txt] w]
+puts $summary "level $level"
+puts $summary "database [file normalize $database]"
+puts $summary "corner $corner"
+puts $summary "supply_v $supply"
+puts $summary "load_scale $load_scale"
+puts $summary "activity $activity"
+puts $summary "macros $macro_count"
+puts $summary "blocks $block_count"
+puts $summary "power_w macros $macro_power"
+puts $summary "power_w blocks $block_power"
+puts $summary "power_w logic $logic_power"
+puts $summary "power_w total [expr {$macro_power + $block_power + $logic_power}]"
+
+# feed points at the corner's supply
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set handle [open [file join $feeds $net.vsrc]]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set sources [open [file join $out $net.vsrc] w]
+  foreach line $lines {
+    lassign [split $line ,] x y size
+    puts $sources "[string trim $x], [string trim $y], [string trim $size], $volts"
+  }
+  close $sources
+  puts $summary "feeds $net [llength $lines]"
+
+  check_power_grid -net $net -error_file [file join $out $net.open.rpt]
+  analyze_power_grid -net $net -vsrc [file join $out $net.vsrc] \
+    -voltage_file [file join $out $net.csv]
+}
+close $summary
