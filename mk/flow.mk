@@ -166,7 +166,7 @@ $(QUADRANT_PNR)/4_cts.odb: $(QUADRANT_CTS_INPUT) flow/common/clock.tcl flow/cgp_
 	$(call layout_stage,cgp_quadrant,clock,$(QUADRANT_NETLIST),$(@D))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
-$(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb flow/common/route.tcl
+$(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb flow/common/route.tcl flow/cgp_quadrant/route.tcl
 	$(call layout_stage,cgp_quadrant,route,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/route_summary.rpt
 
@@ -175,7 +175,7 @@ $(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) flow/common/clock.tcl flow/cgp_top/clock.
 	$(call layout_stage,cgp_top,clock,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
-$(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb flow/common/route.tcl
+$(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb flow/common/route.tcl flow/cgp_top/route.tcl
 	$(call layout_stage,cgp_top,route,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/route_summary.rpt
 
@@ -195,8 +195,17 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 # the kit ships no layout of its memories, so they stay LEF abstracts in the GDS
 GDS_ABSTRACTS = fakeram_* fakeregfile_*
 
+# last setup and hold misses repaired by sizing on the routed database
+$(QUADRANT_PNR)/5b_eco.odb: $(QUADRANT_PNR)/5_route.odb flow/common/eco.tcl flow/cgp_quadrant/eco.tcl
+	$(call layout_stage,cgp_quadrant,eco,$(QUADRANT_NETLIST),$(@D))
+	cat $(@D)/reports/eco_summary.rpt
+
+$(TOP_PNR)/5b_eco.odb: $(TOP_PNR)/5_route.odb flow/common/eco.tcl flow/cgp_top/eco.tcl
+	$(call layout_stage,cgp_top,eco,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
+	cat $(@D)/reports/eco_summary.rpt
+
 $(QUADRANT_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
-$(QUADRANT_LAYOUT)/final.def: $(QUADRANT_PNR)/5_route.odb flow/common/final.tcl
+$(QUADRANT_LAYOUT)/final.def: $(QUADRANT_PNR)/5b_eco.odb flow/common/final.tcl
 	$(call layout_stage,cgp_quadrant,final,$(QUADRANT_NETLIST),$(QUADRANT_PNR))
 	tail -7 $(QUADRANT_PNR)/reports/final_timing.rpt
 
@@ -218,7 +227,7 @@ $(QUADRANT_ABSTRACT): $(QUADRANT_LIB_SLOW)
 	test -f $@
 
 $(TOP_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(TOP_LAYOUT))
-$(TOP_LAYOUT)/final.def: $(TOP_PNR)/5_route.odb flow/common/final.tcl
+$(TOP_LAYOUT)/final.def: $(TOP_PNR)/5b_eco.odb flow/common/final.tcl
 	$(call layout_stage,cgp_top,final,$(TOP_NETLIST),$(TOP_PNR),$(abspath $(QUADRANT_ABSTRACT)))
 	tail -7 $(TOP_PNR)/reports/final_timing.rpt
 

@@ -1,6 +1,3 @@
-# engineering changes on the frozen, routed database of the partition
-#
-# each round reads the routed database with the sign-off parasitics of every corner, applies the change
-# (a netlist patch from eco/ or hold and setup repair), holds unchanged cells in place while the new and
-# resized ones are legalized, reroutes the nets whose pins moved, and writes a new database and DEF.
-# No change has been made to this block yet, so the file holds no steps.
+# changes of the partition's own on the routed database, sourced by flow/common/eco.tcl after the database and
+# the routed parasitics are read and before the common round of sizing for the last setup and hold misses.
+# A netlist patch from eco/ would be applied here; the partition has none.

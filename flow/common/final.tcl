@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] init.tcl]
 
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5b_eco
 set_propagated_clock [all_clocks]
 
 # fillers close the rows; they carry no metal above the rails, so the routes stay as they are

@@ -7,10 +7,10 @@ read_stage 4_cts
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# routing settings, the same at both levels; the setup limit is how far a global route may miss and still go on
+# routing settings, the same at both levels, and each level's own
 set route_layer_adjustment 0.15
 set route_congestion_iterations 100
-set route_setup_limit 25
+source [file join $flow_root flow $block_name route.tcl]
 set route_iterations 64
 set route_time_limit 3600
 

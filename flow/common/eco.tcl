@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] init.tcl]
+
+set ::clock_tree_built 1
+read_stage 5_route
+set_propagated_clock [all_clocks]
+read_spef [file join $results 5_route.spef]
+source [file join $flow_root flow $block_name clock.tcl]
+source [file join $flow_root flow $block_name eco.tcl]
+
+# cells as routed, so that the changed ones can be found afterwards
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# the last setup and hold misses are repaired by sizing, so the routes around them stay as they are
+global_route -start_incremental
+repair_timing -setup -sequence "sizeup,swap" -max_passes 50
+unset_dont_use HB*
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+
+# unchanged cells stay where they are while the new and resized ones are legalized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# nets at the changed cells lose their wires and are routed again
+set touched 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+global_route -end_incremental
+set eco_route_iterations 64
+set drc_report [file join $reports eco_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+save_stage 5b_eco
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $results 5b_eco.spef]
+read_spef [file join $results 5b_eco.spef]
+with_output_to_variable setup {report_worst_slack -max -digits 3}
+with_output_to_variable hold {report_worst_slack -min -digits 3}
+write_report eco_summary.rpt [format "cells changed %d, nets rerouted %d, router violations %d\nsetup WNS %s ps, hold WNS %s ps" \
+  [llength $changed] $touched $violations [lindex $setup end] [lindex $hold end]]
+if {$violations > 0} {
+  error "the ECO route left $violations violations"
+}
