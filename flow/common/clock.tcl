@@ -24,84 +24,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# partitions off the net as well, for a trunk of their own
-set partition_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_partition_masters} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  if {[$iterm getNet] eq $clock_net} {
-    $iterm disconnect
-    lappend partition_clock_pins $iterm
-  }
-}
-
-# trunk: a buffer beside the clk pin and a repeater halfway drive a wire to the die centre, where one buffer
-# starts the register tree and one for each partition drives its clock pin, so that both levels share the
-# trunk's delay
-set tree_nets {}
-if {[llength $partition_clock_pins] > 0} {
-  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set die [$block getDieArea]
-  set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-  set centre_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-  if {$pin_y > $centre_y} {
-    set root_y [expr {$pin_y - $clock_trunk_inset}]
-  } else {
-    set root_y [expr {$pin_y + $clock_trunk_inset}]
-  }
-  set branch_x [expr {$centre_x - $clock_trunk_offset}]
-
-  set root [insert_buffer -buffer_cell $clock_trunk_buffer -net [$clock_net getName] \
-    -location [list $pin_x $root_y] -buffer_name clock_trunk_root -net_name clock_trunk]
-  set root_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
-  set repeater [insert_buffer -buffer_cell $clock_trunk_buffer -net [$root_net getName] \
-    -location [list $pin_x [expr {($root_y + $centre_y) / 2}]] -buffer_name clock_trunk_repeater -net_name clock_trunk]
-  set trunk_net [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet]
-  set centre [insert_buffer -buffer_cell $clock_trunk_buffer -net [$trunk_net getName] \
-    -location [list $branch_x $centre_y] -buffer_name clock_centre -net_name clock_centre]
-  set centre_net [[[$block findInst [get_full_name $centre]] findITerm Y] getNet]
-  set trunk_cells [list [get_full_name $root] [get_full_name $repeater] [get_full_name $centre]]
-  set trunk_nets [list $root_net $trunk_net]
-  foreach iterm $partition_clock_pins {
-    $iterm connect $trunk_net
-    set name [[$iterm getInst] getName]
-    set branch [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [list $name/clk] \
-      -location [list $branch_x $centre_y] -buffer_name ${name}_clock -net_name ${name}_clock]
-    lappend trunk_cells [get_full_name $branch]
-    lappend trunk_nets [[[$block findInst [get_full_name $branch]] findITerm Y] getNet]
-  }
-
-  create_ndr -name clock_trunk -width *2 -spacing *2
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
-  }
-  set_dont_touch $trunk_cells
-
-  # the tree is built below the centre buffer and at the sources of the other clocks
-  lappend tree_nets [$centre_net getName]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set port_net [[$block findBTerm [get_full_name $source]] getNet]
-      if {$port_net ne $clock_net} {
-        lappend tree_nets [$port_net getName]
-      }
-    }
-  }
-}
-
-# the clock gates may be sized up with the tree
+# the tree is built at the sources of every clock. A partition is a sink whose own tree the builder
+# takes from the clock tree path of its timing view, so its clock pin is reached early enough that its
+# flops and the top's see the clock together. The clock gates may be sized up with the tree.
 unset_dont_use ICG*
-if {[llength $tree_nets] > 0} {
-  set tree_options [list -clk_nets $tree_nets]
-} else {
-  set tree_options {}
-}
-clock_tree_synthesis {*}$tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr $clock_ndr_levels
 
 # leaf buffers of the ungated tree
