@@ -8,6 +8,7 @@ all: synth place
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
+include tools/equiv.mk
 include mk/checks.mk
 include mk/verify.mk
 include mk/ir.mk

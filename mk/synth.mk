@@ -24,8 +24,9 @@ $(QUADRANT_SYNTH)/cgp_quadrant.v: $(QUADRANT_SYNTH)/files.f $(QUADRANT_RTL) $(wi
 $(TOP_SYNTH)/cgp_top.v: $(TOP_SYNTH)/files.f $(TOP_RTL) $(wildcard constraints/cgp_top/*.sdc) $(SYNTH_SCRIPT)
 	$(call synthesize,cgp_top,$<,constraints/cgp_top/func.sdc,$(@D),fakeram_256x64,cgp_quadrant)
 
+# the synthesized netlists against the RTL, as the layout's last netlists are in tools/equiv.mk
 equiv-quadrant: $(QUADRANT_SYNTH)/cgp_quadrant.v
-	$(call equivalence,cgp_quadrant,$(QUADRANT_SYNTH)/files.f,$<,$(QUADRANT_SYNTH),build/cgp_quadrant/equiv,fakeram_256x128 fakeregfile_128x64,clk,rst_n)
+	$(call equivalence_final,cgp_quadrant,$(QUADRANT_SYNTH)/files.f,$<,$(QUADRANT_SYNTH),build/cgp_quadrant/equiv,fakeram_256x128 fakeregfile_128x64,clk,rst_n,dont_care)
 
 equiv-top: $(TOP_SYNTH)/cgp_top.v
-	$(call equivalence,cgp_top,$(TOP_SYNTH)/files.f,$<,$(TOP_SYNTH),build/cgp_top/equiv,fakeram_256x64,clk aclk tck,rst_n aresetn trst_n,cgp_quadrant)
+	$(call equivalence_final,cgp_top,$(TOP_SYNTH)/files.f,$<,$(TOP_SYNTH),build/cgp_top/equiv,fakeram_256x64,clk aclk tck,rst_n aresetn trst_n,free,cgp_quadrant)
