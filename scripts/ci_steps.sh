@@ -1,64 +1,96 @@
 #!/bin/bash
-# landing checks, one step after another; every step runs, and the last line counts them
+# landing checks in two lanes that run side by side: the sign-off tool's bench checks, and the flow
+# with its own checks; every step of a lane runs, and the last line counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
 step() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
   local log="$out/$name.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" >>"$out/$lane.results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/    /'
+    } >>"$out/$lane.results"
   fi
 }
 
-# model, loader and macro march tests
-step model_tests python3 -m pytest -q tests
-step march_tests tests/march/run.sh
-step stack_unit_tests tests/stack_unit/run.sh
+bench_lane() {
+  # model, loader and macro march tests
+  step bench model_tests python3 -m pytest -q tests
+  step bench march_tests tests/march/run.sh
+  step bench stack_unit_tests tests/stack_unit/run.sh
 
-# specification checks of the sign-off tool: lock, design and bench
-step signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
-step signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
-step signoff_top_coverage_mutants signoff run signoff/cgp_top.toml -j 8 --only coverage,mutants --out "$out/signoff_top_coverage_mutants"
-step signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 8 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants"
+  # specification checks of the sign-off tool: lock, design, bench, coverage and mutants
+  step bench signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
+  step bench signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
+  step bench signoff_top_coverage_mutants signoff run signoff/cgp_top.toml -j 4 --only coverage,mutants --out "$out/signoff_top_coverage_mutants"
+  step bench signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 4 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants"
 
-# synthesis and the flow at full size, as far as it goes
-step synth make synth THREADS=8
-step place make place THREADS=8
+  # four-state reset check of the RTL
+  step bench xcheck make xcheck
+  step bench xcheck_fails_on_bad_input make xcheck-bad
+}
 
-# constraints and taps on the placed databases
-step early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
-step early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
+flow_lane() {
+  # the partition from synthesis to its routed layout, GDS and views, then the top to placement
+  step flow quadrant_layout make final-quadrant THREADS=8
+  step flow place make place THREADS=8
 
-# floorplan, scan and placed-timing targets
-step floorplan_check make check-floorplan
-step floorplan_check_fails_on_bad_input make check-floorplan-bad
-step placed_timing make check-placed-timing
-step placed_timing_fails_on_bad_input make check-placed-timing-bad
+  # constraints and taps on the placed databases
+  step flow early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
+  step flow early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
 
-# scan chains stitched on the placed levels, traced and shifted
-step scan_stitch make stitch scan-chains THREADS=8
-step scan_chains_fail_on_bad_input make check-scan-chains-bad
-step scan_shift make check-scan-shift
+  # floorplan, scan and placed-timing targets
+  step flow floorplan_check make check-floorplan
+  step flow floorplan_check_fails_on_bad_input make check-floorplan-bad
+  step flow placed_timing make check-placed-timing
+  step flow placed_timing_fails_on_bad_input make check-placed-timing-bad
 
-# clock trees from the placed levels; routing joins once a level routes clean
-step cts make cts THREADS=8
-step cts_timing make check-cts-timing
+  # scan chains stitched on the placed levels, traced and shifted
+  step flow scan_stitch make stitch scan-chains THREADS=8
+  step flow scan_chains_fail_on_bad_input make check-scan-chains-bad
+  step flow scan_shift make check-scan-shift
 
-echo "failed steps: ${failures[*]:-none}"
+  # clock trees, detailed routing and the final layouts of both levels
+  step flow cts make cts THREADS=8
+  step flow cts_timing make check-cts-timing
+  step flow route make route final THREADS=8
+  step flow route_timing make check-route-timing
+
+  # the last netlists against the RTL
+  step flow equivalence make equiv-quadrant-final equiv-top-final THREADS=4
+  step flow equivalence_fails_on_bad_input make equiv-final-bad THREADS=4
+
+  # BIST and TAP on the final netlists of both levels
+  step flow netlist_bist make netlist-bist
+  step flow netlist_bist_fails_on_bad_input make netlist-bist-bad
+
+  # flat timing, clock tree across levels, Vt mix and static drop at the BIST load
+  step flow flat_timing make flat-timing THREADS=4
+  step flow clock_tree make check-clock-tree
+  step flow clock_tree_fails_on_bad_input make check-clock-tree-bad
+  step flow vt_mix make check-vt-mix
+  step flow vt_mix_fails_on_bad_input make check-vt-mix-bad
+  step flow ir_bist make ir-bist
+  step flow ir_bist_fails_on_bad_input make ir-bist-bad
+}
+
+rm -f "$out/bench.results" "$out/flow.results"
+bench_lane &
+bench_pid=$!
+flow_lane
+wait "$bench_pid"
+
+cat "$out/bench.results" "$out/flow.results"
+passed=$(cat "$out/bench.results" "$out/flow.results" | grep -c "^PASS")
+failed=$(cat "$out/bench.results" "$out/flow.results" | grep -c "^FAIL")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
