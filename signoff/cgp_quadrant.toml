@@ -65,3 +65,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*_exit"]
+reason = "the lockup latch that ends each scan chain at the partition edge, open in the low phase of clk"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes test_mode with the other scan ports, but its clock gates are enabled by scan_en and it has no reset synchronizer, so nothing in it reads the pin"

@@ -100,3 +100,10 @@ reason = "request and acknowledge of the TAP's two handshakes between tck and cl
 scheme = "qualified"
 from = ["u_tap.status_hold*"]
 reason = "the BIST status word stands still in clk while the acknowledge synchronizer lets tck load it"
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*_entry", "scan_lockup_chain*_domain*"]
+reason = "lockup latches of the scan chains, where a chain comes out of a partition and where it changes between clk and aclk"
