@@ -5,6 +5,19 @@ SHELL := /bin/bash
 .PHONY: all test ci model signoff
 all: synth place
 
+# a stage reruns when the content of an input changes, not its date: each input is named through a stamp
+# that is rewritten only when the input's checksum changes, and a new stamp takes the input's own date
+STAMP_DIR = build/stamps
+content = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk

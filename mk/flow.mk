@@ -14,10 +14,6 @@ TOP_LAYOUT = build/cgp_top/layout
 QUADRANT_ABSTRACT ?= $(QUADRANT_VIEWS)/cgp_quadrant.lef
 QUADRANT_LIB_SLOW ?= $(QUADRANT_VIEWS)/cgp_quadrant_slow.lib
 QUADRANT_LIB_FAST ?= $(QUADRANT_VIEWS)/cgp_quadrant_fast.lib
-$(TOP_PNR)/%: export FLOW_BLOCK_LIBS_SLOW = $(abspath $(QUADRANT_LIB_SLOW))
-$(TOP_PNR)/%: export FLOW_BLOCK_LIBS_FAST = $(abspath $(QUADRANT_LIB_FAST))
-$(TOP_LAYOUT)/%: export FLOW_BLOCK_LIBS_SLOW = $(abspath $(QUADRANT_LIB_SLOW))
-$(TOP_LAYOUT)/%: export FLOW_BLOCK_LIBS_FAST = $(abspath $(QUADRANT_LIB_FAST))
 
 FLOW_COMMON = $(addprefix flow/common/,init.tcl procs.tcl platform.tcl floorplan.tcl)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -40,37 +36,41 @@ place: place-quadrant place-top
 place-quadrant: $(QUADRANT_PNR)/3_place.odb
 place-top: $(TOP_PNR)/3_place.odb
 
-# $(call layout_stage,LEVEL,STAGE,NETLIST,RESULTS,BLOCK_LEFS)
+# $(call layout_stage,LEVEL,STAGE,NETLIST,RESULTS,BLOCK_LEFS); a level with blocks reads their timing views too
 define layout_stage
 mkdir -p $(4)
 FLOW_BLOCK=$(1) FLOW_RESULTS=$(4) FLOW_NETLIST=$(3) FLOW_SDC=constraints/$(1)/func.sdc \
   FLOW_THREADS=$(THREADS) FLOW_BLOCK_LEFS="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_BLOCK_LIBS_SLOW="$(if $(5),$(abspath $(QUADRANT_LIB_SLOW)))" FLOW_BLOCK_LIBS_FAST="$(if $(5),$(abspath $(QUADRANT_LIB_FAST)))" \
   $(PNR_CMD) flow/common/$(2).tcl > $(4)/$(2).log 2>&1 || { tail -30 $(4)/$(2).log; exit 1; }
 endef
 
-$(QUADRANT_PNR)/1_floorplan.odb: $(QUADRANT_NETLIST) $(FLOW_COMMON) flow/cgp_quadrant/setup.tcl \
-  flow/cgp_quadrant/floorplan.tcl $(wildcard constraints/cgp_quadrant/*.sdc)
-	$(call layout_stage,cgp_quadrant,floorplan,$<,$(@D))
+$(QUADRANT_PNR)/1_floorplan.odb: $(call content,$(QUADRANT_NETLIST)) $(call content,$(FLOW_COMMON)) \
+  $(call content,flow/cgp_quadrant/setup.tcl) $(call content,flow/cgp_quadrant/floorplan.tcl) \
+  $(call content,$(wildcard constraints/cgp_quadrant/*.sdc))
+	$(call layout_stage,cgp_quadrant,floorplan,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/outline.rpt
 
 
-$(QUADRANT_PNR)/2_scan.odb: $(QUADRANT_PNR)/1_floorplan.odb flow/common/scan_swap.tcl
+$(QUADRANT_PNR)/2_scan.odb: $(QUADRANT_PNR)/1_floorplan.odb $(call content,flow/common/scan_swap.tcl)
 	$(call layout_stage,cgp_quadrant,scan_swap,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/scan_swap.rpt
 
-$(QUADRANT_PNR)/3_place.odb: $(QUADRANT_PNR)/2_scan.odb flow/common/place.tcl
+$(QUADRANT_PNR)/3_place.odb: $(QUADRANT_PNR)/2_scan.odb $(call content,flow/common/place.tcl)
 	$(call layout_stage,cgp_quadrant,place,$(QUADRANT_NETLIST),$(@D))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/place_timing.rpt
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(QUADRANT_ABSTRACT) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(FLOW_COMMON) flow/cgp_top/setup.tcl \
-  flow/cgp_top/floorplan.tcl $(wildcard constraints/cgp_top/*.sdc)
-	$(call layout_stage,cgp_top,floorplan,$<,$(@D),$(abspath $(QUADRANT_ABSTRACT)))
+$(TOP_PNR)/1_floorplan.odb: $(call content,$(TOP_NETLIST)) $(call content,$(QUADRANT_ABSTRACT)) \
+  $(call content,$(QUADRANT_LIB_SLOW)) $(call content,$(QUADRANT_LIB_FAST)) $(call content,$(FLOW_COMMON)) \
+  $(call content,flow/cgp_top/setup.tcl) $(call content,flow/cgp_top/floorplan.tcl) \
+  $(call content,$(wildcard constraints/cgp_top/*.sdc))
+	$(call layout_stage,cgp_top,floorplan,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 
-$(TOP_PNR)/2_scan.odb: $(TOP_PNR)/1_floorplan.odb flow/common/scan_swap.tcl
+$(TOP_PNR)/2_scan.odb: $(TOP_PNR)/1_floorplan.odb $(call content,flow/common/scan_swap.tcl)
 	$(call layout_stage,cgp_top,scan_swap,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/scan_swap.rpt
 
-$(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_scan.odb flow/common/place.tcl
+$(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_scan.odb $(call content,flow/common/place.tcl)
 	$(call layout_stage,cgp_top,place,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/place_timing.rpt
 
@@ -88,11 +88,11 @@ check-floorplan-bad:
 
 pictures: $(QUADRANT_PNR)/cgp_quadrant_place.png $(TOP_PNR)/cgp_top_place.png
 
-$(QUADRANT_PNR)/cgp_quadrant_place.png: $(QUADRANT_PNR)/3_place.odb scripts/layout_picture.tcl
+$(QUADRANT_PNR)/cgp_quadrant_place.png: $(QUADRANT_PNR)/3_place.odb $(call content,scripts/layout_picture.tcl)
 	PICTURE_DEF=$(QUADRANT_PNR)/3_place.def PICTURE_PNG=$@ PICTURE_LEFS="$(LAYOUT_LEFS)" \
 	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 
-$(TOP_PNR)/cgp_top_place.png: $(TOP_PNR)/3_place.odb scripts/layout_picture.tcl
+$(TOP_PNR)/cgp_top_place.png: $(TOP_PNR)/3_place.odb $(call content,scripts/layout_picture.tcl)
 	PICTURE_DEF=$(TOP_PNR)/3_place.def PICTURE_PNG=$@ PICTURE_LEFS="$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)" \
 	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 
@@ -117,17 +117,19 @@ stitch-quadrant: $(QUADRANT_PNR)/3b_stitch.odb
 stitch-top: $(TOP_PNR)/3b_stitch.odb
 scan-chains: $(TOP_PNR)/scan_chains.json
 
-$(QUADRANT_PNR)/3b_stitch.odb: $(QUADRANT_PNR)/3_place.odb flow/common/scan_stitch.tcl
+$(QUADRANT_PNR)/3b_stitch.odb: $(QUADRANT_PNR)/3_place.odb $(call content,flow/common/scan_stitch.tcl)
 	$(call layout_stage,cgp_quadrant,scan_stitch,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/scan_stitch.rpt
 
-$(TOP_PNR)/3b_stitch.odb: $(TOP_PNR)/3_place.odb $(QUADRANT_PNR)/3b_stitch.odb flow/common/scan_stitch.tcl
+$(TOP_PNR)/3b_stitch.odb: $(TOP_PNR)/3_place.odb $(QUADRANT_PNR)/3b_stitch.odb \
+  $(call content,flow/common/scan_stitch.tcl)
 	$(call layout_stage,cgp_top,scan_stitch,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/scan_stitch.rpt
 
 # chain definitions, traced through both layouts of a stage from the stitch on
 SCAN_STAGE ?= 3b_stitch
-$(TOP_PNR)/scan_chains.json: $(QUADRANT_PNR)/$(SCAN_STAGE).odb $(TOP_PNR)/$(SCAN_STAGE).odb scripts/scan_chains.py
+$(TOP_PNR)/scan_chains.json: $(QUADRANT_PNR)/$(SCAN_STAGE).odb $(TOP_PNR)/$(SCAN_STAGE).odb \
+  $(call content,scripts/scan_chains.py)
 	python3 scripts/scan_chains.py --quadrant-def $(QUADRANT_PNR)/$(SCAN_STAGE).def --top-def $(TOP_PNR)/$(SCAN_STAGE).def \
 	  --output $@
 
@@ -161,21 +163,25 @@ route: route-quadrant route-top
 route-quadrant: $(QUADRANT_PNR)/5_route.odb
 route-top: $(TOP_PNR)/5_route.odb
 
-$(QUADRANT_PNR)/4_cts.odb: export FLOW_INPUT_DB = $(abspath $(QUADRANT_CTS_INPUT))
-$(QUADRANT_PNR)/4_cts.odb: $(QUADRANT_CTS_INPUT) flow/common/clock.tcl flow/cgp_quadrant/clock.tcl
+$(QUADRANT_PNR)/4_cts.odb: private export FLOW_INPUT_DB = $(abspath $(QUADRANT_CTS_INPUT))
+$(QUADRANT_PNR)/4_cts.odb: $(QUADRANT_CTS_INPUT) $(call content,flow/common/clock.tcl) \
+  $(call content,flow/cgp_quadrant/clock.tcl)
 	$(call layout_stage,cgp_quadrant,clock,$(QUADRANT_NETLIST),$(@D))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
-$(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb flow/common/route.tcl flow/cgp_quadrant/route.tcl
+$(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb $(call content,flow/common/route.tcl) \
+  $(call content,flow/cgp_quadrant/route.tcl)
 	$(call layout_stage,cgp_quadrant,route,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/route_summary.rpt
 
-$(TOP_PNR)/4_cts.odb: export FLOW_INPUT_DB = $(abspath $(TOP_CTS_INPUT))
-$(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) flow/common/clock.tcl flow/cgp_top/clock.tcl
+$(TOP_PNR)/4_cts.odb: private export FLOW_INPUT_DB = $(abspath $(TOP_CTS_INPUT))
+$(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) $(call content,flow/common/clock.tcl) \
+  $(call content,flow/cgp_top/clock.tcl)
 	$(call layout_stage,cgp_top,clock,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
-$(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb flow/common/route.tcl flow/cgp_top/route.tcl
+$(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb $(call content,flow/common/route.tcl) \
+  $(call content,flow/cgp_top/route.tcl)
 	$(call layout_stage,cgp_top,route,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/route_summary.rpt
 
@@ -196,45 +202,57 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 GDS_ABSTRACTS = fakeram_* fakeregfile_*
 
 # last setup and hold misses repaired by sizing on the routed database
-$(QUADRANT_PNR)/5b_eco.odb: $(QUADRANT_PNR)/5_route.odb flow/common/eco.tcl flow/cgp_quadrant/eco.tcl
+$(QUADRANT_PNR)/5b_eco.odb: $(QUADRANT_PNR)/5_route.odb $(call content,flow/common/eco.tcl) \
+  $(call content,flow/cgp_quadrant/eco.tcl)
 	$(call layout_stage,cgp_quadrant,eco,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/eco_summary.rpt
 
-$(TOP_PNR)/5b_eco.odb: $(TOP_PNR)/5_route.odb flow/common/eco.tcl flow/cgp_top/eco.tcl
+$(TOP_PNR)/5b_eco.odb: $(TOP_PNR)/5_route.odb $(call content,flow/common/eco.tcl) \
+  $(call content,flow/cgp_top/eco.tcl)
 	$(call layout_stage,cgp_top,eco,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/eco_summary.rpt
 
-$(QUADRANT_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
-$(QUADRANT_LAYOUT)/final.def: $(QUADRANT_PNR)/5b_eco.odb flow/common/final.tcl
+$(QUADRANT_LAYOUT)/final.def: private export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
+$(QUADRANT_LAYOUT)/final.def: $(QUADRANT_PNR)/5b_eco.odb $(call content,flow/common/final.tcl)
 	$(call layout_stage,cgp_quadrant,final,$(QUADRANT_NETLIST),$(QUADRANT_PNR))
 	tail -7 $(QUADRANT_PNR)/reports/final_timing.rpt
 
-$(QUADRANT_LAYOUT)/final.gds: $(QUADRANT_LAYOUT)/final.def scripts/gds_merge.py
+$(QUADRANT_LAYOUT)/final.gds: $(QUADRANT_LAYOUT)/final.def $(call content,scripts/gds_merge.py)
 	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(addprefix --gds ,$(CELL_GDS)) $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
 
 # timing views, one corner a session; the slow one also writes the abstract
-$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_LAYOUT = $(abspath $(QUADRANT_LAYOUT))
-$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_VIEWS = $(abspath $(QUADRANT_VIEWS))
-$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: export FLOW_CORNERS = $*
-$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: $(QUADRANT_LAYOUT)/final.def flow/common/views.tcl $(wildcard constraints/cgp_quadrant/*.sdc)
+$(QUADRANT_VIEWS)/cgp_quadrant_%.lib: $(QUADRANT_LAYOUT)/final.def $(call content,flow/common/views.tcl) \
+  $(call content,$(wildcard constraints/cgp_quadrant/*.sdc))
 	mkdir -p $(@D)
 	FLOW_BLOCK=cgp_quadrant FLOW_RESULTS=$(QUADRANT_PNR) FLOW_SDC=constraints/cgp_quadrant/func.sdc \
+	  FLOW_LAYOUT=$(abspath $(QUADRANT_LAYOUT)) FLOW_VIEWS=$(abspath $(QUADRANT_VIEWS)) FLOW_CORNERS=$* \
 	  FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_CMD) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 $(QUADRANT_ABSTRACT): $(QUADRANT_LIB_SLOW)
 	test -f $@
 
-$(TOP_LAYOUT)/final.def: export FLOW_LAYOUT = $(abspath $(TOP_LAYOUT))
-$(TOP_LAYOUT)/final.def: $(TOP_PNR)/5b_eco.odb flow/common/final.tcl
+$(TOP_LAYOUT)/final.def: private export FLOW_LAYOUT = $(abspath $(TOP_LAYOUT))
+$(TOP_LAYOUT)/final.def: $(TOP_PNR)/5b_eco.odb $(call content,flow/common/final.tcl)
 	$(call layout_stage,cgp_top,final,$(TOP_NETLIST),$(TOP_PNR),$(abspath $(QUADRANT_ABSTRACT)))
 	tail -7 $(TOP_PNR)/reports/final_timing.rpt
 
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(QUADRANT_LAYOUT)/final.gds scripts/gds_merge.py
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(QUADRANT_LAYOUT)/final.gds \
+  $(call content,scripts/gds_merge.py)
 	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)) $(addprefix --gds ,$(CELL_GDS) $(QUADRANT_LAYOUT)/final.gds) \
 	  $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
+
+# router violations on the routed levels, against the open items
+.PHONY: check-route-drc check-route-drc-bad
+check-route-drc: $(QUADRANT_PNR)/5b_eco.odb $(TOP_PNR)/5b_eco.odb
+	python3 scripts/check_route_drc.py --level cgp_quadrant=$(QUADRANT_PNR)/reports/eco_summary.rpt \
+	  --level cgp_top=$(TOP_PNR)/reports/eco_summary.rpt
+
+# the check must fail on a level with violations that no open item lists
+check-route-drc-bad:
+	python3 scripts/check_route_drc.py --pending /dev/null --level cgp_quadrant=tests/cases/eco_summary_violations.rpt; test $$? -eq 1
 
 # setup and hold at both corners on the extracted routed levels, against the open items
 .PHONY: check-route-timing

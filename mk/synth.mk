@@ -10,18 +10,20 @@ synth: synth-quadrant synth-top
 synth-quadrant: $(QUADRANT_SYNTH)/cgp_quadrant.v
 synth-top: $(TOP_SYNTH)/cgp_top.v
 
-$(QUADRANT_SYNTH)/files.f: designs/cgp_quadrant.json
+$(QUADRANT_SYNTH)/files.f: $(call content,designs/cgp_quadrant.json)
 	mkdir -p $(@D)
 	printf '%s\n' $(QUADRANT_RTL) > $@
 
-$(TOP_SYNTH)/files.f: design.json
+$(TOP_SYNTH)/files.f: $(call content,design.json)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $@
 
-$(QUADRANT_SYNTH)/cgp_quadrant.v: $(QUADRANT_SYNTH)/files.f $(QUADRANT_RTL) $(wildcard constraints/cgp_quadrant/*.sdc) $(SYNTH_SCRIPT)
+$(QUADRANT_SYNTH)/cgp_quadrant.v: $(QUADRANT_SYNTH)/files.f $(call content,$(QUADRANT_RTL)) \
+  $(call content,$(wildcard constraints/cgp_quadrant/*.sdc)) $(call content,$(SYNTH_SCRIPT))
 	$(call synthesize,cgp_quadrant,$<,constraints/cgp_quadrant/func.sdc,$(@D),fakeram_256x128 fakeregfile_128x64)
 
-$(TOP_SYNTH)/cgp_top.v: $(TOP_SYNTH)/files.f $(TOP_RTL) $(wildcard constraints/cgp_top/*.sdc) $(SYNTH_SCRIPT)
+$(TOP_SYNTH)/cgp_top.v: $(TOP_SYNTH)/files.f $(call content,$(TOP_RTL)) \
+  $(call content,$(wildcard constraints/cgp_top/*.sdc)) $(call content,$(SYNTH_SCRIPT))
 	$(call synthesize,cgp_top,$<,constraints/cgp_top/func.sdc,$(@D),fakeram_256x64,cgp_quadrant)
 
 # the synthesized netlists against the RTL, as the layout's last netlists are in tools/equiv.mk
