@@ -52,3 +52,8 @@ set scan_exclude {}
 
 # the top reads this block through an abstract written with each saved layout
 set abstract_view 1
+
+# scan_en may reach the pin 250 ps before the mean clock arrival while shifting; ten HB4 cells delay it by
+# about 300 ps at FF and 520 ps at SS, within the half shift cycle that its setup leaves
+set scan_enable_delay_master HB4xp67_ASAP7_75t_L
+set scan_enable_delay_cells 10

@@ -48,3 +48,9 @@ set scan_chains 64
 # flops with an asynchronous clear belong to the reset synchronizers, which stay off the chains
 set scan_exclude_masters {DFFASRHQN*}
 set scan_exclude {*u_tap*}
+
+# scan_en is timed at its pin while shifting, so it reaches the registers ahead of the clock's insertion
+# (about 240 ps at FF); ten HB4 cells delay it by about 300 ps at FF and 520 ps at SS, within the 3 ns that
+# its setup leaves in the 5 ns shift cycle
+set scan_enable_delay_master HB4xp67_ASAP7_75t_L
+set scan_enable_delay_cells 10

@@ -5,6 +5,8 @@ read_stage 2_scan
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# a buffer on every port that switches, so that each port sees one known cell
+buffer_ports -buffer_cell $port_buffer
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 detailed_placement

@@ -8,6 +8,7 @@ set ::corner_process {slow SS typical TT fast FF}
 
 set ::site_name asap7sc7p5t
 set ::tap_master TAPCELL_ASAP7_75t_L
+set ::port_buffer BUFx4f_ASAP7_75t_L
 # fillers of both flavours, since each flavour has its own implant
 set ::filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

@@ -522,6 +522,22 @@ if {$longest > 1.05 * $mean} {
   error "the longest chain is more than 5% over the mean"
 }
 
+# scan_en comes from the pin while shifting, ahead of the clock's insertion into the registers, so a chain of
+# delay cells beside the pin holds it back by about that insertion at the fast corner
+set enable_net [[$block findBTerm scan_en] getNet]
+lassign [centre_of [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]] enable_x enable_y
+set core [$block getCoreArea]
+set enable_x [expr {min(max($enable_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
+set enable_y [expr {min(max($enable_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+set delay_cells {}
+for {set index 0} {$index < $scan_enable_delay_cells} {incr index} {
+  set cell [insert_buffer -buffer_cell $scan_enable_delay_master -net [$enable_net getName] \
+    -location [list [microns $enable_x] [microns $enable_y]] -buffer_name scan_enable_delay -net_name scan_enable_delay]
+  lappend delay_cells [get_full_name $cell]
+  set enable_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+}
+set_dont_touch $delay_cells
+
 # the chain wires run far between some flops and to the pins, so they are buffered and timed before the tree
 estimate_parasitics -placement
 repair_design
