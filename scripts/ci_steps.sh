@@ -63,6 +63,8 @@ flow_lane() {
   step flow cts make cts THREADS=8
   step flow cts_timing make check-cts-timing
   step flow route make route final THREADS=8
+  step flow route_drc make check-route-drc
+  step flow route_drc_fails_on_bad_input make check-route-drc-bad
   step flow route_timing make check-route-timing
 
   # the last netlists against the RTL

@@ -5,6 +5,7 @@ read_stage 5_route
 set_propagated_clock [all_clocks]
 read_spef [file join $results 5_route.spef]
 source [file join $flow_root flow $block_name clock.tcl]
+source [file join $flow_root flow $block_name route.tcl]
 source [file join $flow_root flow $block_name eco.tcl]
 
 # cells as routed, so that the changed ones can be found afterwards
@@ -50,9 +51,8 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental
-set eco_route_iterations 64
 set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
@@ -66,8 +66,5 @@ write_spef [file join $results 5b_eco.spef]
 read_spef [file join $results 5b_eco.spef]
 with_output_to_variable setup {report_worst_slack -max -digits 3}
 with_output_to_variable hold {report_worst_slack -min -digits 3}
-write_report eco_summary.rpt [format "cells changed %d, nets rerouted %d, router violations %d\nsetup WNS %s ps, hold WNS %s ps" \
+write_report eco_summary.rpt [format "cells changed %d, nets rerouted %d\nrouter violations %d\nsetup WNS %s ps, hold WNS %s ps" \
   [llength $changed] $touched $violations [lindex $setup end] [lindex $hold end]]
-if {$violations > 0} {
-  error "the ECO route left $violations violations"
-}
