@@ -2,12 +2,12 @@ include = "signoff/cgp_quadrant.limits.toml"
 design = "designs/cgp_quadrant.json"
 
 [vars]
-layout = "build/cgp_quadrant/layout"
+build = "build/cgp_quadrant"
 
 [files]
-synth = "build/cgp_quadrant/synth/cgp_quadrant.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "$build/synth/cgp_quadrant.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # macros
 
@@ -53,6 +53,11 @@ output_ns = [0.0, 0.200]
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0, 25]
+
+# the top's delay chain holds scan_en back to the partition's mean clock arrival
+[[timing.port]]
+name = ["scan_en"]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -10,9 +10,11 @@ set_input_delay {*}$outside -min -60 $inputs
 set_output_delay {*}$outside -max 200 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# scan, carried across the top from its pins
+# scan, carried across the top from its pins; the top holds scan_en back by the clock's insertion, so it
+# changes no earlier than the partition's mean clock arrival
 set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min -250 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min -250 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # each chain leaves through a lockup latch that opens on the falling edge, and the top takes it into a
 # latch of the same phase, so the two levels share the low half of the cycle and the partition keeps the first half of it
 set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports scan_out[*]]

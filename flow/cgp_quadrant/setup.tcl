@@ -53,7 +53,6 @@ set scan_exclude {}
 # the top reads this block through an abstract written with each saved layout
 set abstract_view 1
 
-# scan_en may reach the pin 250 ps before the mean clock arrival while shifting; ten HB4 cells delay it by
-# about 300 ps at FF and 520 ps at SS, within the half shift cycle that its setup leaves
+# the top holds scan_en back by the clock's insertion, so the partition needs no delay of its own
 set scan_enable_delay_master HB4xp67_ASAP7_75t_L
-set scan_enable_delay_cells 10
+set scan_enable_delay_cells 0

@@ -1,7 +1,9 @@
 set design_name cgp_top
 
-# outline: partitions in two columns either side of the spine
-set spine_width 50.0
+# outline: partitions in two columns either side of the spine. The lookup column takes 17 um of the spine's
+# width over 345 um of its height, and at 50 um the top's logic beside it left global routing 48% over
+# the tracks there, so the spine is 70 um wide.
+set spine_width 70.0
 set column_channel 10.0
 set core_margin 2.16
 
@@ -49,8 +51,8 @@ set scan_chains 64
 set scan_exclude_masters {DFFASRHQN*}
 set scan_exclude {*u_tap*}
 
-# scan_en is timed at its pin while shifting, so it reaches the registers ahead of the clock's insertion
-# (about 240 ps at FF); ten HB4 cells delay it by about 300 ps at FF and 520 ps at SS, within the 3 ns that
-# its setup leaves in the 5 ns shift cycle
+# scan_en is timed at its pin while shifting, so it reaches the registers of both levels ahead of the
+# clock's insertion (240 to 310 ps at FF); ten HB4 cells delay it by about 300 ps at FF and 800 ps at SS,
+# within the 3 ns that its setup leaves in the 5 ns shift cycle
 set scan_enable_delay_master HB4xp67_ASAP7_75t_L
 set scan_enable_delay_cells 10

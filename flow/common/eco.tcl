@@ -21,6 +21,23 @@ unset_dont_use HB*
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 
+# hold repair can leave a few ends whose paths it will not lengthen; each gets a delay cell at its pin
+set hold_fix_master HB1xp67_ASAP7_75t_L
+set hold_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  with_output_to_variable text {report_checks -path_delay min -format end -slack_max 0 -group_path_count 100 -endpoint_path_count 1}
+  set ends [regexp -all -inline -line {^(\S+/\S+) \(} $text]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach {line pin} $ends {
+    insert_buffer -buffer_cell $hold_fix_master -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix
+    incr hold_fixes
+  }
+}
+puts "delay cells put at hold ends: $hold_fixes"
+repair_timing -setup -sequence "sizeup,swap" -max_passes 50
+
 # unchanged cells stay where they are while the new and resized ones are legalized
 set changed {}
 foreach inst [$block getInsts] {
@@ -58,6 +75,11 @@ if {[file exists $drc_report]} {
   set stream [open $drc_report]
   set violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
+}
+
+# markers that the router's passes leave are mended where they lie
+if {$violations > 0} {
+  set violations [finish_route]
 }
 save_stage 5b_eco
 

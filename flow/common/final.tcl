@@ -25,8 +25,11 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing_report
 foreach corner {slow fast} {
   foreach side {max min} {
+    # the worst slack of every path group at this corner
     with_output_to_variable text {report_checks -path_delay $side -corner $corner -format slack_only -digits 3}
-    set line "$corner [dict get {max setup min hold} $side] slack [lindex $text end] ps"
+    set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
+    set worst [tcl::mathfunc::min {*}[lmap {line value} $slacks {set value}]]
+    set line "$corner [dict get {max setup min hold} $side] slack $worst ps"
     puts $line
     set stream [open $timing_report a]
     puts $stream $line

@@ -536,7 +536,9 @@ for {set index 0} {$index < $scan_enable_delay_cells} {incr index} {
   lappend delay_cells [get_full_name $cell]
   set enable_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
 }
-set_dont_touch $delay_cells
+if {[llength $delay_cells] > 0} {
+  set_dont_touch $delay_cells
+}
 
 # the chain wires run far between some flops and to the pins, so they are buffered and timed before the tree
 estimate_parasitics -placement
