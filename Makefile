@@ -12,8 +12,8 @@ content = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
 
 $(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< > $@.$$$$; if [ ! -f $@ ]; then mv -f $@.$$$$ $@; touch -r $< $@; \
+	  elif cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:

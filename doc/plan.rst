@@ -105,7 +105,8 @@ The cross-level skew binds harder than either cap, so the tree is built to these
 
 The widest pair across levels is then a top flop at 330 ps and a partition flop at 440 ps, 110 ps apart.
 Each partition's clock pin sits at the middle of its spine-facing edge, so its farthest flop is about 290 um of tree away.
-Trunks run on double-width upper layers (M7 at the top, M5 and M6 in the partition) at about 0.5 ps per um.
+The top's tree starts at the ``clk`` pin and takes each partition's clock pin as a sink with the partition's own tree behind it, as the clock tree path of the partition's timing view gives it, so the partitions' pins are reached early and their flops see the clock with the top's.
+The upper levels of both trees get double spacing, and the memories' clock pins hang on leaf buffers of the register tree.
 
 Pipeline
 --------
@@ -413,16 +414,25 @@ For the RTL at commit 1883ff6 (run q-place-2 in runs/README.rst):
 The eight stack banks stand in two rows of four on the side away from the pins, mirrored in pairs so that each 19 um channel has the pin edges of four banks facing it.
 The sixteen record banks stand in back-to-back pairs north and south of the return unit near the pins, and the frame cache fills the middle.
 Macros keep a 1.08 um halo and are placed only in R0, MY, MX or R180 on a 0.432 x 2.16 um grid, on which the rows, sites and M4 pin tracks meet.
+The record banks in R0 stand five sites (0.27 um) west of that grid, so that their pins lie between M5 tracks as the mirrored banks' pins do; with the pins on a track the router stacked the via access of neighbouring pins on one M5 track and left 2,858 spacing violations.
 Every pin is on the east edge in the reference orientation (P2), on M4: event pins at the south end, the clock at the middle, scan pins above it.
 
 The top places the partition four times around a central spine: P0 south-west (MX), P1 south-east (R180), P2 north-west (R0) and P3 north-east (MY), so every partition's pins face the spine and its event pins the die's centre.
-The spine is 50.1 um wide and the channels between the partitions of a column are 9.72 um.
+The spine is 70.4 um wide and the channels between the partitions of a column are 9.72 um.
+The lookup column takes 17 um of the spine's width over 345 um of its height; with a 50 um spine the top's logic beside it left global routing 48% over the tracks there and the top did not route.
 The eight lookup banks stand in one column centred on the die, the ingress at the spine's south end behind the trace pins, and the AXI4-Lite slave, bridge, control, BIST control and TAP at the north end beside their pins.
 Trace pins are on the south edge in link order from west to east on M5 and M7, with ``clk`` and ``rst_n`` on the spine's centre line; AXI4-Lite, TAP and scan pins are on the north edge.
-The die is 436.32 x 429.84 um, larger than the plan's 425 um square by the partitions' final outline.
+The die is 456.62 x 429.84 um, wider than the plan's 425 um square by the partitions' final outline and the wider spine.
 
 The partition routes on M1 to M6 with its supply pins on M6 (M1 and M2 rails, M5 and M6 straps).
 The top routes signals on M1 to M7; M7 straps join the partitions' M6 pins, and an M8 and M9 mesh at a 25 um pitch carries the supply from the bumps, whose pitch is 50 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 61b5430.
+The partition's outline above is final, with a die of 190.944 x 207.36 um (39,594 um2), and the top's die, set from four partitions, the 70.4 um spine and the 9.72 um channels, is 456.624 x 429.84 um (196,275 um2).
+Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded with it.
 
 Power
 -----
@@ -568,12 +578,18 @@ The figures below are at the slow corner for maximum delays and the fast corner 
    * - Port
      - Max
      - Min
-   * - ``scan_en``, ``scan_in``: 2 ns at the top's pin, up to 500 ps across the die, less the partition's 410 ps mean
+   * - ``scan_in``: 2 ns at the top's pin, up to 500 ps across the die, less the partition's 410 ps mean
      - 2500 ps (50% of the period)
      - -250 ps (at least 160 ps of top wire and buffers from the pin)
-   * - ``scan_out``, into the top's lockup latch and chain segment
+   * - ``scan_en``, behind the top's delay chain
      - 2500 ps (50% of the period)
      - 0 ps
+   * - ``scan_out``, from the partition's exit latch, which opens on the falling edge, into the top's lockup latch of the same phase
+     - 1250 ps (25% of the period), the same share in every mode
+     - 0 ps
+
+The top holds ``scan_en`` back by a chain of ten HB4 delay cells beside its pin (about 300 ps at FF and 800 ps at SS) ahead of every scan flop of both levels, since the tester drives it at the pin ahead of the clock's insertion into the registers.
+In func, capture and mbist ``scan_en`` is held low, so setup into the scan inputs (the flops' SI pins and the partitions' ``scan_in``) is a false path there; the hold checks stay.
 
 .. list-table:: Static and clock ports
    :header-rows: 1
