@@ -40,7 +40,9 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
-# every check of the sign-off tool, partition first
-signoff: all
+# both levels rebuilt to GDS, every check of the sign-off tool, partition first, and the project's own checks
+signoff: final
 	signoff run signoff/cgp_quadrant.toml
 	signoff run signoff/cgp_top.toml
+	$(MAKE) scan-chains check-scan-shift equiv-quadrant-final equiv-top-final netlist-bist xcheck xcheck-netlist \
+	  check-route-drc check-route-timing flat-timing check-clock-tree check-vt-mix ir-bist

@@ -259,3 +259,15 @@ check-route-drc-bad:
 check-route-timing: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	python3 scripts/check_placed_timing.py --stage routed --level cgp_quadrant=$(QUADRANT_PNR)/reports/final_timing.rpt \
 	  --level cgp_top=$(TOP_PNR)/reports/final_timing.rpt
+
+# pictures of the routed levels
+.PHONY: pictures-final
+pictures-final: $(QUADRANT_LAYOUT)/cgp_quadrant_final.png $(TOP_LAYOUT)/cgp_top_final.png
+
+$(QUADRANT_LAYOUT)/cgp_quadrant_final.png: $(QUADRANT_LAYOUT)/final.def $(call content,scripts/layout_picture.tcl)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DENSITY=0 \
+	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+
+$(TOP_LAYOUT)/cgp_top_final.png: $(TOP_LAYOUT)/final.def $(call content,scripts/layout_picture.tcl)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)" PICTURE_DENSITY=0 \
+	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
