@@ -13,6 +13,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from open_items import pending_keys
+
 TOP = "cgp_top"
 PARTITION = "cgp_quadrant"
 MAIN_CLOCK = "clk"
@@ -50,16 +52,6 @@ def read_latencies(path, corner):
         for clock in clocks.split(","):
             found.setdefault((block, clock), []).append((latency, pin))
     return found
-
-
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def level_of(block):

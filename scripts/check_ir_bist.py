@@ -15,18 +15,10 @@ import sys
 import tomllib
 from pathlib import Path
 
+from open_items import pending_keys
+
 MARGIN = 1.25
 NETS = ("VDD", "VSS")
-
-
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def read_summary(path):

@@ -11,6 +11,8 @@ import re
 import sys
 from pathlib import Path
 
+from open_items import pending_keys
+
 
 def read_figures(report):
     text = report.read_text()
@@ -20,16 +22,6 @@ def read_figures(report):
     if not worst or not total:
         return None
     return float(worst.group(1)), float(total.group(1)), float(hold.group(1)) if hold else None
-
-
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def main():

@@ -11,15 +11,7 @@ import re
 import sys
 from pathlib import Path
 
-
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
+from open_items import pending_keys
 
 
 def main():

@@ -12,6 +12,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from open_items import pending_keys
+
 SLVT_LIMIT_PCT = 28.0
 
 STANDARD_CELL = re.compile(r"^[A-Za-z0-9_]+_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -48,16 +50,6 @@ def count_masters(path, level):
             raise Unreadable(f"{path}: cannot read the statement: {statement[:120]}")
         masters[match.group(1)] += 1
     return masters
-
-
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not line.startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def main():
