@@ -583,7 +583,7 @@ The figures below are at the slow corner for maximum delays and the fast corner 
      - -250 ps (at least 160 ps of top wire and buffers from the pin)
    * - ``scan_en``, behind the top's delay chain
      - 2500 ps (50% of the period)
-     - 0 ps
+     - 50 ps (the chain holds it about 55 ps past the partition's mean at FF)
    * - ``scan_out``, from the partition's exit latch, which opens on the falling edge, into the top's lockup latch of the same phase
      - 1250 ps (25% of the period), the same share in every mode
      - 0 ps

@@ -54,9 +54,15 @@ output_ns = [0.0, 0.200]
 name = ["scan_out*"]
 output_pct = [0, 25]
 
-# the top's delay chain holds scan_en back to the partition's mean clock arrival
+# the top's delay chain holds scan_en back past the partition's mean clock arrival, by 50 ps while shifting
 [[timing.port]]
 name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.05, 2.5]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "capture", "mbist"]
 input_pct = [0, 50]
 
 [[timing.port]]

@@ -4,12 +4,12 @@ related_clocks = [["clk", "aclk"]]
 
 [vars]
 quadrant = "build/cgp_quadrant"
-layout = "build/cgp_top/layout"
+build = "build/cgp_top"
 
 [files]
-synth = "build/cgp_top/synth/cgp_top.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "$build/synth/cgp_top.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # macros
 
@@ -93,7 +93,7 @@ reason = "outside pins, asserted at any time and released through cgp_reset_sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start_request$*", "u_tap.start_acknowledge$*", "u_tap.status_request$*", "u_tap.status_acknowledge$*"]
+from = ["u_tap.start_request*", "u_tap.start_acknowledge*", "u_tap.status_request*", "u_tap.status_acknowledge*"]
 reason = "request and acknowledge of the TAP's two handshakes between tck and clk, each into a two-stage cgp_sync"
 
 [[crossing]]

@@ -11,3 +11,7 @@ if {![info exists port_drivers] || $port_drivers} {
   source [file join $here drive.sdc]
 }
 source [file join $here ports.sdc]
+
+# while shifting, the top's delay chain holds scan_en back to at least 50 ps past the partition's mean clock
+# arrival at every corner (about 55 ps at FF, more at SS), which flat timing of both levels checks
+set_input_delay {*}$outside -min 50 [get_ports scan_en]

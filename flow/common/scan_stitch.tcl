@@ -95,6 +95,8 @@ proc sweep_net {net} {
   }
 }
 
+# the chain's last net drives the port through a buffer of its own beside the pin, as placement gives every
+# other port
 proc drive_port {name net} {
   set bterm [bterm_of $name]
   set old [$bterm getNet]
@@ -102,7 +104,18 @@ proc drive_port {name net} {
     $bterm disconnect
     sweep_net $old
   }
-  $bterm connect $net
+  lassign [centre_of [[lindex [$bterm getBPins] 0] getBBox]] x y
+  set core [$::block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] + $::latch_inset), [$core xMax] - $::latch_inset)}]
+  set y [expr {min(max($y, [$core yMin] + $::latch_inset), [$core yMax] - $::latch_inset)}]
+  set master [$::db findMaster $::port_buffer]
+  set buffer [odb::dbInst_create $::block $master "[regsub -all {[][]} $name _]buffer"]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [new_net "[regsub -all {[][]} $name _]port"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 # split items {name x y ...} into count groups of equal size (within one), halving along the longer side
