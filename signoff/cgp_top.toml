@@ -88,8 +88,14 @@ reason = "test_mode passes the reset pins around their synchronizers, and the te
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "aresetn", "trst_n"]
-reason = "outside pins, asserted at any time and released through cgp_reset_sync in each clock domain"
+from = ["rst_n", "aresetn"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted at any time and released through cgp_reset_sync in each clock domain; in shift and capture test_mode passes them around the synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "outside pin, asserted at any time and released through the TAP's cgp_reset_sync, which has no test bypass"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,3 +113,13 @@ reason = "the BIST status word stands still in clk while the acknowledge synchro
 what = "latch"
 names = ["scan_lockup_chain*_entry", "scan_lockup_chain*_domain*"]
 reason = "lockup latches of the scan chains, where a chain comes out of a partition and where it changes between clk and aclk"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot*", "s_axil_arprot*", "s_axil_wstrb*"]
+reason = "every AXI4-Lite access is a full word, so bits 1:0 of the address, the byte strobes and the protection inputs are ignored (doc/interface.rst, register access)"
+
+[[allow]]
+what = "unread_input"
+names = ["trace*_data[7]", "trace*_data[8]", "trace*_data[9]", "trace*_data[10]", "trace*_data[11]", "trace*_data[12]", "trace*_data[13]", "trace*_data[14]", "trace*_data[15]"]
+reason = "bits 15:7 of the link word are reserved and ignored (doc/interface.rst, link word)"
