@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow at full size, at the slow corner (SS) in the func mode, with 5% on-chip variation and 25 ps setup uncertainty.
+Each row is one run of the flow at full size in the func mode, with 5% on-chip variation and 25 ps setup uncertainty.
+The rows of the first two tables are at the slow corner (SS) alone; the last table's runs load the slow and the fast (FF) corner together.
 Clocks are ideal until the tree is built, so hold is not judged at placement, and the rows leave it out.
-Global and detailed routing have not been run yet, so overflow and router DRC counts do not exist for any row.
 Cells are standard cells in the placed DEF, without taps and macros; synthesis counts are given where the run synthesized.
 
 .. list-table::
@@ -149,3 +149,122 @@ Later rows use the partition's tree from the partition's clock pin and the top's
      - clock_and_route.rst
 
 The layout pictures of the placed levels are layout_top_place.png and layout_quadrant_place.png, from run t-place-4 and q-place-2 (``make pictures``).
+
+The runs below load SS and FF together, repair hold at both with a 5 ps margin, and read extracted parasitics after routing.
+Figures after routing are those of the final stage, after the ECO stage; setup and hold are the worst over both corners unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area
+     - Record
+   * - q-r2
+     - f4f34fa
+     - cgp_quadrant
+     - GDS and views
+     - +6.8 SS
+     - 0
+     - +4.9 FF
+     - none
+     - 0
+     - 25,585 um2, 68%
+     - first_full_pass.rst
+   * - t-r2
+     - fcffe4b
+     - cgp_top
+     - detailed route, stopped
+     - -276.1 (global route)
+     - -59.4
+     - -28.0
+     - 13,864 after repair
+     - 996 when stopped
+     - 50 um spine
+     - first_full_pass.rst
+   * - t-r3
+     - cf5a273
+     - cgp_top
+     - global route, failed
+     - -241.0 (global route)
+     - -11.2
+     - -78.4
+     - congestion too high (GRT-0232)
+     - not routed
+     - 50 um spine
+     - first_full_pass.rst
+   * - q-r3
+     - d46c631
+     - cgp_quadrant
+     - GDS and views
+     - +1.1 SS
+     - 0
+     - +10.5 FF
+     - none
+     - 0
+     - 68%
+     - first_full_pass.rst
+   * - t-r4
+     - c67d3f9, with the partition of q-r3
+     - cgp_top
+     - GDS
+     - 0.0 SS (a latch that borrows)
+     - 0
+     - +7.2 FF
+     - none
+     - 0
+     - 70 um spine, die 456.62 x 429.84 um
+     - first_full_pass.rst
+   * - q-r5
+     - 11df000
+     - cgp_quadrant
+     - GDS and views
+     - +13.3 SS, +113.6 FF
+     - 0
+     - +30.7 SS, +10.4 FF
+     - none
+     - 0
+     - 25,579 um2, 68%; die 190.944 x 207.36 um
+     - first_full_pass.rst
+   * - t-r5
+     - 11df000
+     - cgp_top
+     - GDS
+     - -0.2 SS, 0.0 FF
+     - -0.0002
+     - +29.5 SS, +8.4 FF
+     - none
+     - 0
+     - die 456.624 x 429.84 um
+     - first_full_pass.rst
+   * - q-r6
+     - da94e0f
+     - cgp_quadrant
+     - GDS and views
+     - +1.2 SS, +113.6 FF
+     - 0
+     - +25.9 SS, +10.5 FF
+     - none
+     - 0
+     - 25,818 um2, 68%; die 190.944 x 207.36 um
+     - first_full_pass.rst
+   * - t-r6
+     - da94e0f
+     - cgp_top
+     - GDS
+     - 0.0 at both (a lockup latch that borrows)
+     - 0
+     - +24.8 SS, +7.6 FF
+     - none
+     - 0
+     - die 456.624 x 429.84 um
+     - first_full_pass.rst
+
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r5 and q-r5 (``make pictures-final``).
