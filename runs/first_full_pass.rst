@@ -69,6 +69,49 @@ The latches and the unread ``test_mode`` are now listed under ``[[allow]]`` with
 The static drop of 1.01% against the partition's 0.6% share stands at the clock buffers of the memories in the channels between the record banks, where the rows are short and reach few M5 straps; it is listed in signoff/pending.
 The checks that were still running when this record was written (timing, drc and the mutants among them) are not recorded here.
 
+Whole runs on r5 and r6
+-----------------------
+
+Run q-signoff-r5 ran every check on the partition of q-r5 with ``--record``; it was stopped at its last timing audits, so that the top's run had the memory it needed, and recorded nothing.
+Run q-signoff-r6 ran on the partition of q-r6, and t-signoff-r6 on the top of t-r6 with q-r6's views.
+When these records were written, both r6 runs were still at their last checks (drc, the mutants and the timing audits of the top, and the partition's mutants); their verdicts so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - q-signoff-r5
+     - q-signoff-r6
+     - t-signoff-r6
+   * - lock, size, design, coverage, bench, placement, grid, equiv, lvs, rtl, power, parasitics, corners, macros, routing
+     - pass
+     - pass
+     - pass (the top's rows in signoff/pending were written before its layout existed, so these show as stale rows)
+   * - structure
+     - pass
+     - pass
+     - 50 unread inputs, the specification's ignored AXI and link bits (now listed)
+   * - crossings
+     - pass
+     - pass
+     - aresetn past its synchronizer in shift and capture (the reset entry now names func and mbist)
+   * - slack, four modes, SS, TT and FF
+     - shift hold -12.5 ps on five scan flops
+     - pass
+     - pass, with the partition by its views
+   * - electrical
+     - 16 ``scan_out`` ports without a buffer
+     - slew 324.4 ps against 320 ps on 18 SE pins
+     - 2 ports whose buffers repair removed
+   * - ir, at the workload
+     - 0.962% VDD, 0.644% VSS against 0.6%
+     - 0.970% VDD, 0.638% VSS against 0.6%
+     - pass, fed over the M9 pin shapes; the bumps are configured since
+   * - gatesim, drc
+     - pass
+     - not reached yet
+     - gatesim pass, drc not reached yet
+
 Top
 ---
 
