@@ -111,6 +111,14 @@ When these records were written, both r6 runs were still at their last checks (d
      - pass
      - not reached yet
      - gatesim pass, drc not reached yet
+   * - clocks, sdc, exceptions
+     - not reached
+     - not reached yet
+     - pass
+   * - constrained
+     - not reached
+     - not reached yet
+     - the false path into the scan inputs also unbounds the chain links between clk and aclk flops in the at-speed modes
 
 Top
 ---
