@@ -74,7 +74,7 @@ Whole runs on r5 and r6
 
 Run q-signoff-r5 ran every check on the partition of q-r5 with ``--record``; it was stopped at its last timing audits, so that the top's run had the memory it needed, and recorded nothing.
 Run q-signoff-r6 ran on the partition of q-r6, and t-signoff-r6 on the top of t-r6 with q-r6's views.
-When these records were written, both r6 runs were still at their last checks (drc, the mutants and the timing audits of the top, and the partition's mutants); their verdicts so far:
+When these records were written, both r6 runs were still at their last checks (the top's drc, and the partition's mutants and timing audits); their verdicts so far:
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,12 @@ When these records were written, both r6 runs were still at their last checks (d
      - pass, fed over the M9 pin shapes; the bumps are configured since
    * - gatesim, drc
      - pass
-     - not reached yet
+     - pass
      - gatesim pass, drc not reached yet
+   * - mutants
+     - 23 of 30 (bar 26)
+     - not reached yet
+     - 25 of 30 (bar 26), control 18 of 20
    * - clocks, sdc, exceptions
      - not reached
      - not reached yet
