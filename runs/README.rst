@@ -268,3 +268,5 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - first_full_pass.rst
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r5 and q-r5 (``make pictures-final``).
+
+signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r6 and t-signoff-r6).

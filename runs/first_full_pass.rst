@@ -74,7 +74,7 @@ Whole runs on r5 and r6
 
 Run q-signoff-r5 ran every check on the partition of q-r5 with ``--record``; it was stopped at its last timing audits, so that the top's run had the memory it needed, and recorded nothing.
 Run q-signoff-r6 ran on the partition of q-r6, and t-signoff-r6 on the top of t-r6 with q-r6's views.
-When these records were written, both r6 runs were still at their last checks (the top's drc, and the partition's mutants and timing audits); their verdicts so far:
+Both r6 runs ended, with ``--record`` (runs/signoff.csv holds their figures): the partition with SIGNOFF FAIL on electrical (and record, its first), the top with SIGNOFF FAIL, mostly on rows of signoff/pending that were written before its layout existed and found nothing failing. Their verdicts:
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +110,22 @@ When these records were written, both r6 runs were still at their last checks (t
    * - gatesim, drc
      - pass
      - pass
-     - gatesim pass, drc not reached yet
+     - gatesim pass; drc 74 markers of M4.S.2 near (128.5, 158.2) um, inside u_quadrant0's outline
    * - mutants
      - 23 of 30 (bar 26)
-     - not reached yet
+     - 23 of 30 (bar 26)
      - 25 of 30 (bar 26), control 18 of 20
+   * - levels
+     - 
+     - 
+     - the partition's own run does not pass
    * - clocks, sdc, exceptions
      - not reached
-     - not reached yet
+     - pass
      - pass
    * - constrained
      - not reached
-     - not reached yet
+     - pass
      - the false path into the scan inputs also unbounds the chain links between clk and aclk flops in the at-speed modes
 
 Top

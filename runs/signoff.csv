@@ -1,0 +1,32 @@
+name,figure,value
+cgp_quadrant,bench_bist_cycles,2573
+cgp_quadrant,bench_events_per_kcycle,4000
+cgp_quadrant,bench_random_events_per_kcycle,3340
+cgp_quadrant,cell_area_um2,9891.64
+cgp_quadrant,core_area_um2,37892.1
+cgp_quadrant,die_area_um2,39594.1
+cgp_quadrant,excepted_endpoints,32387
+cgp_quadrant,exceptions,11
+cgp_quadrant,hold_slack_ns,0.009742
+cgp_quadrant,period_ns,0.8333
+cgp_quadrant,power_mw,195.082
+cgp_quadrant,setup_slack_ns,0.004417
+cgp_quadrant,synth_cells,57362
+cgp_quadrant,timed_endpoints,74768
+cgp_quadrant,wire_length_um,806225
+cgp_top,bench_bist_cycles,2573
+cgp_top,bench_events_per_kcycle,4000
+cgp_top,bench_random_events_per_kcycle,3340
+cgp_top,cell_area_um2,8729.75
+cgp_top,core_area_um2,192464
+cgp_top,die_area_um2,196275
+cgp_top,excepted_endpoints,41826
+cgp_top,exceptions,18
+cgp_top,hold_slack_ns,0.005895
+cgp_top,max_delays_ns,9.4999
+cgp_top,period_ns,0.8333
+cgp_top,power_mw,71.0589
+cgp_top,setup_slack_ns,0
+cgp_top,synth_cells,49357
+cgp_top,timed_endpoints,76524
+cgp_top,wire_length_um,679636
