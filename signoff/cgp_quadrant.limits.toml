@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 63% utilization gives a die of 190.944 x 207.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 39595

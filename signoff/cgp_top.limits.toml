@@ -98,3 +98,9 @@ min = 3960
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+# outline at RTL freeze: four partitions, the 70.4 um spine and 9.72 um channels
+# give a die of 456.624 x 429.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 196276
