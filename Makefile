@@ -25,6 +25,7 @@ include tools/equiv.mk
 include mk/checks.mk
 include mk/verify.mk
 include mk/ir.mk
+include mk/handoff.mk
 
 # model, loader and macro tests
 test:
