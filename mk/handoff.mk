@@ -52,7 +52,7 @@ $(HANDOFF_QUADRANT)/cgp_quadrant_%.lib: $(QUADRANT_VIEWS)/cgp_quadrant_%.lib
 # the top's timing views, one corner a session, with the partitions by their views of the same corner;
 # the slow session also writes the abstract
 $(HANDOFF_TOP)/cgp_top_%.lib: $(TOP_LAYOUT)/final.def $(QUADRANT_VIEWS)/cgp_quadrant_%.lib $(QUADRANT_ABSTRACT) \
-  flow/common/handoff.tcl $(wildcard constraints/cgp_top/*.sdc)
+  $(call content,flow/common/handoff.tcl) $(call content,$(wildcard constraints/cgp_top/*.sdc))
 	mkdir -p $(@D)
 	FLOW_BLOCK=cgp_top FLOW_RESULTS=$(HANDOFF_TOP)/work FLOW_SDC=constraints/cgp_top/func.sdc \
 	  FLOW_LAYOUT=$(abspath $(TOP_LAYOUT)) HANDOFF_DIR=$(abspath $(@D)) FLOW_CORNERS=$* \
@@ -65,15 +65,15 @@ $(HANDOFF_TOP)/cgp_top.lef: $(HANDOFF_TOP)/cgp_top_slow.lib
 	test -s $@
 
 # each mode's constraints as signed off, with the port budgets resolved on the routed tree
-$(HANDOFF_QUADRANT)/cgp_quadrant_%.sdc: $(QUADRANT_LAYOUT)/final.def flow/common/handoff_sdc.tcl \
-  $(wildcard constraints/cgp_quadrant/*.sdc)
+$(HANDOFF_QUADRANT)/cgp_quadrant_%.sdc: $(QUADRANT_LAYOUT)/final.def $(call content,flow/common/handoff_sdc.tcl) \
+  $(call content,$(wildcard constraints/cgp_quadrant/*.sdc))
 	mkdir -p $(@D)
 	FLOW_BLOCK=cgp_quadrant FLOW_RESULTS=$(HANDOFF_QUADRANT)/work FLOW_LAYOUT=$(abspath $(QUADRANT_LAYOUT)) \
 	  HANDOFF_DIR=$(abspath $(@D)) HANDOFF_MODE=$* FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_CMD) flow/common/handoff_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -30 $(@D)/sdc_$*.log; exit 1; }
 
 $(HANDOFF_TOP)/cgp_top_%.sdc: $(TOP_LAYOUT)/final.def $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUADRANT_ABSTRACT) \
-  flow/common/handoff_sdc.tcl $(wildcard constraints/cgp_top/*.sdc)
+  $(call content,flow/common/handoff_sdc.tcl) $(call content,$(wildcard constraints/cgp_top/*.sdc))
 	mkdir -p $(@D)
 	FLOW_BLOCK=cgp_top FLOW_RESULTS=$(HANDOFF_TOP)/work FLOW_LAYOUT=$(abspath $(TOP_LAYOUT)) \
 	  HANDOFF_DIR=$(abspath $(@D)) HANDOFF_MODE=$* FLOW_BLOCK_LEFS=$(abspath $(QUADRANT_ABSTRACT)) \
@@ -82,15 +82,11 @@ $(HANDOFF_TOP)/cgp_top_%.sdc: $(TOP_LAYOUT)/final.def $(QUADRANT_LIB_SLOW) $(QUA
 	  $(PNR_CMD) flow/common/handoff_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -30 $(@D)/sdc_$*.log; exit 1; }
 
 # scan chain definitions of the whole design and of each level, traced through the final layouts
-$(HANDOFF_TOP)/cgp_top_scan_flat.json: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def \
-  scripts/scan_definitions.py scripts/scan_chains.py
+$(addprefix $(HANDOFF_QUADRANT)/cgp_quadrant_scan,.json .txt) $(addprefix $(HANDOFF_TOP)/cgp_top_scan,.json .txt _flat.json _flat.txt) &: \
+  $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(call content,scripts/scan_definitions.py scripts/scan_chains.py)
 	mkdir -p $(HANDOFF_QUADRANT) $(HANDOFF_TOP)
 	python3 scripts/scan_definitions.py --quadrant-def $(QUADRANT_LAYOUT)/final.def --top-def $(TOP_LAYOUT)/final.def \
 	  --quadrant-dir $(HANDOFF_QUADRANT) --top-dir $(HANDOFF_TOP)
-
-$(HANDOFF_TOP)/cgp_top_scan_flat.txt $(HANDOFF_TOP)/cgp_top_scan.json $(HANDOFF_TOP)/cgp_top_scan.txt \
-  $(HANDOFF_QUADRANT)/cgp_quadrant_scan.json $(HANDOFF_QUADRANT)/cgp_quadrant_scan.txt: $(HANDOFF_TOP)/cgp_top_scan_flat.json
-	test -s $@
 
 # the definitions must fail where a partition's chain is cut short of its scan_out
 check-scan-definitions-bad: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
@@ -101,17 +97,17 @@ check-scan-definitions-bad: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	grep -q "chain from scan_in\[9\]: cgp_quadrant: .* reaches nothing" $(HANDOFF_DIR)/bad/scan.err
 
 # clock insertion, skew and the arrival at every link's registers, from flat timing at SS and FF
-$(HANDOFF_TOP)/cgp_top_clocks.txt: $(FLAT_DIR)/func_slow.lat $(FLAT_DIR)/func_fast.lat scripts/clock_figures.py
+$(HANDOFF_TOP)/cgp_top_clocks.txt: $(FLAT_DIR)/func_slow.lat $(FLAT_DIR)/func_fast.lat $(call content,scripts/clock_figures.py)
 	mkdir -p $(@D)
 	python3 scripts/clock_figures.py --corner slow=$(FLAT_DIR)/func_slow.lat --corner fast=$(FLAT_DIR)/func_fast.lat \
 	  --output $@
 
 # pins of each level by side, layer and bus
-$(HANDOFF_QUADRANT)/cgp_quadrant_pins.txt: $(QUADRANT_LAYOUT)/final.def scripts/pin_summary.py
+$(HANDOFF_QUADRANT)/cgp_quadrant_pins.txt: $(QUADRANT_LAYOUT)/final.def $(call content,scripts/pin_summary.py)
 	mkdir -p $(@D)
 	python3 scripts/pin_summary.py --def $< --output $@ > /dev/null
 
-$(HANDOFF_TOP)/cgp_top_pins.txt: $(TOP_LAYOUT)/final.def scripts/pin_summary.py
+$(HANDOFF_TOP)/cgp_top_pins.txt: $(TOP_LAYOUT)/final.def $(call content,scripts/pin_summary.py)
 	mkdir -p $(@D)
 	python3 scripts/pin_summary.py --def $< --output $@ > /dev/null
 
