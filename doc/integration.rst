@@ -42,7 +42,7 @@ The targets depend on the final stage of the layout flow, so a clean checkout ru
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``
      - flow/common/handoff_sdc.tcl, which reads the mode's file in constraints/LEVEL on the routed level as sign-off reads it and writes it out with each port budget's reference register resolved
    * - scan chains
-     - ``LEVEL_scan.json`` and ``LEVEL_scan.txt``; ``cgp_top_scan_flat.json`` and ``.txt`` for the whole design
+     - ``LEVEL_scan.json`` and ``LEVEL_scan.txt``, and ``cgp_top_scan_flat.json`` and ``.txt`` for the whole design
      - scripts/scan_definitions.py, traced through both final DEFs
    * - pins
      - ``LEVEL_pins.txt``
@@ -87,7 +87,7 @@ The table is taken from ``cgp_top_pins.txt``, which was read from the final DEF 
      - M5, M7
      - 229.36 to 262.16
    * - north
-     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, for i = 0 to 15 and 32 to 47, west of the AXI4-Lite pins, and 16 to 31 and 48 to 63 east of them
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs, for i = 0 to 15 and then 32 to 47 west of ``test_mode`` (194.22 to 210.32), and for 16 to 31 and then 48 to 63 east of the TAP pins (245.92 to 262.03)
      - ``scan_in`` M5, ``scan_out`` M7
      - 194.22 to 262.03
    * - north
