@@ -19,7 +19,8 @@ else
   macros="fakeram_256x128 fakeram_256x64 fakeregfile_128x64"
   source_dir=$root/tb/macros
   suffix=sv
-  lint="-Wall"
+  # the activity packages of the models are read by the top-level bench alone
+  lint="-Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL"
 fi
 
 passed=0
@@ -49,6 +50,23 @@ for macro in $macros; do
     echo "$macro: FAIL, see $work"
     grep -h "march c-\|%Error" "$work/build.log" "$work/run.log" | head -5
     failed=$((failed + 1))
+    continue
+  fi
+
+  # a bit planted stuck at either value through the model's own plusargs
+  # must fail the march
+  if [ -z "${1:-}" ]; then
+    for value in 0 1; do
+      "$work/obj/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +stuck_stack=dut +stuck_lookup=dut \
+        +stuck_record=dut +stuck_bit=37 +stuck_value=$value > "$work/stuck_$value.log" 2>&1
+      if grep -q "march c- FAIL" "$work/stuck_$value.log"; then
+        echo "$macro: bit 37 stuck at $value FAIL, as it must"
+        passed=$((passed + 1))
+      else
+        echo "$macro: bit 37 stuck at $value not seen, see $work/stuck_$value.log"
+        failed=$((failed + 1))
+      fi
+    done
   fi
 done
 
