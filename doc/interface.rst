@@ -46,7 +46,7 @@ Reset of ``clk`` alone (``rst_n``)
    The AXI4-Lite slave accepts no new address while the ``clk`` domain is in reset.
    A transaction that it had already accepted is completed with SLVERR, and no register is changed by it.
    The TAP is not reset; a BIST run in progress is abandoned, and the BIST status reads as idle with no result.
-   A BIST start that crosses from the TAP while ``rst_n`` is low is lost, and one that arrives during the table initialization is refused.
+   A BIST start that arrives from the TAP during the table initialization is refused.
 
 Reset of ``aclk`` alone (``aresetn``)
    The AXI4-Lite slave and the ``aclk`` half of the bridge are reset, and every ``s_axil_*ready`` and ``*valid`` output is low while ``aresetn`` is low.
@@ -59,6 +59,14 @@ Reset of ``tck`` alone (``trst_n``)
    ``tdo_en`` is low while ``trst_n`` is low.
    ``trst_n`` is synchronized to ``tck``, so the controller stays in Test-Logic-Reset through the first two rising edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows ``tms`` from the third.
    A BIST start that the TAP had not yet passed to the ``clk`` domain is lost; a BIST run that had started goes on.
+
+The ``clk`` domain leaves reset at a fixed edge, because ``rst_n`` passes a two-stage synchronizer and one further register before it reaches the logic.
+Let edge R be the last rising edge of ``clk`` at which ``rst_n`` is low.
+A ``STATUS`` read whose address handshake falls on ``clk`` edge R + 257 or earlier shows the table initialization running (bits 1 and 3 set), and one whose handshake falls on edge R + 258 or later shows it ended.
+
+A TAP BIST start whose Update-DR comes while ``rst_n`` is low, three or more ``tck`` cycles after it fell, is held in the TAP until the ``clk`` domain has left reset.
+It then arrives during the table initialization and is refused: the refused flag of the BIST status is set and no BIST runs.
+A start that the TAP passed to the ``clk`` domain before that point, and that the domain had not yet taken when ``rst_n`` fell, is lost.
 
 After ``rst_n`` or ``aresetn`` ends, the first access may be presented in the next cycle of its clock; after ``trst_n`` the first TAP access begins at the third rising edge of ``tck``.
 It is accepted as soon as the logic behind the port is out of reset: an AXI4-Lite access waits (ready low) until the ``clk`` domain is also out of reset, and then gets its normal response.
@@ -408,7 +416,7 @@ Memory BIST
 
 A BIST start runs March C- on all 104 macros at once: the 24 of each partition, each partition by its own engine, and the 8 lookup banks by the top's engine.
 The elements are (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0), with solid data backgrounds over each macro's full depth.
-The run ends within 10,000 ``clk`` cycles, and ``BIST_CYCLES`` gives the exact count.
+A run takes 2,573 ``clk`` cycles from its grant to its end, whether it was started over AXI4-Lite or from the TAP, and ``BIST_CYCLES`` then reads 2573.
 At its end every macro holds zeros, so every table entry is invalid and every record is zero, and every stack has been emptied as by the stack clear.
 The result stays readable until the next BIST start or ``rst_n``.
 

@@ -68,6 +68,21 @@ REG_FUNCTION = 0x80000
 REG_SITE = 0x90000
 PARTITION_STRIDE = 0x20000
 
+# a STATUS read shows the table initialization (bit 3, with busy in bit 1) up
+# to an address handshake this many clk edges after the last edge with rst_n low
+TABLE_INIT_LAST_RUNNING_READ = 257
+
+# clk cycles of every complete BIST run, from its grant to its end
+BIST_RUN_CYCLES = 2573
+
+STATUS_FROZEN = 1 << 0
+STATUS_BUSY = 1 << 1
+STATUS_FREEZE_REQUESTED = 1 << 2
+STATUS_TABLE_INIT = 1 << 3
+
+TAP_STATUS_REFUSED = 1 << 3
+TAP_STATUS_GRANTED = 1 << 4
+
 COMMAND_FREEZE = 1
 COMMAND_UNFREEZE = 2
 COMMAND_RECORD_CLEAR = 3
@@ -393,13 +408,39 @@ class Engine:
     def __init__(self):
         self.reset()
 
-    def reset(self):
+    def reset(self, tap_start_held=False):
+        """rst_n. A TAP BIST start updated while rst_n was low (tap_start_held)
+        crosses once the clk domain has left reset, during the table
+        initialization, and is refused."""
         self.frozen = True
         self.groups = [0] * GROUP_ENTRIES
         self.entries = [0] * SLOTS
         self.entry_staging = 0
         self.partitions = [Partition() for _ in range(LINKS)]
         self.reserved_count = [0] * LINKS
+        self.tap_granted = False
+        self.tap_refused = tap_start_held
+        self.bist_cycles = 0
+
+    @staticmethod
+    def status_after_reset(handshake_edges):
+        """STATUS bits 3:0 for a read whose address handshake falls this many clk
+        edges after the last edge with rst_n low, before any command."""
+        status = STATUS_FROZEN | STATUS_FREEZE_REQUESTED
+        if handshake_edges <= TABLE_INIT_LAST_RUNNING_READ:
+            status |= STATUS_BUSY | STATUS_TABLE_INIT
+        return status
+
+    def tap_bist_start(self):
+        """A BIST start from the TAP, once the table initialization has ended."""
+        if self.frozen:
+            self.command(COMMAND_BIST_START)
+        self.tap_granted = self.frozen
+        self.tap_refused = not self.frozen
+
+    def tap_status_flags(self):
+        """Bits 4:3 of the TAP's BIST status: last TAP start granted, refused."""
+        return (TAP_STATUS_GRANTED if self.tap_granted else 0) | (TAP_STATUS_REFUSED if self.tap_refused else 0)
 
     # trace links
 
@@ -447,6 +488,7 @@ class Engine:
                 partition.clear_stacks()
         else:
             # every macro ends the march with zeros; group entries and counters are registers
+            self.bist_cycles = BIST_RUN_CYCLES
             self.entries = [0] * SLOTS
             for partition in self.partitions:
                 partition.functions = [FunctionRecord() for _ in range(RECORDS)]
@@ -497,6 +539,8 @@ class Engine:
                 return OKAY, IDENT_VALUE
             if target[1] == REG_COMMAND:
                 return OKAY, 0
+            if target[1] == REG_BIST_CYCLES:
+                return OKAY, self.bist_cycles
             # status and BIST results depend on timing
             return OKAY, None
         if area == "counter":

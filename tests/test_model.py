@@ -325,7 +325,9 @@ def test_bist_leaves_tables_and_records_zero(engine):
     engine.command(COMMAND_FREEZE)
     assert engine.write_register(0x01000 + 4 * 70, 0x0C01) == OKAY
     groups = list(engine.groups)
+    assert engine.read_register(0x0000C) == (OKAY, 0)
     assert engine.command(COMMAND_BIST_START) == OKAY
+    assert engine.read_register(0x0000C) == (OKAY, 2573)
     assert engine.entries == [0] * SLOTS
     assert engine.groups == groups
     assert engine.read_register(0x01000 + 4 * 70) == (OKAY, 0x0C01)
@@ -346,6 +348,32 @@ def test_reset_state():
     assert engine.read_register(0x04004 + 8 * 2047) == (OKAY, 0)
     with pytest.raises(RuntimeError):
         engine.event(0, model.event_word(KIND_CALL, 0, 0))
+
+
+def test_reset_release_cycle():
+    last = model.TABLE_INIT_LAST_RUNNING_READ
+    assert last == 257
+    assert model.Engine.status_after_reset(last) == 0b1111
+    assert model.Engine.status_after_reset(last + 1) == 0b0101
+    assert model.Engine.status_after_reset(3) == 0b1111
+
+
+def test_tap_start_held_across_reset():
+    engine = model.Engine()
+    assert engine.tap_status_flags() == 0
+    engine.reset(tap_start_held=True)
+    assert engine.tap_status_flags() == model.TAP_STATUS_REFUSED
+    assert engine.read_register(0x04000) == (OKAY, 0)
+
+    # after the table initialization a TAP start while frozen is granted, and
+    # one while running is refused
+    engine.tap_bist_start()
+    assert engine.tap_status_flags() == model.TAP_STATUS_GRANTED
+    engine.command(COMMAND_UNFREEZE)
+    engine.tap_bist_start()
+    assert engine.tap_status_flags() == model.TAP_STATUS_REFUSED
+    engine.reset()
+    assert engine.tap_status_flags() == 0
 
 
 def test_register_map(engine):
