@@ -18,6 +18,7 @@ module cgp_tb;
   int clk_high_ps = 417;
   int rst_low_cycles = 0;
   logic reset_seen = 1'b0;
+  realtime rise_time = 0.0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -25,6 +26,7 @@ module cgp_tb;
     clk_high_ps = (clk_period_ps + 1) / 2;
     forever begin
       #((clk_period_ps - clk_high_ps) * 1ps);
+      rise_time = $realtime;
       clk = 1'b1;
       aclk = !aclk;
       #(clk_high_ps * 1ps);
@@ -208,6 +210,8 @@ module cgp_tb;
           window_start = cycle;
         if (window_start >= 0 && cycle < window_start + window_length)
           window_count[q]++;
+        if (watch_on)
+          frame_event(q, trace_data[q]);
         if (model_enable)
           model.process(q, trace_data[q]);
         link_presented[q] = 1'b0;
@@ -249,6 +253,153 @@ module cgp_tb;
       fail("tdo changed while tck is high");
   end
 
+  // macro activity, read from the models' own packages at the rising edge
+  // after the one at which it happened
+  longint  macro_writes [LINKS];
+  realtime last_write_time [LINKS];
+  logic [6:0] last_record_row [LINKS];
+  int      last_record_bank [LINKS];
+
+  initial begin
+    foreach (macro_writes[n]) begin
+      macro_writes[n] = 0;
+      last_write_time[n] = 0.0;
+      last_record_row[n] = '0;
+      last_record_bank[n] = -1;
+    end
+  end
+
+  // the runs that need the monitors switch them on, so the others stay fast
+  logic    watch_on = 1'b0;
+  realtime watched_time = 0.0;
+
+  always @(posedge clk) begin
+    if (watch_on && watched_time > 0.0)
+      for (int n = 0; n < LINKS; n++) begin
+        for (int b = 0; b < 8; b++)
+          if (fakeram_256x128_watch::op_time[n][b] == watched_time) begin
+            if (fakeram_256x128_watch::op_write[n][b]) begin
+              macro_writes[n]++;
+              last_write_time[n] = watched_time;
+            end
+            stack_port_operation(n, b, fakeram_256x128_watch::op_write[n][b],
+                                 fakeram_256x128_watch::op_address[n][b], fakeram_256x128_watch::op_data[n][b]);
+          end
+        for (int b = 0; b < 16; b++)
+          if (fakeregfile_128x64_watch::write_time[n][b] == watched_time) begin
+            macro_writes[n]++;
+            last_write_time[n] = watched_time;
+            last_record_row[n] = fakeregfile_128x64_watch::write_row[n][b];
+            last_record_bank[n] = b;
+          end
+      end
+    watched_time = rise_time;
+  end
+
+  // stack bank states, told from the port of each bank
+  longint stack_port_reads = 0;
+  longint stack_port_writes = 0;
+  longint spill_pairs = 0;
+  longint repeated_fills = 0;
+  realtime previous_write_time [LINKS][8];
+  logic    previous_write_core [LINKS][8];
+  logic    row_read_last [LINKS][8][256];
+
+  initial begin
+    for (int n = 0; n < LINKS; n++)
+      for (int b = 0; b < 8; b++) begin
+        previous_write_time[n][b] = -1.0;
+        previous_write_core[n][b] = 1'b0;
+        foreach (row_read_last[n][b][r])
+          row_read_last[n][b][r] = 1'b0;
+      end
+  end
+
+  function automatic int edges_since(input realtime earlier);
+    return int'((watched_time - earlier) * 1000.0 / real'(clk_period_ps));
+  endfunction
+
+  // a drain of each core at consecutive edges means both cores spilled in
+  // consecutive cycles, and a row read twice with no write between means
+  // that a push dropped the landing of the first read
+  function automatic void stack_port_operation(input int n, input int b, input logic write,
+                                               input logic [7:0] address, input logic [127:0] data);
+    if (write) begin
+      stack_port_writes++;
+      if (previous_write_time[n][b] >= 0.0 && previous_write_core[n][b] != address[7]
+          && edges_since(previous_write_time[n][b]) == 1)
+        spill_pairs++;
+
+      previous_write_time[n][b] = watched_time;
+      previous_write_core[n][b] = address[7];
+      row_read_last[n][b][address] = 1'b0;
+      frame_drained(n, 2 * b + int'(address[7]), data[65:18]);
+    end else begin
+      stack_port_reads++;
+      if (row_read_last[n][b][address])
+        repeated_fills++;
+      row_read_last[n][b][address] = 1'b1;
+    end
+  endfunction
+
+  // a frame five or more below the top has left the cache, so when it is
+  // popped and was never drained into its bank it came back from the spill
+  // buffer; frames are told apart by their entry stamps (bits 65:18 of a
+  // stack bank row), which rise on every link
+  typedef struct {
+    logic deep;
+    logic drained;
+    logic popped;
+  } frame_life_t;
+
+  frame_life_t frame_life [logic [53:0]];
+  logic [47:0] live_stamp [LINKS][CORES][DEPTH];
+  int          popped_site_at_accept [LINKS];
+
+  function automatic logic [53:0] frame_key(input int q, input int core, input logic [47:0] stamp);
+    return {2'(q), 4'(core), stamp};
+  endfunction
+
+  function automatic void frame_drained(input int n, input int core, input logic [47:0] stamp);
+    if (frame_life.exists(frame_key(n, core, stamp)))
+      frame_life[frame_key(n, core, stamp)].drained = 1'b1;
+  endfunction
+
+  function automatic int buffer_fills();
+    int count;
+    count = 0;
+    foreach (frame_life[key])
+      if (frame_life[key].deep && frame_life[key].popped && !frame_life[key].drained)
+        count++;
+    return count;
+  endfunction
+
+  // called at acceptance, before the reference takes the event
+  function automatic void frame_event(input int q, input logic [159:0] word);
+    int core;
+    int depth;
+    popped_site_at_accept[q] = -1;
+    core = int'(word[6:3]);
+    depth = model.depth[q][core];
+    if (word[2] || model.overflow_depth[q][core] != 0)
+      return;
+    if (!word[0]) begin
+      if (depth == DEPTH)
+        return;
+      live_stamp[q][core][depth] = word[63:16];
+      frame_life[frame_key(q, core, word[63:16])] = '{1'b0, 1'b0, 1'b0};
+      if (depth >= 4)
+        frame_life[frame_key(q, core, live_stamp[q][core][depth - 4])].deep = 1'b1;
+    end else if (depth > 0) begin
+      frame_life[frame_key(q, core, live_stamp[q][core][depth - 1])].popped = 1'b1;
+      popped_site_at_accept[q] = int'(model.frame_site[q][core][depth - 1]);
+    end
+  endfunction
+
+  function automatic int traffic_ahead(input int q);
+    return traffic.queue[q].size() + int'(link_presented[q]);
+  endfunction
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -263,6 +414,7 @@ module cgp_tb;
   // resets, each held for its minimum length; they change a little after a
   // clock edge, never in its time step
   localparam realtime SKEW = 0.1;
+  longint release_cycle = 0;
 
   task automatic pulse_rst_n(input int length);
     @(posedge clk);
@@ -271,6 +423,7 @@ module cgp_tb;
     links_may_accept = 1'b0;
     repeat (length)
       @(posedge clk);
+    release_cycle = cycle;
     #(SKEW);
     rst_n = 1'b1;
     model.note_touched();
@@ -683,6 +836,22 @@ module cgp_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "pipeline") begin
       test_pipeline();
       test_finished = 1'b1;
@@ -698,7 +867,7 @@ module cgp_tb;
     $display("test %s seed %0d clk period %0d ps", test_name, seed, clk_period_ps);
     test_started = 1'b1;
     if (!(test_name inside {"workload", "random", "stacks", "tables", "freeze", "interlock", "resets",
-                            "resets_random", "bist_axi", "bist_tap", "pipeline"})) begin
+                            "resets_random", "bist_axi", "bist_tap", "bist_fault", "pipeline", "latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end

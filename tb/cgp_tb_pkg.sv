@@ -40,6 +40,13 @@ package cgp_tb_pkg;
   localparam logic [31:0] IDENT_VALUE = 32'h4347_5031;
   localparam logic [31:0] IDCODE_VALUE = 32'h1c6f_0001;
 
+  // a STATUS read shows the table initialization running up to an address
+  // handshake this many clk edges after the last edge with rst_n low
+  localparam int INIT_LAST_RUNNING_READ = 257;
+
+  // clk cycles of every complete BIST run, from its grant
+  localparam int BIST_RUN_CYCLES = 2573;
+
   // status bits
   localparam int STATUS_FROZEN = 0;
   localparam int STATUS_BUSY = 1;

@@ -802,6 +802,25 @@
     end
   endtask
 
+  // rst_n rises just after clk edge release_cycle, and STATUS is read with
+  // its address handshake at a chosen number of clk edges after it
+  task automatic release_probe(input logic shifted, input int delay, output longint offset,
+                               output logic initializing);
+    logic [31:0] data;
+    int response;
+    @(posedge aclk);
+    if (shifted)
+      @(posedge clk);
+    pulse_rst_n(16);
+    repeat (delay)
+      @(posedge clk);
+    u_axi.read(REG_STATUS, data, response);
+    offset = u_axi.read_address_cycle - release_cycle;
+    initializing = data[STATUS_TABLE_INIT];
+    if (response != RESP_OKAY)
+      fail($sformatf("STATUS read %0d edges after rst_n rose answered %0d", offset, response));
+  endtask
+
   task automatic test_resets();
     cgp_tb_table image;
     logic [31:0] data;
@@ -972,6 +991,63 @@
       add_random_traffic(q, 100, data_functions, data_sites);
     end
     freeze_and_check(1'b0);
+
+    // the clk domain leaves rst_n at a fixed edge: STATUS reads show the
+    // table initialization up to a handshake 257 edges after the last edge
+    // with rst_n low, at either aclk phase
+    begin
+      logic seen [2];
+      seen = '{1'b0, 1'b0};
+      for (int delay = 253; delay < 257; delay++) begin
+        longint offset;
+        logic initializing;
+        string state;
+        release_probe(delay % 2, delay, offset, initializing);
+        state = "ended";
+        if (initializing)
+          state = "running";
+        $display("STATUS read %0d edges after rst_n rose: table initialization %s", offset, state);
+        if (initializing != (offset <= INIT_LAST_RUNNING_READ))
+          fail($sformatf("STATUS read %0d edges after rst_n rose shows the table initialization %s", offset, state));
+        if (offset == INIT_LAST_RUNNING_READ)
+          seen[0] = 1'b1;
+        if (offset == INIT_LAST_RUNNING_READ + 1)
+          seen[1] = 1'b1;
+      end
+      if (!seen[0] || !seen[1])
+        fail("the reads did not fall on both sides of the end of the table initialization");
+    end
+    wait_not_busy(status);
+
+    // a TAP BIST start updated while rst_n is low is held in the TAP and
+    // refused after the reset; the first start after trst_n takes request
+    // channel 0 and the next one channel 1
+    pulse_trst_n(2);
+    tap_release_steps(1'b1, 1'b1);
+    for (int channel = 0; channel < 2; channel++) begin
+      logic [15:0] tap;
+      @(posedge clk);
+      #(SKEW);
+      rst_n = 1'b0;
+      links_may_accept = 1'b0;
+      repeat (3)
+        @(posedge tck);
+      tap_bist_start();
+      repeat (3)
+        @(posedge tck);
+      @(posedge clk);
+      release_cycle = cycle;
+      #(SKEW);
+      rst_n = 1'b1;
+      model.note_touched();
+      model.engine_reset();
+      wait_not_busy(status);
+      tap_status(tap);
+      $display("TAP start on channel %0d held across rst_n: tap status %04h", channel, tap);
+      if (!tap[3] || tap[4] || tap[2] || tap[0])
+        fail($sformatf("TAP start on channel %0d held across rst_n: status %04h, expected refused", channel, tap));
+      expect_engine_reset_status();
+    end
   endtask
 
   task automatic test_resets_random();
@@ -1098,8 +1174,9 @@
       fail($sformatf("STATUS %08h after bist", status));
     reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
     $display("FIGURE bist_cycles %0d", count);
-    if (count < 2560 || count > 10000 || longint'(count) > u_axi.response_cycle - started)
-      fail($sformatf("BIST_CYCLES %0d against %0d cycles seen", count, u_axi.response_cycle - started));
+    if (count != BIST_RUN_CYCLES || longint'(count) > u_axi.response_cycle - started)
+      fail($sformatf("BIST_CYCLES %0d against %0d cycles seen, expected %0d", count, u_axi.response_cycle - started,
+                     BIST_RUN_CYCLES));
     bist_check_result();
     bist_check_zeros(image);
     bist_check_stacks(image);
@@ -1192,11 +1269,268 @@
       fail($sformatf("STATUS %08h after tap bist", status));
     reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
     $display("bist from the tap took %0d cycles", count);
-    if (count < 2560 || count > 10000)
-      fail($sformatf("BIST_CYCLES %0d", count));
+    if (count != BIST_RUN_CYCLES)
+      fail($sformatf("BIST_CYCLES %0d, expected %0d", count, BIST_RUN_CYCLES));
     bist_check_result();
     bist_check_zeros(image);
     bist_check_stacks(image);
+  endtask
+
+  // the number that follows key in a plusarg's path text, or -1
+  function automatic int path_number(input string text, input string key);
+    int value;
+    value = -1;
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key) begin
+        for (int j = i + key.len(); j < text.len() && text[j] >= "0" && text[j] <= "9"; j++)
+          value = (value < 0 ? 0 : 10 * value) + int'(text[j]) - int'("0");
+        return value;
+      end
+    return -1;
+  endfunction
+
+  // the maps that the stuck bits named by +stuck_stack, +stuck_record and
+  // +stuck_lookup must give, each a comma-separated list of instance paths
+  task automatic planted_faults(output logic [23:0] maps [LINKS], output logic [7:0] top_map, output int planted);
+    string list;
+    string names [$];
+    int start;
+    planted = 0;
+    foreach (maps[n])
+      maps[n] = 24'd0;
+    top_map = 8'd0;
+    for (int kind = 0; kind < 3; kind++) begin
+      if (!$value$plusargs(kind == 0 ? "stuck_stack=%s" : kind == 1 ? "stuck_record=%s" : "stuck_lookup=%s", list))
+        continue;
+      names.delete();
+      start = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          if (i > start)
+            names.push_back(list.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i]) begin
+        int partition;
+        int bank;
+        partition = path_number(names[i], "u_quadrant");
+        if (kind == 0)
+          bank = path_number(names[i], "g_bank_");
+        else if (kind == 1 && path_number(names[i], "g_site_bank_") >= 0)
+          bank = 20 + path_number(names[i], "g_site_bank_");
+        else if (kind == 1)
+          bank = 8 + 3 * path_number(names[i], "g_function_group_") + path_number(names[i], "g_bank_");
+        else
+          bank = path_number(names[i], "g_bank_");
+        if (kind == 2 && partition < 0 && bank >= 0 && bank < 8)
+          top_map[bank] = 1'b1;
+        else if (kind == 0 && partition >= 0 && partition < LINKS && bank >= 0 && bank < 8)
+          maps[partition][bank] = 1'b1;
+        else if (kind == 1 && partition >= 0 && partition < LINKS && bank >= 8 && bank < 24)
+          maps[partition][bank] = 1'b1;
+        else begin
+          fail($sformatf("no macro of the kind found in %s", names[i]));
+          continue;
+        end
+        planted++;
+      end
+    end
+  endtask
+
+  task automatic bist_check_fault_map(input logic [23:0] maps [LINKS], input logic [7:0] top_map,
+                                      input string start);
+    logic [31:0] data;
+    logic [4:0] result;
+    for (int n = 0; n < LINKS; n++)
+      result[n] = |maps[n];
+    result[4] = |top_map;
+    reg_read(REG_BIST_RESULT, data, RESP_OKAY);
+    $display("BIST_RESULT %02h after the %s start, expected %02h", data[4:0], start, result);
+    if (data[4:0] != result)
+      fail($sformatf("BIST_RESULT %02h after the %s start, expected %02h", data[4:0], start, result));
+    for (int n = 0; n < LINKS; n++) begin
+      reg_read(REG_BIST_MAP + 20'(4 * n), data, RESP_OKAY);
+      $display("BIST_MAP%0d %06h after the %s start, expected %06h", n, data[23:0], start, maps[n]);
+      if (data[23:0] != maps[n])
+        fail($sformatf("BIST_MAP%0d %06h after the %s start, expected %06h", n, data[23:0], start, maps[n]));
+    end
+    reg_read(REG_BIST_MAP_TOP, data, RESP_OKAY);
+    $display("BIST_MAP_TOP %02h after the %s start, expected %02h", data[7:0], start, top_map);
+    if (data[7:0] != top_map)
+      fail($sformatf("BIST_MAP_TOP %02h after the %s start, expected %02h", data[7:0], start, top_map));
+  endtask
+
+  task automatic bist_check_cycles(input string start);
+    logic [31:0] count;
+    reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+    if (count != BIST_RUN_CYCLES)
+      fail($sformatf("BIST_CYCLES %0d after the %s start, expected %0d", count, start, BIST_RUN_CYCLES));
+  endtask
+
+  task automatic test_bist_fault();
+    logic [23:0] maps [LINKS];
+    logic [7:0] top_map;
+    logic [31:0] status;
+    logic [15:0] tap;
+    logic running_seen;
+    int polls;
+    int planted;
+    planted_faults(maps, top_map, planted);
+    if (planted == 0) begin
+      fail("no stuck bit named by +stuck_stack, +stuck_record or +stuck_lookup");
+      return;
+    end
+    tap_expect_idcode_from_reset();
+    wait_not_busy(status);
+
+    // started over AXI4-Lite
+    command(CMD_BIST_START, RESP_OKAY);
+    wait_not_busy(status);
+    if (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after a BIST with stuck bits", status));
+    bist_check_fault_map(maps, top_map, "AXI4-Lite");
+    bist_check_cycles("AXI4-Lite");
+    tap_status(tap);
+    if (!tap[0] || !tap[1] || tap[2] || tap[9:5] != {|top_map, |maps[3], |maps[2], |maps[1], |maps[0]})
+      fail($sformatf("tap bist status %04h after the AXI4-Lite start", tap));
+
+    // started from the TAP
+    tap_bist_start();
+    model.note_touched();
+    model.bist();
+    running_seen = 1'b0;
+    polls = 0;
+    do begin
+      tap_status(tap);
+      running_seen |= tap[2];
+      polls++;
+    end while ((tap[2] || !running_seen) && polls < 60);
+    if (!running_seen || !tap[4] || tap[3])
+      fail($sformatf("tap start not granted: status %04h", tap));
+    if (tap[2] || !tap[0] || !tap[1] || tap[9:5] != {|top_map, |maps[3], |maps[2], |maps[1], |maps[0]})
+      fail($sformatf("tap bist status %04h after the TAP start", tap));
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_FAIL] || status[STATUS_BUSY])
+      fail($sformatf("STATUS %08h after the TAP start", status));
+    bist_check_fault_map(maps, top_map, "TAP");
+    bist_check_cycles("TAP");
+  endtask
+
+  // one event alone on its link, and the last write that it makes in a stack
+  // or record bank of its partition; expected is -1 for an event that must
+  // write no bank
+  int latency_bound = 12;
+  int latency_max = -1;
+
+  task automatic latency_event(input int q, input logic [2:0] kind, input int core, input logic [47:0] target,
+                               input logic [47:0] site, input string label, input int expected);
+    longint writes_before;
+    realtime accepted_time;
+    int latency;
+    int popped_site;
+    longint accept_target;
+    writes_before = macro_writes[q];
+    accept_target = accepted[q] + longint'(traffic_ahead(q)) + 1;
+    traffic.add(q, kind, core, target, site, 3);
+    wait (accepted[q] >= accept_target);
+    accepted_time = rise_time;
+    popped_site = popped_site_at_accept[q];
+    repeat (40)
+      @(posedge clk);
+    @(negedge clk);
+    if (expected < 0) begin
+      $display("latency link %0d core %0d %s: no bank write", q, core, label);
+      if (macro_writes[q] != writes_before)
+        fail($sformatf("link %0d %s wrote a bank %0d edges after its acceptance", q, label,
+                       int'((last_write_time[q] - accepted_time) * 1000.0 / real'(clk_period_ps))));
+      return;
+    end
+    if (macro_writes[q] == writes_before) begin
+      fail($sformatf("link %0d %s: no bank write seen", q, label));
+      return;
+    end
+    latency = int'((last_write_time[q] - accepted_time) * 1000.0 / real'(clk_period_ps));
+    $display("latency link %0d core %0d %s: last write %0d edges after acceptance", q, core, label, latency);
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency != expected)
+      $display("latency link %0d %s: %0d edges where the plan gives %0d", q, label, latency, expected);
+    if (expected == 12 && latency < 12)
+      fail($sformatf("link %0d %s: no wait for the parent's fill, so the case was not reached", q, label));
+    if (latency > latency_bound)
+      fail($sformatf("link %0d %s: last write %0d edges after acceptance, over %0d", q, label, latency,
+                     latency_bound));
+    if (popped_site >= 0 && (last_record_bank[q] != 12 + popped_site % 4 || last_record_row[q] != 7'(popped_site / 4)))
+      fail($sformatf("link %0d %s: last write in record bank %0d row %0d, not in the popped call site's", q, label,
+                     last_record_bank[q], last_record_row[q]));
+  endtask
+
+  // settles the link without measuring
+  task automatic latency_setup(input int q, input logic [2:0] kind, input int core, input int count);
+    for (int i = 0; i < count; i++)
+      traffic.add(q, kind, core, bank_functions[q][i % 4], bank_sites[q][(i + 1) % 4], 2);
+    wait_links_drained();
+    repeat (40)
+      @(posedge clk);
+  endtask
+
+  task automatic test_latency();
+    cgp_tb_table image;
+    image = banked_table(0, 1, 2);
+    bring_up(image);
+    latency_events();
+    freeze_and_check(1'b0);
+  endtask
+
+  // every kind of event on every link, each alone, on the table of banked_table(0, 1, 2)
+  task automatic latency_events();
+    watch_on = 1'b1;
+    void'($value$plusargs("latency_bound=%d", latency_bound));
+    repeat (40)
+      @(posedge clk);
+
+    for (int q = 0; q < LINKS; q++) begin
+      int core;
+      core = (5 * q + 3) % CORES;
+      latency_event(q, KIND_CALL, core, bank_functions[q][0], bank_sites[q][0], "call, no spill", -1);
+      latency_setup(q, KIND_CALL, core, 3);
+      latency_event(q, KIND_CALL, core, bank_functions[q][1], bank_sites[q][1], "call that spills", 8);
+      latency_event(q, KIND_EXC_ENTRY, core, bank_functions[q][2], bank_sites[q][2], "exception entry that spills", 8);
+      latency_event(q, KIND_EXC_RETURN, core, 48'd0, 48'd0, "exception return, parent cached", 11);
+      latency_event(q, KIND_RETURN, core, 48'd0, 48'd0, "return, parent cached", 11);
+
+      // five returns in consecutive cycles leave the cache one frame deep
+      // with the refill still under way, so the sixth waits for its parent
+      latency_setup(q, KIND_CALL, core, 12);
+      for (int i = 0; i < 5; i++)
+        traffic.add(q, KIND_RETURN, core, 48'd0, 48'd0, 2);
+      latency_event(q, KIND_RETURN, core, 48'd0, 48'd0, "return, parent filled", 12);
+      latency_setup(q, KIND_RETURN, core, model.depth[q][core] - 1);
+      latency_event(q, KIND_RETURN, core, 48'd0, 48'd0, "return, no parent", 11);
+
+      latency_event(q, 3'd4 + 3'(q), core, 48'd0, 48'd0, "reserved kind, dropped", -1);
+      latency_event(q, KIND_RETURN, core, 48'd0, 48'd0, "return on an empty stack, dropped", -1);
+      latency_setup(q, KIND_CALL, core, DEPTH);
+      latency_event(q, KIND_CALL, core, bank_functions[q][3], bank_sites[q][3], "call beyond 128 frames, dropped", -1);
+      latency_event(q, KIND_RETURN, core, 48'd0, 48'd0, "return of a dropped call, dropped", -1);
+      latency_setup(q, KIND_RETURN, core, DEPTH);
+    end
+
+    $display("FIGURE max_latency_cycles %0d", latency_max);
+    if (latency_max < 0)
+      fail("no latency measured");
+  endtask
+
+  // the stack bank states that the port of each bank shows, counted over the
+  // run; a fill from the spill buffer cannot happen with four cached frames,
+  // so that count is only printed
+  task automatic report_stack_states();
+    $display("stack banks: %0d reads, %0d writes", stack_port_reads, stack_port_writes);
+    $display("stack states: %0d spills of both cores of a bank in consecutive cycles", spill_pairs);
+    $display("stack states: %0d landings dropped by a push", repeated_fills);
+    $display("stack states: %0d fills served from the spill buffer", buffer_fills());
+    if (spill_pairs == 0 || repeated_fills == 0)
+      fail("a stack bank state was not reached");
   endtask
 
   task automatic test_pipeline();
@@ -1208,6 +1542,9 @@
     shared_function = bank_functions[0][0];
     shared_site = bank_sites[0][0];
     bring_up(image);
+
+    // latency of each kind of event, each alone on its link
+    latency_events();
 
     // one core at full rate: call then return, return after return, push after pop
     pattern = '{KIND_CALL, KIND_RETURN, KIND_CALL, KIND_CALL, KIND_RETURN, KIND_RETURN, KIND_CALL, KIND_RETURN,
@@ -1378,4 +1715,5 @@
         fail($sformatf("link %0d below one event a cycle on a shared key", q));
     end
     freeze_and_check(1'b0);
+    report_stack_states();
   endtask
