@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Supply feed points for the static IR-drop analysis, read from the layout's DEF.
 
-top: each rail's bumps on a square pitch over its own M9 straps, the VSS rows half a pitch
-from the VDD rows. M9 is thin, so a bump feeds its strap over the whole length of its pad,
-and each bump gives several points along the strap under the pad.
+top: one bump array on a square pitch over the die, centred on it, with VDD and VSS on alternate
+sites (VDD at the centre). M9 is thin, so a bump feeds every strap of its own rail that passes under
+its pad, and each strap gives points along the length of the pad.
 
 block: the points where the top's M7 straps cross a partition's M6 supply pins, in the
 partition's own coordinates.
@@ -65,46 +65,26 @@ def horizontal_straps(wires, layer):
     return sorted(straps)
 
 
-def centred_positions(low, high, pitch, centre):
-    """Positions on a pitch through centre, from low to high."""
-    first = centre - pitch * int((centre - low) // pitch)
-    positions = []
-    value = first
-    while value <= high + 1e-9:
-        positions.append(round(value, 4))
-        value += pitch
-    return positions
+def sites(low, high, pitch, centre, margin):
+    """Positions on a pitch through centre whose pad stays between low and high, with the index of
+    each counted from the centre."""
+    first = -int((centre - low - margin) // pitch)
+    last = int((high - margin - centre) // pitch)
+    return [(index, round(centre + index * pitch, 4)) for index in range(first, last + 1)]
 
 
-def pick_columns(straps, pitch, low, high):
-    """Straps a pitch apart between low and high, in the phase with the most of them and then
-    the one whose middle lies nearest the middle of that span."""
-    xs = sorted({strap[0] for strap in straps})
-    best = None
-    for start in xs:
-        if start - xs[0] >= pitch - 1e-6:
-            break
-        column = [x for x in xs if abs((x - start) / pitch - round((x - start) / pitch)) < 1e-6
-                  and low <= x <= high]
-        if not column:
-            continue
-        middle = (column[0] + column[-1]) / 2
-        key = (-len(column), abs(middle - (low + high) / 2), column[0])
-        if best is None or key < best[0]:
-            best = (key, column)
-    return best[1] if best else []
-
-
-def bump_points(straps, columns, rows, pad, step):
+def pad_points(straps, x, y, pad, step):
+    """Points every step along each strap whose centre line passes under the pad."""
+    half = pad / 2
+    count = int(round(pad / step))
     points = []
-    for x in columns:
-        strap = [s for s in straps if abs(s[0] - x) < 1e-6]
-        for y in rows:
-            offsets = [step * k - pad / 2 for k in range(int(round(pad / step)) + 1)]
-            bump = [(x, round(y + offset, 4)) for offset in offsets
-                    if any(low <= y + offset <= high for _, _, low, high in strap)]
-            if bump:
-                points.append(bump)
+    for strap_x, _, low, high in straps:
+        if abs(strap_x - x) > half + 1e-6:
+            continue
+        for k in range(count + 1):
+            point_y = round(y - half + k * step, 4)
+            if low <= point_y <= high:
+                points.append((strap_x, point_y))
     return points
 
 
@@ -117,61 +97,57 @@ def write_vsrc(path, points, size, volts):
 def top_command(args):
     text, scale, die = read_def(args.def_file)
     wires = special_wires(text, scale)
-    y_centre = (die[1] + die[3]) / 2
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    columns = sites(die[0], die[2], args.pitch, centre_x, args.pad / 2)
+    rows = sites(die[1], die[3], args.pitch, centre_y, args.pad / 2)
 
-    bumps = {}
-    for index, net in enumerate(NETS):
-        straps = vertical_straps(wires.get(net, []), args.layer)
-        if not straps:
+    straps = {}
+    for net in NETS:
+        straps[net] = vertical_straps(wires.get(net, []), args.layer)
+        if not straps[net]:
             print(f"FAIL no vertical {args.layer} straps of {net} in {args.def_file}")
             return 1
-        low = min(strap[2] for strap in straps) + args.pad / 2
-        high = max(strap[3] for strap in straps) - args.pad / 2
-        row_centre = y_centre + index * args.pitch / 2
-        rows = centred_positions(low, high, args.pitch, row_centre)
-        columns = pick_columns(straps, args.pitch, die[0] + args.pad / 2, die[2] - args.pad / 2)
-        points = bump_points(straps, columns, rows, args.pad, args.step)
-        for bump in points:
-            for x, y in bump:
-                if not any(abs(x - sx) <= width / 2 and low_y <= y <= high_y for sx, width, low_y, high_y in straps):
-                    print(f"FAIL point ({x}, {y}) is off the {net} {args.layer} straps")
-                    return 1
-        bumps[net] = {"columns": columns, "rows": rows, "points": points,
-                      "width": min(strap[1] for strap in straps)}
 
-    nearest = min(((xa - xb) ** 2 + (ya - yb) ** 2) ** 0.5
-                  for xa in bumps["VDD"]["columns"] for ya in bumps["VDD"]["rows"]
-                  for xb in bumps["VSS"]["columns"] for yb in bumps["VSS"]["rows"])
-    if nearest < args.pad:
-        print(f"FAIL VDD and VSS pads overlap: centres {nearest:.2f} um apart")
-        return 1
+    bumps = {net: [] for net in NETS}
+    for column, x in columns:
+        for row, y in rows:
+            net = NETS[(column + row) % 2]
+            points = pad_points(straps[net], x, y, args.pad, args.step)
+            if not points:
+                print(f"FAIL no {net} {args.layer} strap under the pad at ({x}, {y})")
+                return 1
+            bumps[net].append(((x, y), points))
 
+    counts = {net: {len(points) for _, points in bumps[net]} for net in NETS}
     source = Path(args.def_file).name
     if args.toml:
         Path(args.toml).parent.mkdir(parents=True, exist_ok=True)
         with open(args.toml, "w") as out:
-            out.write(f"# generated by scripts/bumps.py from {source}: {args.pitch:g} um bump pitch a rail, "
-                      f"{args.pad:g} um pads, points every {args.step:g} um along the {args.layer} strap under each pad\n")
+            out.write(f"# generated by scripts/bumps.py from {source}: one {args.pitch:g} um bump array, VDD and VSS "
+                      f"alternating, {args.pad:g} um pads, points every {args.step:g} um along each {args.layer} strap "
+                      f"of the rail under a pad\n")
             for net in NETS:
                 out.write(f"sources.{net} = [\n")
-                for bump in bumps[net]["points"]:
-                    entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in bump)
-                    out.write(f"  {entries},\n")
+                for _, points in bumps[net]:
+                    for strap_x in sorted({x for x, _ in points}):
+                        entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points if x == strap_x)
+                        out.write(f"  {entries},\n")
                 out.write("]\n")
     if args.vsrc_dir:
         folder = Path(args.vsrc_dir)
         folder.mkdir(parents=True, exist_ok=True)
         for net in NETS:
-            flat = [point for bump in bumps[net]["points"] for point in bump]
+            flat = [point for _, points in bumps[net] for point in points]
             volts = args.supply if net == "VDD" else 0.0
-            write_vsrc(folder / f"{net}.vsrc", flat, bumps[net]["width"], volts)
+            width = min(strap[1] for strap in straps[net])
+            write_vsrc(folder / f"{net}.vsrc", flat, width, volts)
 
+    print(f"{len(columns)} columns at {' '.join(f'{x:.3f}' for _, x in columns)}")
+    print(f"{len(rows)} rows at {' '.join(f'{y:.3f}' for _, y in rows)}")
     for net in NETS:
-        count = len(bumps[net]["points"])
-        columns = " ".join(f"{x:.2f}" for x in bumps[net]["columns"])
-        rows = " ".join(f"{y:.2f}" for y in bumps[net]["rows"])
-        print(f"{net}: {count} bumps, columns {columns}, rows {rows}")
-    print(f"nearest VDD and VSS bumps {nearest:.2f} um apart")
+        per_pad = "/".join(str(count) for count in sorted(counts[net]))
+        print(f"{net}: {len(bumps[net])} bumps, {per_pad} points a pad")
     return 0
 
 
@@ -231,9 +207,9 @@ def main():
     top = commands.add_parser("top", help="bumps over the top's straps")
     top.add_argument("--def", dest="def_file", required=True)
     top.add_argument("--layer", default="M9")
-    top.add_argument("--pitch", type=float, default=50.0, help="um between bumps of one rail")
-    top.add_argument("--pad", type=float, default=16.0, help="um of strap under a bump's pad")
-    top.add_argument("--step", type=float, default=4.0, help="um between points under a pad")
+    top.add_argument("--pitch", type=float, default=50.0, help="um between neighbouring sites of the array")
+    top.add_argument("--pad", type=float, default=16.0, help="um square of a bump's pad")
+    top.add_argument("--step", type=float, default=4.0, help="um between points along a strap under a pad")
     top.add_argument("--supply", type=float, default=0.7)
     top.add_argument("--toml", help="sources for the [power] table of the sign-off configuration")
     top.add_argument("--vsrc-dir", help="folder for NET.vsrc source files of the grid analysis")

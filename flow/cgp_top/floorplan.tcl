@@ -88,8 +88,21 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -pitch $mesh_strap_pitch -offset [expr {$mesh_strap_pitch / 4}]
+
+# M8 and M9 straps on the bump array: a 16 um pad centred on a bump site covers three straps of its own
+# rail, VDD 1.5 um past the site and VSS 1.625 um short of it, at every site of the 50 um array
+if {abs(fmod($bump_pitch, $mesh_strap_pitch)) > 1e-6} {
+  error "the mesh pitch $mesh_strap_pitch um does not divide the bump pitch $bump_pitch um"
+}
+set bump_x [expr {[microns $die_x1] / 2}]
+set bump_y [expr {[microns $die_y1] / 2}]
+set mesh_offset_x [expr {fmod($bump_x + 1.5 - [microns $core_x0], $mesh_strap_pitch)}]
+set mesh_offset_y [expr {fmod($bump_y + 1.5 - [microns $core_y0], $mesh_strap_pitch)}]
+set mesh_spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_spacing -pitch $mesh_strap_pitch \
+  -offset $mesh_offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_spacing -pitch $mesh_strap_pitch \
+  -offset $mesh_offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -28,7 +28,7 @@ set min_pin_step 0.06
 set pin_group_gap 0.5
 set clock_pin_gap 1.0
 
-# power grid
+# power grid: M8 and M9 carry the supply alone, at their widest, on a pitch that divides the bump pitch
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 4.32
@@ -36,8 +36,9 @@ set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set mesh_strap_width 1.6
-set mesh_strap_pitch 25.0
+set mesh_strap_width 2.0
+set mesh_strap_pitch 6.25
+set bump_pitch 50.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
