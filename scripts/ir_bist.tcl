@@ -14,6 +14,7 @@ set feeds [setting IR_FEEDS]
 set out [file normalize [setting IR_OUT]]
 set corner [setting IR_CORNER typical]
 set activity [setting IR_ACTIVITY 0.1]
+set load [setting IR_LOAD bist]
 set load_scale [setting IR_LOAD_SCALE 1.25]
 set platform_dir [setting PLATFORM_DIR [file join [setting FLOW_HOME] platforms asap7]]
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
@@ -35,12 +36,22 @@ foreach macro [dict keys $macro_estimate_mw] {
   read_liberty [file join $lib_dir $macro.lib]
 }
 
-# BIST mode, with the platform's layer resistance and the power-only layers' own values
-read_sdc [file join $flow_root constraints $level mbist.sdc]
-source [file join $platform_dir setRC.tcl]
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# the mode of the load, with the platform's layer resistance; M8 and M9 take the sign-off's
+# 0.4 ohm a square, which the platform leaves out
+set mode_sdc [dict get {bist mbist.sdc workload func.sdc} $load]
+read_sdc [file join $flow_root constraints $level $mode_sdc]
+set rc_file [file join $platform_dir setRC.tcl]
+source $rc_file
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 estimate_parasitics -placement
+
+set handle [open $rc_file]
+set layer_ohms [dict create M8 1.0e-2 M9 1.0e-2]
+foreach {-> kind layer ohms} [regexp -all -inline -line {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} [read $handle]] {
+  dict set layer_ohms $layer $ohms
+}
+close $handle
 
 # the RTL BIST run toggles 0.07 of the partition's signal bits a cycle and 0.03 of the
 # top's, so every net takes 0.1; clocks run at their full rate with every gate open
@@ -78,16 +89,44 @@ if {[llength $blocks] > 0} {
   }
 }
 
-# logic at the BIST activity, scaled like the macros
+# the workload's cell power comes from the table of a simulated run (instance, cell and four powers
+# in watts), and a cell that the table lacks, such as a buffer of this placement, takes the BIST activity
+set workload_power [dict create]
+if {$load eq "workload"} {
+  set handle [open [setting IR_POWER_FILE]]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "unreadable line in the power table: $line"
+    }
+    dict set workload_power [lindex $fields 0] [lindex $fields 5]
+  }
+  close $handle
+}
+
+# logic, scaled like the macros
 set logic_power 0.0
+set estimated_power 0.0
+set estimated_count 0
 set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   if {[dict exists $macro_estimate_mw $master] || $master eq "cgp_quadrant"} {
     continue
   }
-  set power [expr {[lindex [sta::instance_power $inst $scene] 3] * $load_scale}]
-  set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
+  set name [get_full_name $inst]
+  set plain_name [string map {\\ {}} $name]
+  if {[dict exists $workload_power $plain_name]} {
+    set power [expr {[dict get $workload_power $plain_name] * $load_scale}]
+  } else {
+    set power [expr {[lindex [sta::instance_power $inst $scene] 3] * $load_scale}]
+    if {$load eq "workload"} {
+      set estimated_power [expr {$estimated_power + $power}]
+      incr estimated_count
+    }
+  }
+  set_pdnsim_inst_power -inst $name -power $power
   set logic_power [expr {$logic_power + $power}]
 }
 
@@ -95,6 +134,7 @@ set summary [open [file join $out summary.txt] w]
 puts $summary "level $level"
 puts $summary "database [file normalize $database]"
 puts $summary "corner $corner"
+puts $summary "load $load"
 puts $summary "supply_v $supply"
 puts $summary "load_scale $load_scale"
 puts $summary "activity $activity"
@@ -103,6 +143,8 @@ puts $summary "blocks $block_count"
 puts $summary "power_w macros $macro_power"
 puts $summary "power_w blocks $block_power"
 puts $summary "power_w logic $logic_power"
+puts $summary "power_w estimated $estimated_power"
+puts $summary "estimated_cells $estimated_count"
 puts $summary "power_w total [expr {$macro_power + $block_power + $logic_power}]"
 
 # feed points at the corner's supply
@@ -126,3 +168,72 @@ foreach net {VDD VSS} {
     -voltage_file [file join $out $net.csv]
 }
 close $summary
+if {![setting IR_LAYER_SHARES 0]} {
+  exit
+}
+
+# share of each layer in the worst drop: the drop grows by each layer's share times the step when
+# that layer's resistance grows by the step, and the shares add up to the whole drop
+proc pin_drops {file net supply} {
+  set handle [open $file]
+  gets $handle
+  set drops [dict create]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y volts
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    dict set drops $inst/$terminal $drop
+  }
+  close $handle
+  return $drops
+}
+
+set step 0.1
+set shares [open [file join $out layers.txt] w]
+foreach net {VDD VSS} {
+  set drops [pin_drops [file join $out $net.csv] $net $supply]
+  set worst_pin ""
+  set worst_drop -1.0
+  dict for {pin drop} $drops {
+    if {$drop > $worst_drop} {
+      set worst_pin $pin
+      set worst_drop $drop
+    }
+  }
+
+  set layers {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni $layers && [dict exists $layer_ohms $layer]} {
+        lappend layers $layer
+      }
+    }
+  }
+  set groups [lmap layer [lsort $layers] {list $layer $layer}]
+  lappend groups [list vias [lsearch -all -inline -regexp [dict keys $layer_ohms] {^V}]]
+
+  puts $shares "worst $net $worst_pin [format %.6f $worst_drop]"
+  set total 0.0
+  foreach group $groups {
+    lassign $group label members
+    foreach member $members {
+      set kind [expr {[string match V* $member] ? "-via" : "-layer"}]
+      set_layer_rc $kind $member -resistance [expr {[dict get $layer_ohms $member] * (1 + $step)}]
+    }
+    set trial [file join $out $net.trial.csv]
+    analyze_power_grid -net $net -vsrc [file join $out $net.vsrc] -voltage_file $trial
+    set share [expr {([dict get [pin_drops $trial $net $supply] $worst_pin] - $worst_drop) / $step}]
+    foreach member $members {
+      set kind [expr {[string match V* $member] ? "-via" : "-layer"}]
+      set_layer_rc $kind $member -resistance [dict get $layer_ohms $member]
+    }
+    puts $shares "share $net $label [format %.6f $share]"
+    set total [expr {$total + $share}]
+  }
+  puts $shares "sum $net [format %.6f $total]"
+  file delete [file join $out $net.trial.csv]
+}
+close $shares
