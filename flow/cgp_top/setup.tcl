@@ -28,14 +28,16 @@ set min_pin_step 0.06
 set pin_group_gap 0.5
 set clock_pin_gap 1.0
 
-# power grid: M8 and M9 carry the supply alone, at their widest, on a pitch that divides the bump pitch
+# power grid. M5 straps every 2.16 um of each rail keep the rails' reach to the clock buffers short,
+# M7 every 5.4 um feeds the partitions' M6 pins, and M8 and M9 carry the supply alone, at their widest,
+# on a pitch that divides the bump pitch.
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 4.32
+set m5_strap_pitch 2.16
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set mesh_strap_width 2.0
 set mesh_strap_pitch 6.25
 set bump_pitch 50.0
