@@ -61,5 +61,5 @@ ir-maps:
 	  python3 scripts/ir_map.py --voltages $(IR_DIR)/bist/cgp_quadrant/$$net.csv --net $$net --def $(IR_QUADRANT_DEF) \
 	    --scale 0.75 --pixel 0.5 --output $(IR_DIR)/maps/cgp_quadrant_$$net.png || exit 1; \
 	  python3 scripts/ir_map.py --voltages $(IR_DIR)/bist/cgp_top/$$net.csv --net $$net --def $(IR_TOP_DEF) \
-	    --scale 2.25 --pixel 1.0 --output $(IR_DIR)/maps/cgp_top_$$net.png || exit 1; \
+	    --scale 2.25 --pixel 1.0 --block 'u_quadrant*' --output $(IR_DIR)/maps/cgp_top_$$net.png || exit 1; \
 	done

@@ -5,6 +5,7 @@ along its right edge. Places without a pin, such as macros, stay grey."""
 
 import argparse
 import csv
+import fnmatch
 import struct
 import sys
 import zlib
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the level's DEF, for its die")
     parser.add_argument("--scale", type=float, required=True, help="drop in percent of the supply shown as red")
     parser.add_argument("--pixel", type=float, default=0.5, help="um a pixel")
+    parser.add_argument("--block", default="", help="instances drawn as a large square, such as u_quadrant*")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -61,6 +63,7 @@ def main():
     width = int(width_um / args.pixel) + 1
     height = int(height_um / args.pixel) + 1
     drops = numpy.full((height, width), -1.0)
+    blocks = []
     count = 0
     with open(args.voltages, newline="") as handle:
         rows = csv.reader(handle)
@@ -76,6 +79,8 @@ def main():
             column = min(width - 1, max(0, int(float(row[3]) / args.pixel)))
             line = min(height - 1, max(0, height - 1 - int(float(row[4]) / args.pixel)))
             drops[line, column] = max(drops[line, column], drop)
+            if args.block and fnmatch.fnmatchcase(row[0], args.block):
+                blocks.append((line, column, drop))
             count += 1
     if count == 0:
         print(f"FAIL {args.voltages}: no pins")
@@ -86,6 +91,10 @@ def main():
     for shift_y in (-1, 0, 1):
         for shift_x in (-1, 0, 1):
             spread = numpy.maximum(spread, numpy.roll(numpy.roll(drops, shift_y, 0), shift_x, 1))
+    # a hardened block draws its current at one node, which a square of 12 um marks
+    half = int(6 / args.pixel)
+    for line, column, drop in blocks:
+        spread[max(0, line - half):line + half + 1, max(0, column - half):column + half + 1] = drop
     image = numpy.full((height, width + 24, 3), 255, numpy.uint8)
     image[:, :width] = 160
     covered = spread >= 0
