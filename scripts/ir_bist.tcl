@@ -58,19 +58,41 @@ close $handle
 set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 
-# every macro runs the March test in every cycle of the run
+# the workload's power comes from the table of a simulated run (instance, cell and four powers in
+# watts), with each macro's estimate on top of its own; a cell that the table lacks, such as a buffer
+# of this placement, takes the BIST activity
+set workload_power [dict create]
+if {$load eq "workload"} {
+  set handle [open [setting IR_POWER_FILE]]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "unreadable line in the power table: $line"
+    }
+    dict set workload_power [lindex $fields 0] [lindex $fields 5]
+  }
+  close $handle
+}
+
+# under BIST every macro runs the March test in every cycle of the run
 set macro_power 0.0
 set macro_count 0
 dict for {macro milliwatts} $macro_estimate_mw {
   foreach inst [get_cells -quiet -filter "ref_name == $macro"] {
-    set power [expr {$milliwatts * 1e-3 * $load_scale}]
+    set plain_name [string map {\\ {}} [get_full_name $inst]]
+    set simulated 0.0
+    if {[dict exists $workload_power $plain_name]} {
+      set simulated [dict get $workload_power $plain_name]
+    }
+    set power [expr {($milliwatts * 1e-3 + $simulated) * $load_scale}]
     set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
     set macro_power [expr {$macro_power + $power}]
     incr macro_count
   }
 }
 
-# partitions draw their own BIST power through their M6 supply pins
+# partitions draw the power of their own analysis at the same load, through their M6 supply pins
 set block_power 0.0
 set block_count 0
 set blocks [get_cells -quiet -filter "ref_name == cgp_quadrant"]
@@ -87,22 +109,6 @@ if {[llength $blocks] > 0} {
     set block_power [expr {$block_power + $block_each}]
     incr block_count
   }
-}
-
-# the workload's cell power comes from the table of a simulated run (instance, cell and four powers
-# in watts), and a cell that the table lacks, such as a buffer of this placement, takes the BIST activity
-set workload_power [dict create]
-if {$load eq "workload"} {
-  set handle [open [setting IR_POWER_FILE]]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    set fields [split $line \t]
-    if {[llength $fields] != 6} {
-      error "unreadable line in the power table: $line"
-    }
-    dict set workload_power [lindex $fields 0] [lindex $fields 5]
-  }
-  close $handle
 }
 
 # logic, scaled like the macros
