@@ -9,7 +9,7 @@ IR_TOP_DEF ?= $(IR_TOP_DB:.odb=.def)
 IR_DIR ?= build/ir
 IR_CORNER ?= typical
 IR_INSTANCE ?= u_quadrant2
-IR_LAYER_SHARES ?= 1
+IR_LAYER_SHARES ?= 0
 
 # cell power of the workload, as the sign-off's power check of each routed level gives it
 IR_QUADRANT_POWER ?= build/signoff/cgp_quadrant/power/instances.tsv
