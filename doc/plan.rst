@@ -425,7 +425,7 @@ Trace pins are on the south edge in link order from west to east on M5 and M7, w
 The die is 456.62 x 429.84 um, wider than the plan's 425 um square by the partitions' final outline and the wider spine.
 
 The partition routes on M1 to M6 with its supply pins on M6 (M1 and M2 rails, M5 and M6 straps).
-The top routes signals on M1 to M7; M7 straps join the partitions' M6 pins, and an M8 and M9 mesh at a 25 um pitch carries the supply from the bumps, whose pitch is 50 um.
+The top routes signals on M1 to M7; M7 straps join the partitions' M6 pins, and an M8 and M9 mesh carries the supply from the bumps (Power, below).
 
 RTL freeze
 ----------
@@ -437,10 +437,142 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 Power
 -----
 
-The static drop limit is 3% at 1.25 times the heavier of two loads: all links at full rate over all banks, or concurrent BIST.
+The supply enters at one bump array on a 50 um pitch over the top's die, with VDD and VSS on alternate sites, and runs down an M8 and M9 mesh to M7 straps, which join the M6 supply pins of the partitions and the spine's own M5 and M6 straps.
+Inside a partition, M6 and M5 straps carry it to the M1 and M2 rails of the rows.
+
+Limit and loads
+~~~~~~~~~~~~~~~
+
+The static drop limit is 3% of the supply on each rail at 1.25 times the heavier of two loads: all links at full rate over all banks (the workload), or concurrent BIST.
 Drop scales with current, so at the workload's own power the limit is 3% / 1.25 = 2.4%.
-It is shared as 0.6% inside a partition and 1.8% from the bumps to the partitions' pins, since the two drops add.
+It is shared as 0.6% inside a partition and 1.8% from the bumps to the partitions' pins, and since the two drops add, the sum of both levels' worst drops on a rail is held to the whole limit as well.
+At 1.25 times a load the shares are 0.75% and 2.25%, and the sum is 3%.
 The SRAM power estimates for the analysis are 3.0 mW for ``fakeram_256x128``, 1.8 mW for ``fakeregfile_128x64`` and 2.0 mW for ``fakeram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Partition
+     - Top with four partitions
+     - Current at 0.7 V
+   * - workload, as simulated for sign-off
+     - 195.2 mW
+     - 851 mW (71.1 mW of the top's own)
+     - 1.22 A
+   * - concurrent BIST, times 1.25
+     - 109.4 mW
+     - 498 mW
+     - 0.71 A
+
+The workload figures are the sign-off's power checks of runs q-ir-power-1 and t-signoff-r6, and the BIST figures come from ``make ir-bist`` on runs q-power-1 and t-power-2 (runs/power_integrity.rst).
+The workload draws the larger current through the top, and concurrent BIST gives the larger drop inside a partition, where every memory's clock buffer runs at the full rate.
+Both loads are therefore judged at both levels: the sign-off's ir check and ``make ir-workload`` at the workload's own power against 0.6%, 1.8% and 2.4%, and ``make ir-bist`` at 1.25 times the BIST load against 0.75%, 2.25% and 3%.
+
+Bumps
+~~~~~
+
+The array is centred on the die, with a VDD bump at the centre.
+The top's die holds 9 columns of sites (x from 28.312 to 428.312 um) and 9 rows (y from 14.92 to 414.92 um), so 41 bumps carry VDD and 40 carry VSS.
+A bump's nearest neighbours are of the other rail, 50 um away, and the nearest of its own rail stand 70.7 um away on the diagonals.
+Each pad is 16 um square and lands on the M9 straps of its own rail that pass under it, three at every site.
+The analyses feed a bump at points every 4 um along each of those straps over the pad's length, 15 points a bump, since M9 is too thin for one point to stand for the pad.
+``scripts/bumps.py`` derives the points from the top's DEF, for the ``[power]`` sources of signoff/cgp_top.toml and for the project's own analysis, and fails where a pad has no strap of its rail under it.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - rails of the spine's rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - the spine's straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - the spine's straps
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - over the whole core, to the partitions' M6 pins and the spine's M6 straps
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - mesh, supply only
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - mesh under the bumps, supply only
+
+M8 and M9 carry nothing but the supply, so their straps are 2.0 um wide, the widest that M8 allows, with the 1.0 um spacing that straps of that width need.
+VDD and VSS straps alternate 3.125 um apart, a pitch of 6.25 um for each rail, which divides the bump pitch eight times.
+VDD straps lie 1.5 um east of each column of sites (north of each row on M8) and VSS straps 1.625 um west of it, so every pad covers three straps of its own rail.
+At 0.4 ohm a square for M8 and M9, each rail's straps act as a sheet of Rs = 0.4 x 6.25 / 2.0 = 1.25 ohm a square, along M9 and across on M8.
+A bump serves twice a site's area, 5,000 um2, which is the area of a disc of radius R = 39.9 um, and its pad acts as a disc of radius r = 9.0 um.
+With the bump's current I drawn evenly over that disc, the drop from the pad's edge to the disc's edge is I Rs / 2 pi x (ln(R / r) - 1/2) = 0.196 ohm x I.
+At the workload each rail carries 1.22 A through about 40 bumps, 30 mA a bump, which gives 5.9 mV (0.84%) in the mesh and leaves about 1% of the top's 1.8% for M7, the vias and the partitions' pins.
+The mesh of run r6, 1.6 um straps at 25 um, was a sheet of 6.25 ohm a square, five times as much.
+
+A partition's current enters its M6 supply pins only where M7 straps cross them, and runs along the pins from there.
+At the workload each record bank draws 8.4 mW at its supply pins (its simulated power and the 1.8 mW estimate).
+With M7 straps every 10.8 um of each rail, the M6 pins took 2.5 mV of the drop at such a bank's pin and the partition reached 0.80% against its 0.6% (run t-power-1).
+Every 5.4 um, M6 takes 0.7 mV and the partition drops 0.52%.
+Along M7 itself current runs at most 3.1 um, between M8 straps, and drops under 0.3 mV.
+The straps take 20% of M7's tracks, where a global route of the placed top uses 5% of them.
+The spine's M5 straps stand every 2.16 um of each rail, as in the partition (below): at 4.32 um the clock tree's buffers in the spine drew over the rails to far straps and gave the top its worst drop, 1.33% on VSS at 1.25 times the BIST load, against 0.68% at 2.16 um.
+M6 meets M7 with cuts at a 0.078 um pitch and M8 meets M9 at 0.114 um, where the default via arrays break the spacing rules.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - straps over the whole core, to the memories' M4 rails too
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - straps, the partition's supply pins
+
+The rails carry each cell's current to the nearest M5 strap of its rail, at 28 ohm per um of row (M1 and M2 in parallel), so the distance along the rail decides most of the drop.
+Each memory's clock buffer (BUFx12) stands beside the memory's clock pin, at the end of a row that a bank's halo cuts short, and draws from one side only.
+With straps every 4.32 um such a buffer could stand up to 4.32 um from the nearest strap of its rail, and in the 6.5 um channels between the record banks' pairs each row reached one VDD strap.
+At 2.16 um the reach is half as long, and the rails' share of the worst drop at 1.25 times the BIST load fell from 5.5 mV to 2.7 mV.
+The straps take 12% more of M5's tracks and about 6% of M3's and M4's, where the stacked vias down to M2 land, and the placed partition still routes globally without overflow (runs/power_integrity.rst).
+
+Both levels meet their shares at both loads (runs/power_integrity.rst), so the split stays 0.6% and 1.8%.
 
 Partition interface
 -------------------
