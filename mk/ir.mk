@@ -45,8 +45,10 @@ ir-workload: ir-feeds
 	python3 scripts/check_ir_bist.py --level cgp_quadrant=$(IR_DIR)/workload/cgp_quadrant --level cgp_top=$(IR_DIR)/workload/cgp_top
 
 # the check must fail on the partition fed at only 20 of its M7 crossings, with no open item to
-# excuse it, and on a sum over 3% whose levels each meet their share or are excused
+# excuse it, and on a sum over 3% whose levels each meet their share or are excused; the bumps must
+# fail with 1 um pads, which miss the straps of their rail
 ir-bist-bad: ir-feeds
+	python3 scripts/bumps.py top --def $(IR_TOP_DEF) --pad 1.0 --vsrc-dir $(IR_DIR)/bad/bumps; test $$? -eq 1
 	mkdir -p $(IR_DIR)/bad/feeds
 	for net in VDD VSS; do head -20 $(IR_DIR)/feeds/cgp_quadrant/$$net.vsrc > $(IR_DIR)/bad/feeds/$$net.vsrc; done
 	$(call ir_run,cgp_quadrant,$(IR_QUADRANT_DB),$(IR_DIR)/bad/cgp_quadrant,bist,1.25,0,,,$(IR_DIR)/bad/feeds)
