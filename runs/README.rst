@@ -266,6 +266,39 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - die 456.624 x 429.84 um
      - first_full_pass.rst
+   * - q-power-1
+     - 445c327
+     - cgp_quadrant
+     - GDS and views
+     - +1.6 SS, +106.8 FF
+     - 0
+     - +30.6 SS, +10.5 FF
+     - none
+     - 0
+     - 25,633 um2, 68%; M5 straps every 2.16 um
+     - power_integrity.rst
+   * - t-power-1
+     - 445c327
+     - cgp_top
+     - GDS
+     - 0.0 at both
+     - 0
+     - +22.0 SS, +6.7 FF
+     - none
+     - 0
+     - one bump array, M8 and M9 mesh at 6.25 um, M7 every 10.8 um
+     - power_integrity.rst
+   * - t-power-2
+     - 260e6cc
+     - cgp_top
+     - GDS
+     - -0.6 SS, 0.0 FF
+     - -0.001
+     - +27.1 SS, +5.6 FF
+     - none
+     - 0
+     - M7 every 5.4 um, the spine's M5 every 2.16 um
+     - power_integrity.rst
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r5 and q-r5 (``make pictures-final``).
 
