@@ -572,7 +572,8 @@ With straps every 4.32 um such a buffer could stand up to 4.32 um from the neare
 At 2.16 um the reach is half as long, and the rails' share of the worst drop at 1.25 times the BIST load fell from 5.5 mV to 2.7 mV.
 The straps take 12% more of M5's tracks and about 6% of M3's and M4's, where the stacked vias down to M2 land, and the placed partition still routes globally without overflow (runs/power_integrity.rst).
 
-Both levels meet their shares at both loads (runs/power_integrity.rst), so the split stays 0.6% and 1.8%.
+In the project's analysis both levels meet their shares at both loads, so the split stays 0.6% and 1.8% (runs/power_integrity.rst).
+The sign-off's ir check of the top draws each partition's current at the middle of its M6 pins and reads far more there, which signoff/pending lists.
 
 Partition interface
 -------------------
