@@ -28,17 +28,18 @@ $(FLAT_DIR)/%.lat: $(FLAT_DIR)/%.rpt
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .rpt,$(FLAT_SESSIONS)))
 	python3 scripts/check_placed_timing.py --stage flat $(foreach session,$(FLAT_SESSIONS),--level $(session)=$(FLAT_DIR)/$(session).rpt)
 
-# insertion and skew of the functional clocks at each corner
-check-clock-tree: $(addprefix $(FLAT_DIR)/func_,$(addsuffix .lat,$(FLAT_CORNERS)))
+# insertion, skew and order of the clocks in every mode and corner
+check-clock-tree: $(addprefix $(FLAT_DIR)/,$(addsuffix .lat,$(FLAT_SESSIONS)))
 	python3 scripts/check_clock_tree.py --output $(FLAT_DIR)/clock_tree.rpt \
-	  $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=$(FLAT_DIR)/func_$(corner).lat)
+	  $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=$(FLAT_DIR)/func_$(corner).lat) \
+	  $(foreach session,$(filter-out func_%,$(FLAT_SESSIONS)),--corner $(session)=$(FLAT_DIR)/$(session).lat)
 
-# the check must fail on a tree that breaks seven of its limits, whatever the open items list
+# the check must fail on a tree that breaks eight of its limits, whatever the open items list
 check-clock-tree-bad:
 	mkdir -p $(FLAT_DIR)
 	python3 scripts/check_clock_tree.py --pending /dev/null --output $(FLAT_DIR)/clock_tree_bad.rpt \
 	  --corner slow=tests/cases/clock_tree_bad.lat; test $$? -eq 1
-	test $$(grep -c "^FAIL clock_" $(FLAT_DIR)/clock_tree_bad.rpt) -eq 7
+	test $$(grep -c "^FAIL clock_" $(FLAT_DIR)/clock_tree_bad.rpt) -eq 8
 
 check-vt-mix: $(FINAL_QUADRANT_NETLIST) $(FINAL_TOP_NETLIST)
 	python3 scripts/check_vt_mix.py --level cgp_quadrant=$(FINAL_QUADRANT_NETLIST) --level cgp_top=$(FINAL_TOP_NETLIST)

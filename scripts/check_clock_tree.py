@@ -5,8 +5,10 @@ signoff/pending lists the miss.
 A flop's latency is taken midway between its early and late clock arrival, so that the on-chip
 variation derates cancel. Skew within a level is the spread of latency over one placed block (the top,
 or one copy of the partition), and skew across levels the largest gap between a top flop and a flop of
-one partition copy. Keys: clock_insertion_LEVEL_CLOCK_CORNER, clock_skew_LEVEL_CLOCK_CORNER and
-clock_skew_across_CLOCK_CORNER.
+one partition copy. The tree is skewed on purpose: at SS each partition copy's mean latency must lie 30 to
+80 ps after the top's. Keys: clock_insertion_LEVEL_CLOCK_CORNER, clock_skew_LEVEL_CLOCK_CORNER,
+clock_skew_across_CLOCK_CORNER and clock_order_across_CLOCK_CORNER, where CORNER is slow or fast for the
+functional mode and MODE_slow or MODE_fast for the others.
 """
 
 import argparse
@@ -24,15 +26,18 @@ TOP_CLOCKS = ("clk", "aclk", "tck")
 INSERTION_LIMIT = {TOP: 380.0, PARTITION: 640.0}
 LEVEL_SKEW_LIMIT = 60.0
 ACROSS_SKEW_LIMIT = 120.0
-WINDOW = {TOP: (330.0, 380.0), PARTITION: (380.0, 440.0)}
+WINDOW = {TOP: (0.0, 360.0), PARTITION: (0.0, 640.0)}
+ORDER_WINDOW = (30.0, 80.0)
+ORDER_CORNER = "slow"
 
 
 class Unreadable(Exception):
     pass
 
 
-def read_latencies(path, corner):
+def read_latencies(path, label):
     """{(block, clock): [(latency, pin)]}, block being cgp_top or a partition instance."""
+    mode, corner = label.rsplit("_", 1) if "_" in label else ("func", label)
     found = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
@@ -41,6 +46,8 @@ def read_latencies(path, corner):
         if words[0] == "#":
             if "corner" in words and words[words.index("corner") + 1 :][:1] != [corner]:
                 raise Unreadable(f"{path} is for another corner: {line}")
+            if "mode" in words and words[words.index("mode") + 1 :][:1] != [mode]:
+                raise Unreadable(f"{path} is for another mode: {line}")
             continue
         if len(words) != 5:
             raise Unreadable(f"{path}:{number}: expected BLOCK CLOCKS PIN EARLY LATE, got: {line}")
@@ -137,6 +144,23 @@ def judge_corner(judge, corner, latencies):
             gap, pins = max(gaps)
             judge.verdict(f"clock_skew_across_{MAIN_CLOCK}_{corner}", gap <= ACROSS_SKEW_LIMIT,
                           f"{gap:.1f} ps, {pins}, limit {ACROSS_SKEW_LIMIT:.0f} ps")
+
+        # order across levels: each partition copy's mean after the top's, judged at SS
+        top_mean = sum(latency for latency, pin in latencies[(TOP, MAIN_CLOCK)]) / top_count
+        offsets = []
+        for block in partitions:
+            if (block, MAIN_CLOCK) in latencies:
+                values = latencies[(block, MAIN_CLOCK)]
+                offsets.append((sum(latency for latency, pin in values) / len(values) - top_mean, block))
+        if offsets:
+            low, high = min(offsets), max(offsets)
+            text = (f"partition means {low[0]:+.1f} ({low[1]}) to {high[0]:+.1f} ps ({high[1]}) from the top's "
+                    f"{top_mean:.1f} ps, window {ORDER_WINDOW[0]:+.0f} to {ORDER_WINDOW[1]:+.0f} ps")
+            if corner.endswith(ORDER_CORNER):
+                judge.verdict(f"clock_order_across_{MAIN_CLOCK}_{corner}",
+                              ORDER_WINDOW[0] <= low[0] and high[0] <= ORDER_WINDOW[1], text)
+            else:
+                judge.note(f"{corner}: {text}, judged at SS only")
 
 
 def main():

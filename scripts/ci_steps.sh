@@ -1,6 +1,7 @@
 #!/bin/bash
-# landing checks in two lanes that run side by side: the sign-off tool's bench checks, and the flow
-# with its own checks; every step of a lane runs, and the last line counts them
+# landing checks in lanes that run side by side: the sign-off tool's bench checks, and the flow with
+# its own checks, from which the placed sign-off checks and the scan shift branch off; every step of a
+# lane runs, and the last line counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,8 +32,9 @@ bench_lane() {
   # specification checks of the sign-off tool: lock, design, bench, coverage and mutants
   step bench signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
   step bench signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
+  step bench signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 4 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants" &
   step bench signoff_top_coverage_mutants signoff run signoff/cgp_top.toml -j 4 --only coverage,mutants --out "$out/signoff_top_coverage_mutants"
-  step bench signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 4 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants"
+  wait
 
   # four-state reset check of the RTL
   step bench xcheck make xcheck
@@ -44,9 +46,9 @@ flow_lane() {
   step flow quadrant_layout make final-quadrant THREADS=8
   step flow place make place THREADS=8
 
-  # constraints and taps on the placed databases
-  step flow early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
-  step flow early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
+  # constraints and taps on the placed databases, beside the rest of the flow
+  placed_lane &
+  local placed_pid=$!
 
   # floorplan, scan and placed-timing targets
   step flow floorplan_check make check-floorplan
@@ -57,7 +59,8 @@ flow_lane() {
   # scan chains stitched on the placed levels, traced and shifted
   step flow scan_stitch make stitch scan-chains THREADS=8
   step flow scan_chains_fail_on_bad_input make check-scan-chains-bad
-  step flow scan_shift make check-scan-shift
+  step scan scan_shift make check-scan-shift &
+  local shift_pid=$!
 
   # clock trees, detailed routing and the final layouts of both levels
   step flow cts make cts THREADS=8
@@ -83,16 +86,26 @@ flow_lane() {
   step flow vt_mix_fails_on_bad_input make check-vt-mix-bad
   step flow ir_bist make ir-bist
   step flow ir_bist_fails_on_bad_input make ir-bist-bad
+  wait "$shift_pid" "$placed_pid"
 }
 
-rm -f "$out/bench.results" "$out/flow.results"
+placed_lane() {
+  step placed early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
+  step placed early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
+}
+
+lanes="bench flow placed scan"
+for lane in $lanes; do
+  rm -f "$out/$lane.results"
+done
 bench_lane &
 bench_pid=$!
 flow_lane
 wait "$bench_pid"
 
-cat "$out/bench.results" "$out/flow.results"
-passed=$(cat "$out/bench.results" "$out/flow.results" | grep -c "^PASS")
-failed=$(cat "$out/bench.results" "$out/flow.results" | grep -c "^FAIL")
+results=$(for lane in $lanes; do cat "$out/$lane.results"; done)
+echo "$results"
+passed=$(grep -c "^PASS" <<<"$results")
+failed=$(grep -c "^FAIL" <<<"$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,12 +24,112 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the tree is built at the sources of every clock. A partition is a sink whose own tree the builder
-# takes from the clock tree path of its timing view, so its clock pin is reached early enough that its
-# flops and the top's see the clock together. The clock gates may be sized up with the tree.
+# the tree is built at the sources of every clock; the clock gates may be sized up with it
 unset_dont_use ICG*
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-  -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr $clock_ndr_levels
+set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+  -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr $clock_ndr_levels]
+
+# Where the blocks' clock pins get a branch of their own, a buffer at the clock pin drives them and another
+# the registers, and each branch gets its own tree, so the register tree is not balanced to the blocks.
+if {[info exists partition_branch_buffer]} {
+  set block_pins {}
+  set register_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      lappend block_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set root_x [microns [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]]
+  set root_y [microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
+  insert_buffer -buffer_cell $partition_branch_buffer -load_pins $block_pins -location [list $root_x $root_y] \
+    -buffer_name partition_clock_root -net_name partition_clock
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $register_pins -location [list $root_x $root_y] \
+    -buffer_name register_clock_root -net_name register_clock
+  set register_net [get_full_name [get_nets -of_objects [get_pins [lindex $register_pins 0]]]]
+  set tree_nets [list $register_net]
+
+  # a level may build its blocks' trunk itself, which the tree builder then leaves alone
+  if {[llength [info procs partition_trunk]] > 0} {
+    partition_trunk $block_pins $partition_branch_buffer $root_x $root_y
+  } else {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [lindex $block_pins 0]]]]
+  }
+  detailed_placement
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {$name ne "clk"} {
+        lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+      }
+    }
+  }
+  lappend tree_options -clk_nets $tree_nets
+}
+clock_tree_synthesis {*}$tree_options
+
+# the register branch is held back by a chain of buffers at its root, so that the top's flops see the clock
+# ahead of the blocks' by the plan's margin rather than as early as their own tree allows
+if {[info exists register_branch_delay_cells]} {
+  set root_net [$block findNet $register_net]
+  for {set index 0} {$index < $register_branch_delay_cells} {incr index} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    insert_buffer -buffer_cell $register_branch_delay_cell -load_pins $loads -location [list $root_x $root_y] \
+      -buffer_name register_clock_delay_$index -net_name register_clock_delay_$index
+  }
+  detailed_placement
+}
+
+# Nets that the tree builder did not make are signal nets to the router, which would take them onto the
+# lower layers. Each is made a clock net, and those that reach no block get the builder's wide rule.
+if {[info exists partition_branch_buffer]} {
+  set trunk_rule ""
+  set register_root_rule [[$block findNet $register_net] getNonDefaultRule]
+  if {$register_root_rule ne "NULL"} {
+    set trunk_rule $register_root_rule
+  }
+  set pending [list $clock_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[string match clknet_* [$net getName]]} {
+      continue
+    }
+    $net setSigType CLOCK
+    set reaches_block 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set reaches_block 1
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$trunk_rule ne "" && !$reaches_block && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $trunk_rule
+    }
+  }
+}
 
 # leaf buffers of the ungated tree
 set leaf_drivers {}

@@ -7,6 +7,24 @@ estimate_parasitics -placement
 
 # a buffer on every port that switches, so that each port sees one known cell
 buffer_ports -buffer_cell $port_buffer
+
+# the port buffers are kept through every later repair, which would otherwise remove some as it unbuffers
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept: $port_buffers"
+
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 detailed_placement

@@ -86,6 +86,7 @@ proc sweep_net {net} {
         lappend inputs [$iterm getNet]
       }
     }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr ::swept_cells
   }
@@ -116,6 +117,7 @@ proc drive_port {name net} {
   set port_net [new_net "[regsub -all {[][]} $name _]port"]
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
+  $buffer setDoNotTouch 1
 }
 
 # split items {name x y ...} into count groups of equal size (within one), halving along the longer side
