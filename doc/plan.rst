@@ -87,26 +87,31 @@ The two are timed together, so the bridge between them is a handshake without sy
 Every mode closes at the slow (SS, 0.63 V, 100 C) and the fast corner, with 25 ps setup and 8 ps hold uncertainty and 5% on-chip variation, and 10% on the macros, whose views are typical only.
 
 Clock insertion is at most 380 ps to the top's flops and 640 ps to the partitions' flops, with at most 60 ps of skew within a level and 120 ps across levels.
-The cross-level skew binds harder than either cap, so the tree is built to these windows:
+A partition's own tree takes 230 to 300 ps at SS from its clock pin to its flops, and its pin lies up to 360 um of wire from the ``clk`` pin, so a partition's flops cannot see the clock much before 400 ps.
+A tree that balances the top's flops to the partitions' therefore puts them over the 380 ps cap, so the tree is skewed on purpose, with the top's flops first:
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Window
+     - Window at SS
    * - ``clk`` pin to each partition's clock pin
-     - about 150 ps
+     - about 160 ps
    * - partition clock pin to partition flops
-     - 230 to 290 ps
+     - 230 to 300 ps
    * - ``clk`` pin to partition flops
      - 380 to 440 ps
    * - ``clk`` pin to top flops
-     - 330 to 380 ps
+     - at most 360 ps
+   * - partition flops' mean after the top flops' mean
+     - 30 to 80 ps
 
-The widest pair across levels is then a top flop at 330 ps and a partition flop at 440 ps, 110 ps apart.
-Each partition's clock pin sits at the middle of its spine-facing edge, so its farthest flop is about 290 um of tree away.
-The top's tree starts at the ``clk`` pin and takes each partition's clock pin as a sink with the partition's own tree behind it, as the clock tree path of the partition's timing view gives it, so the partitions' pins are reached early and their flops see the clock with the top's.
-The upper levels of both trees get double spacing, and the memories' clock pins hang on leaf buffers of the register tree.
+The ``clk`` pin drives two branches from buffers beside it.
+The partition branch is a trunk of four buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition pin sees the same wire and the same cells.
+The register branch is a tree of its own over the top's flops, whose root is held back by a chain of six buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
+Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
+The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
+The order, insertion and skew are checked on both routed levels together, in every mode at SS and FF (``make check-clock-tree``), and the order window is judged at SS.
 
 Pipeline
 --------
