@@ -5,7 +5,7 @@ FINAL_QUADRANT_SPEF ?= build/cgp_quadrant/layout/final.spef
 FINAL_TOP_SPEF ?= build/cgp_top/layout/final.spef
 FLAT_DIR ?= build/flat
 FLAT_MODES ?= func shift capture mbist
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

@@ -25,7 +25,7 @@ foreach file [list $sdc_file [setting FLAT_TOP_NETLIST] [setting FLAT_QUADRANT_N
 }
 
 # one corner a session, since a generated clock's latency would mix corners
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get $::corner_process $corner]
 define_corners $corner
 foreach flavor $::threshold_flavors {
   set vt [dict get $::flavor_lib_names $flavor]
