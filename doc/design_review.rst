@@ -89,3 +89,23 @@ Runs named ``bench:NAME`` are runs of the top-level testbench ``cgp_tb`` (``+tes
      - high
      - Record and table accesses are refused with SLVERR while busy, and a BIST start from the TAP waits for an access in progress.
      - bench:interlock
+
+Review after the first full pass
+--------------------------------
+
+The changes made during the first full pass (the 70.4 um spine, one clock tree across levels, the scan_en delay chain and scan port budgets, the power grid and its bump feed) were reviewed in the same way, with the routed layouts of run r6 at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - A tree that balances every sink to one target cannot put the top's flops before the partitions' (380 to 440 ps at SS), so the top's flops saw the clock at 400 to 425 ps against the 380 ps cap, up to 27 ps behind the partition's mean that the port budgets assume them ahead of.
+     - high
+     - The top's clock is built in two branches: a symmetric trunk to the four partition pins, and the register tree held back by six buffers at its root, so that the top's flops come 30 to 80 ps ahead of the partitions' mean (doc/plan.rst, Clocks and modes).
+     - ``make check-clock-tree`` (insertion, skew and order in every mode at SS, TT and FF; order window judged at SS)
