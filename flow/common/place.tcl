@@ -5,8 +5,9 @@ read_stage 2_scan
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
-# a buffer on every port that switches, so that each port sees one known cell
-buffer_ports -buffer_cell $port_buffer
+# a buffer on every port that switches, so that each port sees one known cell. Both direction flags are
+# given, since without them ports whose outside the constraints describe may be left unbuffered.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # the port buffers are kept through every later repair, which would otherwise remove some as it unbuffers
 set port_buffers 0
@@ -17,7 +18,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer} {
+    if {[[$inst getMaster] getName] eq $port_buffer && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       incr port_buffers
     }
