@@ -95,6 +95,14 @@ if {[file exists $drc_report]} {
   close $stream
 }
 lappend summary "detailed route: [expr {[clock seconds] - $started}] s, router violations $violations"
+
+# markers that the router's passes leave are mended where they lie, as in the ECO stage, since extraction
+# refuses a layout with shorts or opens
+if {$violations > 0} {
+  set started [clock seconds]
+  set violations [finish_route]
+  lappend summary "markers mended: [expr {[clock seconds] - $started}] s, router violations $violations"
+}
 save_stage 5_route
 
 # timing on extracted wires, after the database is saved because extraction drops the router's patches
