@@ -96,12 +96,29 @@ if {[file exists $drc_report]} {
 }
 lappend summary "detailed route: [expr {[clock seconds] - $started}] s, router violations $violations"
 
-# markers that the router's passes leave are mended where they lie, as in the ECO stage, since extraction
-# refuses a layout with shorts or opens
-if {$violations > 0} {
+# Where the router's passes leave markers, the nets at them lose their wires and are routed again, up to
+# three times, since extraction refuses a layout with shorts or opens. The router alone stopped at a few
+# spots with more nets than tracks after the partition's M5 straps were doubled.
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   set started [clock seconds]
-  set violations [finish_route]
-  lappend summary "markers mended: [expr {[clock seconds] - $started}] s, router violations $violations"
+  set stream [open $drc_report]
+  set marked_nets [lsort -unique [regexp -all -inline {net:[^\s]+} [read $stream]]]
+  close $stream
+  global_route -start_incremental
+  set cleared 0
+  foreach name $marked_nets {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -verbose 1
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  lappend summary "reroute $round: $cleared nets at the markers, [expr {[clock seconds] - $started}] s, router violations $violations"
 }
 save_stage 5_route
 
