@@ -71,7 +71,7 @@ set slot_x [list $group_x [expr {$group_x + $record_pitch}] \
   [expr {$group_x + 2 * $record_pitch + $pair_channel}] [expr {$group_x + 3 * $record_pitch + $pair_channel}]]
 set slot_orient {R0 MY R0 MY}
 
-# the unmirrored banks move west by a few sites, so that their pins fall between M5 tracks as the
+# the unmirrored banks move west by five sites, so that their pins fall between M5 tracks as the
 # mirrored banks' pins do. With each pin on a track the router drops the via access of neighbouring pins
 # onto that one track, and they break the M5 spacing and end-of-line rules.
 set track_shift [dbu $record_track_shift]

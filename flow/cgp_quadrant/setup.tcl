@@ -16,10 +16,7 @@ set stack_channel 19.008
 set record_pair_channel 8.64
 set record_row_gap 2.16
 set record_west_share 0.5
-# thirteen sites west: the pins fall between M5 tracks as the mirrored banks' pins do, and the pin edge
-# stays clear of the M5 strap. At five sites the strap covered the edge, and its vias onto the supply rails
-# stood 34 nm from the wire ends on the signal pins (M4.S.2).
-set record_track_shift -0.702
+set record_track_shift -0.270
 set min_logic_channel 8.0
 
 # layers
