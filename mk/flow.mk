@@ -244,6 +244,22 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(QUADRANT_LAYOUT)/final.gds \
 	  $(addprefix --lef ,$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)) $(addprefix --gds ,$(CELL_GDS) $(QUADRANT_LAYOUT)/final.gds) \
 	  $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
 
+# M4 tip-to-tip spacing over the whole GDS of both levels, where the sign-off DRC reads a fifth of the windows
+TIP_SPACING_DIR = build/drc
+.PHONY: check-tip-spacing check-tip-spacing-bad
+check-tip-spacing: $(QUADRANT_LAYOUT)/final.gds $(TOP_LAYOUT)/final.gds
+	mkdir -p $(TIP_SPACING_DIR)
+	python3 scripts/check_tip_spacing.py --gds $(QUADRANT_LAYOUT)/final.gds --output $(TIP_SPACING_DIR)/cgp_quadrant_tip_spacing.txt
+	python3 scripts/check_tip_spacing.py --gds $(TOP_LAYOUT)/final.gds --output $(TIP_SPACING_DIR)/cgp_top_tip_spacing.txt
+
+# the check must fail on a wire end 34 nm from a via pad, inside a mirrored instance
+check-tip-spacing-bad:
+	mkdir -p $(TIP_SPACING_DIR)
+	python3 tests/cases/tip_spacing_bad.py $(TIP_SPACING_DIR)/tip_spacing_bad.gds
+	python3 scripts/check_tip_spacing.py --gds $(TIP_SPACING_DIR)/tip_spacing_bad.gds \
+	  --output $(TIP_SPACING_DIR)/tip_spacing_bad.txt; test $$? -eq 1
+	test $$(wc -l < $(TIP_SPACING_DIR)/tip_spacing_bad.txt) -eq 2
+
 # router violations on the routed levels, against the open items
 .PHONY: check-route-drc check-route-drc-bad
 check-route-drc: $(QUADRANT_PNR)/5b_eco.odb $(TOP_PNR)/5b_eco.odb

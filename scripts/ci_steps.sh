@@ -66,6 +66,8 @@ flow_lane() {
   step flow route_drc make check-route-drc
   step flow route_drc_fails_on_bad_input make check-route-drc-bad
   step flow route_timing make check-route-timing
+  step flow tip_spacing make check-tip-spacing
+  step flow tip_spacing_fails_on_bad_input make check-tip-spacing-bad
 
   # the last netlists against the RTL
   step flow equivalence make equiv-quadrant-final equiv-top-final THREADS=4
