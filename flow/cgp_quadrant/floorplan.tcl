@@ -118,6 +118,51 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# where an M5 strap covers a memory's pin edge, pdngen lands vias on the supply rails 34 nm from the ends
+# of the signal pins. The router takes pin and via as fixed shapes and does not check them against each
+# other, so the vias within end-to-end spacing of a signal pin are removed. Each rail keeps the via of the
+# next strap across the bank.
+set pin_clearance [dbu 0.040]
+set pin_boxes {}
+foreach bank [concat $stack_banks $record_banks] {
+  foreach iterm [$bank getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [expr {[$box xMin] - $pin_clearance}] [$box yMin] \
+        [expr {[$box xMax] + $pin_clearance}] [$box yMax]]
+    }
+  }
+}
+
+set pin_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach pin $pin_boxes {
+        lassign $pin x0 y0 x1 y1
+        if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+          lappend pin_vias $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $pin_vias {
+  odb::dbSBox_destroy $sbox
+}
+puts "strap vias removed beside memory pins: [llength $pin_vias]"
+
 # pins, all on the east edge: events from the south end, clock at the middle, scan above it
 set middle [snap_down [expr {$die_y1 / 2}] [dbu 0.048] [dbu 0.012]]
 set gap [dbu $pin_group_gap]
