@@ -84,6 +84,19 @@ Results
 Runs q-drc and t-drc rebuilt the partition from its floorplan and the top from its floorplan with the new partition views, with ``make final-top views-quadrant THREADS=3`` on the flow of commit e5d6d05.
 The placement and routes of the partition repeat q-r6 up to the detailed route: -26.9 ps setup repaired on the global routes, as in q-r6.
 
+Run t-signoff-drc (``signoff run signoff/cgp_top.toml --only drc -j 4 --out build/signoff_drc/cgp_top``, 7,702 s) read the same 396 windows as t-signoff-r6.
+Its drc items:
+
+.. code-block:: text
+
+   gds/wires   pass  0 wires, vias or pins of the database are missing from the GDS
+   gds/cells   pass  0 cells differ between the GDS and the database
+   deck        pass  ran 258 rules
+   pending/*   fail  nothing fails under the pending row cgp_top:drc: remove the row
+   note: 262945 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The row is removed from signoff/pending, so the top has no rule beyond those that stock blocks break.
+
 .. figure:: physical_verification_t-drc.png
    :width: 600
 
@@ -106,7 +119,10 @@ The placement and routes of the partition repeat q-r6 up to the detailed route: 
      - 0
    * - sign-off drc of the top, rule M4.S.2
      - 74 (t-signoff-r6)
-     - not finished when this record was written
+     - 0 (t-signoff-drc)
+   * - sign-off drc of the top, markers of stock rules (not judged)
+     - 263,056
+     - 262,945 (74 fewer M4.S.3, 37 fewer V4.M5.AUX.2)
    * - router violations, partition and top
      - 0, 0
      - 0, 0
@@ -127,5 +143,5 @@ Not checked
 -----------
 
 The partition's own sign-off drc was not rerun on the GDS of q-drc; the whole-die M4.S.2 check stands in for the one rule that failed.
-LVS, the static drop and the sign-off timing checks were not rerun on q-drc and t-drc.
+LVS, the static drop and the sign-off timing checks were not rerun on q-drc and t-drc, and the sign-off drc has not run with the row removed.
 The sign-off drc reads a fifth of the windows, so rules other than M4.S.2 are judged on that sample alone.
