@@ -56,3 +56,4 @@ set abstract_view 1
 # the top holds scan_en back by the clock's insertion, so the partition needs no delay of its own
 set scan_enable_delay_master HB4xp67_ASAP7_75t_L
 set scan_enable_delay_cells 0
+set scan_input_delay_cells 0

@@ -56,3 +56,7 @@ set scan_exclude {*u_tap*}
 # within the 3 ns that its setup leaves in the 5 ns shift cycle
 set scan_enable_delay_master HB4xp67_ASAP7_75t_L
 set scan_enable_delay_cells 10
+
+# scan_in is held back the same way, by five cells (about 150 ps at FF and 420 ps at SS), so that the
+# partitions need little hold delay behind their scan_in pins
+set scan_input_delay_cells 5

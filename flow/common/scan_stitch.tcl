@@ -535,23 +535,145 @@ if {$longest > 1.05 * $mean} {
   error "the longest chain is more than 5% over the mean"
 }
 
-# scan_en comes from the pin while shifting, ahead of the clock's insertion into the registers, so a chain of
-# delay cells beside the pin holds it back by about that insertion at the fast corner
-set enable_net [[$block findBTerm scan_en] getNet]
-lassign [centre_of [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]] enable_x enable_y
+# scan_en tree
+# placement's repair leaves scan_en as a deep tree of mixed buffers and inverter pairs, whose far leaves
+# missed the slew limit at sign-off, so that tree is taken out and a planned one built in its place
+set enable_leaf_fanout 24
+set enable_branch_fanout 4
+set enable_leaf_buffer BUFx6f_ASAP7_75t_L
+set enable_branch_buffer BUFx12f_ASAP7_75t_L
+set enable_root_buffer BUFx16f_ASAP7_75t_L
+
+set enable_bterm [bterm_of scan_en]
+set enable_net [$enable_bterm getNet]
+set enable_sinks {}
+set enable_removed 0
+set ripped_nets {}
+set pending [list [list $enable_net 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend pending [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      continue
+    }
+    if {$inverted} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend enable_sinks [list [llength $enable_sinks] $x $y $iterm]
+  }
+  if {$net ne $enable_net} {
+    lappend ripped_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr enable_removed
+      }
+    }
+  }
+}
+foreach sink $enable_sinks {
+  set iterm [lindex $sink 3]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+}
+foreach net $ripped_nets {
+  odb::dbNet_destroy $net
+}
+
+proc place_cell {master_name name x y} {
+  set master [$::db findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# leaves of equal count by region, then branches of up to enable_branch_fanout, which keep each net short
+# enough for the wire's resistance, up to one buffer at the centre
+set items $enable_sinks
+set level 0
+set enable_cells {}
+set enable_nets {}
+set level_report {}
+while {$level == 0 || [llength $items] > 1} {
+  set fanout [expr {$level == 0 ? $enable_leaf_fanout : $enable_branch_fanout}]
+  set master [expr {$level == 0 ? $enable_leaf_buffer : $enable_branch_buffer}]
+  set groups [split_regions $items [expr {([llength $items] + $fanout - 1) / $fanout}]]
+  set next {}
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set index [llength $next]
+    set buffer [place_cell $master "scan_enable_level${level}_$index" $x $y]
+    set net [new_net "scan_enable_level${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 3] connect $net
+    }
+    lappend enable_cells [$buffer getName]
+    lappend enable_nets [$net getName]
+    lappend next [list $index $x $y [$buffer findITerm A]]
+  }
+  lappend level_report [format "level %d: %d %s driving %d loads" $level [llength $next] $master [llength $items]]
+  set items $next
+  incr level
+}
+
+# the root stands beside the pin as the port's buffer and drives the centre
+lassign [centre_of [[lindex [$enable_bterm getBPins] 0] getBBox]] root_x root_y
 set core [$block getCoreArea]
-set enable_x [expr {min(max($enable_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
-set enable_y [expr {min(max($enable_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+set root_x [expr {min(max($root_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
+set root_y [expr {min(max($root_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+set root [place_cell $enable_root_buffer scan_enable_root $root_x $root_y]
+set root_net [new_net scan_enable_root]
+[$root findITerm Y] connect $root_net
+foreach item $items {
+  [lindex $item 3] connect $root_net
+}
+[$root findITerm A] connect $enable_net
+lappend enable_cells [$root getName]
+lappend enable_nets [$root_net getName]
+lappend level_report [format "root: %s driving %d loads" $enable_root_buffer [llength $items]]
+
+# scan_en comes from the pin while shifting, ahead of the clock's insertion into the registers, so at the top
+# a chain of delay cells between the pin and the root holds it back by about that insertion at the fast corner
 set delay_cells {}
 for {set index 0} {$index < $scan_enable_delay_cells} {incr index} {
   set cell [insert_buffer -buffer_cell $scan_enable_delay_master -net [$enable_net getName] \
-    -location [list [microns $enable_x] [microns $enable_y]] -buffer_name scan_enable_delay -net_name scan_enable_delay]
+    -location [list [microns $root_x] [microns $root_y]] -buffer_name scan_enable_delay -net_name scan_enable_delay]
   lappend delay_cells [get_full_name $cell]
   set enable_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
 }
-if {[llength $delay_cells] > 0} {
-  set_dont_touch $delay_cells
+
+# the tester also drives scan_in at the pins ahead of the clock's insertion, so at the top each one is held back
+# by delay cells beside its pin, as the partitions' minimum budget for scan_in assumes
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set input_net [[bterm_of "scan_in\[$chain\]"] getNet]
+  lassign [centre_of [[lindex [[bterm_of "scan_in\[$chain\]"] getBPins] 0] getBBox]] input_x input_y
+  set input_x [expr {min(max($input_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
+  set input_y [expr {min(max($input_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+  for {set index 0} {$index < $scan_input_delay_cells} {incr index} {
+    set cell [insert_buffer -buffer_cell $scan_enable_delay_master -net [$input_net getName] \
+      -location [list [microns $input_x] [microns $input_y]] -buffer_name scan_input_delay -net_name scan_input_delay]
+    lappend delay_cells [get_full_name $cell]
+    set input_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+  }
 }
+
+# repair must leave the tree and the delay cells as built
+set_dont_touch [get_cells [concat $enable_cells $delay_cells]]
+set_dont_touch [get_nets $enable_nets]
+write_report scan_enable_tree.rpt [join [concat [list [format "sinks %d, repair cells removed %d, delay cells %d on scan_en and %d on each scan_in" \
+  [llength $enable_sinks] $enable_removed $scan_enable_delay_cells $scan_input_delay_cells]] [lreverse $level_report]] "\n"]
 
 # the chain wires run far between some flops and to the pins, so they are buffered and timed before the tree
 estimate_parasitics -placement
