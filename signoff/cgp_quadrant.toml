@@ -37,7 +37,7 @@ sdc = ["constraints/cgp_quadrant/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/cgp_quadrant/mbist.sdc"]
 
-# port budgets, from the mean clock arrival at the partition's registers
+# port budgets, from the mean clock arrival at the partition's registers, as constraints/cgp_quadrant/ports.sdc sets them
 
 [[timing.port]]
 name = "*"
@@ -46,7 +46,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["rst_n", "event_*", "record_clear", "stack_clear", "access_*", "bist_*", "idle", "clear_busy", "*_pulse"]
-input_ns = [-0.060, 0.250]
+input_ns = [-0.035, 0.250]
 output_ns = [0.0, 0.200]
 
 # scan_out leaves through a falling-edge lockup latch, and the top's lockup latch takes it in the same low phase
@@ -54,16 +54,22 @@ output_ns = [0.0, 0.200]
 name = ["scan_out*"]
 output_pct = [0, 25]
 
-# the top's delay chain holds scan_en back past the partition's mean clock arrival, by 50 ps while shifting
+# while shifting, scan_en arrives through the top's delay chain and its route across the die
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.05, 2.5]
+input_ns = [0.150, 3.150]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func", "capture", "mbist"]
 input_pct = [0, 50]
+
+# scan_in is held back at the top by delay cells beside its pins
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.115, 2.5]
 
 [[timing.port]]
 name = ["scan_*"]

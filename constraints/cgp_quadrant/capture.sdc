@@ -13,13 +13,8 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 source [file join $here ports.sdc]
 
-# scan_en is held low, so every scan flop takes its D input and no chain reaches register state.
-# Setup into the scan inputs is therefore no path in this mode, while their hold checks stay, because
-# shifting needs scan_in delayed by the clock's insertion, and chain links between clk and aclk flops
-# or from a lockup latch have only part of an at-speed cycle. The equivalence of the netlist with
-# scan_en at 0 against the RTL, which has no chains, proves it. The netlist has scan flops only after
-# the swap in the layout flow.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -setup -to $scan_inputs
-}
+# scan inputs
+# each scan_in pin reaches only the SI pin of its chain's first flop, and with scan_en held low that flop
+# takes its D input, so setup from scan_in is no path in this mode. Hold stays checked. The equivalence of
+# the netlist, with scan_en at 0, against the RTL, which has no chains, proves it.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -12,6 +12,7 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 source [file join $here ports.sdc]
 
-# while shifting, the top's delay chain holds scan_en back to at least 50 ps past the partition's mean clock
-# arrival at every corner (about 55 ps at FF, more at SS), which flat timing of both levels checks
-set_input_delay {*}$outside -min 50 [get_ports scan_en]
+# while shifting, scan_en comes from the tester at the top's pin, through the top's delay chain and its route
+# across the die, so it is budgeted from that arrival, and flat timing of both levels checks the sum
+set_input_delay {*}$outside -max $scan_en_shift_max [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_en_shift_min [get_ports scan_en]
