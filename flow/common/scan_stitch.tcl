@@ -613,8 +613,8 @@ while {$level == 0 || [llength $items] > 1} {
   foreach group $groups {
     lassign [centroid $group] x y
     set index [llength $next]
-    set buffer [place_cell $master "scan_enable_level${level}_$index" $x $y]
-    set net [new_net "scan_enable_level${level}_$index"]
+    set buffer [place_cell $master "scan_enable_buffer${level}_$index" $x $y]
+    set net [new_net "scan_enable_net${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach item $group {
       [lindex $item 3] connect $net
@@ -634,7 +634,7 @@ set core [$block getCoreArea]
 set root_x [expr {min(max($root_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
 set root_y [expr {min(max($root_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
 set root [place_cell $enable_root_buffer scan_enable_root $root_x $root_y]
-set root_net [new_net scan_enable_root]
+set root_net [new_net scan_enable_net_root]
 [$root findITerm Y] connect $root_net
 foreach item $items {
   [lindex $item 3] connect $root_net
@@ -649,7 +649,7 @@ lappend level_report [format "root: %s driving %d loads" $enable_root_buffer [ll
 set delay_cells {}
 for {set index 0} {$index < $scan_enable_delay_cells} {incr index} {
   set cell [insert_buffer -buffer_cell $scan_enable_delay_master -net [$enable_net getName] \
-    -location [list [microns $root_x] [microns $root_y]] -buffer_name scan_enable_delay -net_name scan_enable_delay]
+    -location [list [microns $root_x] [microns $root_y]] -buffer_name scan_enable_delay -net_name scan_enable_delay_net]
   lappend delay_cells [get_full_name $cell]
   set enable_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
 }
@@ -663,13 +663,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input_y [expr {min(max($input_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
   for {set index 0} {$index < $scan_input_delay_cells} {incr index} {
     set cell [insert_buffer -buffer_cell $scan_enable_delay_master -net [$input_net getName] \
-      -location [list [microns $input_x] [microns $input_y]] -buffer_name scan_input_delay -net_name scan_input_delay]
+      -location [list [microns $input_x] [microns $input_y]] -buffer_name scan_input_delay -net_name scan_input_delay_net]
     lappend delay_cells [get_full_name $cell]
     set input_net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
   }
 }
 
-# repair must leave the tree and the delay cells as built
+# repair must leave the tree and the delay cells as built. Nets and cells get different names, since
+# sign-off's parasitics left every net unannotated that shared its name with a cell
 set_dont_touch [get_cells [concat $enable_cells $delay_cells]]
 set_dont_touch [get_nets $enable_nets]
 write_report scan_enable_tree.rpt [join [concat [list [format "sinks %d, repair cells removed %d, delay cells %d on scan_en and %d on each scan_in" \
