@@ -633,16 +633,31 @@ lassign [centre_of [[lindex [$enable_bterm getBPins] 0] getBBox]] root_x root_y
 set core [$block getCoreArea]
 set root_x [expr {min(max($root_x, [$core xMin] + $latch_inset), [$core xMax] - $latch_inset)}]
 set root_y [expr {min(max($root_y, [$core yMin] + $latch_inset), [$core yMax] - $latch_inset)}]
+# where the centre lies far from the pin, as at the top, repeaters split the trunk into spans of at most
+# enable_trunk_span, because one wire across half the die missed the slew limit on placement estimates
+set enable_trunk_span 120
+lassign [lrange [lindex $items 0] 1 2] centre_x centre_y
+set trunk_count [expr {int(ceil([microns [distance [list $root_x $root_y] [list $centre_x $centre_y]]] / $enable_trunk_span)) - 1}]
+set load [lindex $items 0 3]
+for {set index $trunk_count} {$index >= 1} {incr index -1} {
+  set x [expr {$root_x + ($centre_x - $root_x) * $index / ($trunk_count + 1)}]
+  set y [expr {$root_y + ($centre_y - $root_y) * $index / ($trunk_count + 1)}]
+  set repeater [place_cell $enable_branch_buffer "scan_enable_trunk_buffer$index" $x $y]
+  set net [new_net "scan_enable_trunk_net$index"]
+  [$repeater findITerm Y] connect $net
+  $load connect $net
+  lappend enable_cells [$repeater getName]
+  lappend enable_nets [$net getName]
+  set load [$repeater findITerm A]
+}
 set root [place_cell $enable_root_buffer scan_enable_root $root_x $root_y]
 set root_net [new_net scan_enable_net_root]
 [$root findITerm Y] connect $root_net
-foreach item $items {
-  [lindex $item 3] connect $root_net
-}
+$load connect $root_net
 [$root findITerm A] connect $enable_net
 lappend enable_cells [$root getName]
 lappend enable_nets [$root_net getName]
-lappend level_report [format "root: %s driving %d loads" $enable_root_buffer [llength $items]]
+lappend level_report [format "root: %s, with %d repeaters to the centre" $enable_root_buffer $trunk_count]
 
 # scan_en comes from the pin while shifting, ahead of the clock's insertion into the registers, so at the top
 # a chain of delay cells between the pin and the root holds it back by about that insertion at the fast corner
