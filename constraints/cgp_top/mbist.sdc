@@ -26,14 +26,21 @@ foreach register [all_registers -cells] {
 
 source [file join $here ports.sdc]
 
-# scan_en is held low, so every scan flop takes its D input and no chain reaches register state.
-# Setup into the scan inputs of the flops and of the partitions is therefore no path in this mode, while their hold checks stay, because
-# shifting needs scan_in delayed by the clock's insertion, and chain links between clk and aclk flops
-# or from a lockup latch have only part of an at-speed cycle. The equivalence of the netlist with
-# scan_en at 0 against the RTL, which has no chains, proves it. The netlist has scan flops only after
-# the swap in the layout flow.
-set scan_inputs [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet {u_quadrant*/scan_in[*]}]]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -setup -to $scan_inputs
+# partition scan inputs
+# each top scan_in pin reaches one partition's scan_in pin through delay cells and nothing else, and with
+# scan_en held low no partition register takes it, so setup to those pins is no path in this mode. Hold
+# stays checked. The equivalence of the partition's netlist, with scan_en at 0, against the RTL proves it.
+set_false_path -setup -through [get_pins {u_quadrant*/scan_in[*]}]
+
+# scan chain links from clk into aclk
+# a chain passes from clk into aclk only through a lockup latch on clk, and the aclk tree is about 250 ps shorter
+# than the clk tree, so the half cycle that the latch leaves is not met at speed. With scan_en held low the
+# link carries nothing, so it is bounded to one clk period instead. Hold stays checked, shift times the
+# links at 5 ns, and the links from aclk into clk keep their own timing.
+set scan_link_bound 833.3
+set scan_lockups [get_cells -quiet scan_lockup_chain*]
+if {[llength $scan_lockups] > 0} {
+  set_max_delay -ignore_clock_latency $scan_link_bound -from $scan_lockups -to [get_clocks aclk]
 }
+
 source [file join $here crossings.sdc]
