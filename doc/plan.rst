@@ -514,48 +514,66 @@ The top drives every partition input from a register and takes every partition o
 Partition port budgets
 ----------------------
 
-The partition's port delays count from the mean clock arrival at its own registers (``at_mean_arrival clk``), which lies near 410 ps from the ``clk`` pin, in the middle of the 380 to 440 ps window.
+The partition's port delays count from the mean clock arrival at its own registers (``at_mean_arrival clk``).
+Maximum delays are derived at the slow corner (SS) and minimum delays at the fast corner (FF), each from that corner's clock arrival, with 5% derates.
+The budgets are set once, as named numbers at the head of ``constraints/cgp_quadrant/ports.sdc``, and ``signoff/cgp_quadrant.toml`` repeats them.
+When the clock trees change, the arrivals below are measured again by flat timing (``make flat-timing``, the ``.lat`` files) and the budgets re-derived from them.
+
+.. list-table:: Clock arrival from the top's ``clk`` pin, in ps
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - partition flops, mean (run r6, flat)
+     - 403
+     - 264
+   * - top flops, as planned (SS window above, FF at 0.65 of SS as measured in r6)
+     - 330 to 380
+     - 215 to 247
+   * - top flops, run r6 (flat, early to late)
+     - 371 to 470
+     - 230 to 300
+
 The top drives every partition input from a register and takes every partition output into a register, placed beside the partition's pins across the spine (at most 50 um of wire).
-Top registers see the clock at 330 to 380 ps, so relative to the partition's mean they stand 30 to 80 ps early.
-The figures below are at the slow corner for maximum delays and the fast corner for minimum delays, with 5% derates.
 
 .. list-table:: Input from a top register
    :header-rows: 1
 
    * - Term
-     - Setup (max)
-     - Hold (min)
+     - Setup (max, SS)
+     - Hold (min, FF)
    * - launching clock against the partition's mean
-     - -30 ps (top flop at 380 ps)
-     - -80 ps (top flop at 330 ps)
+     - -30 ps (top flop at 380 ps, mean 410 ps)
+     - -49 ps (top flop at 215 ps, mean 264 ps)
    * - clock to output of the top register
      - 70 ps
      - 15 ps
    * - wire and buffer across the spine
      - 50 ps
      - 5 ps
-   * - derate on both
+   * - derate
      - 6 ps
      - 0 ps
    * - arrival at the partition pin
      - 96 ps
-     - -60 ps
-   * - budget in the SDC and in signoff/cgp_quadrant.toml
+     - -29 ps
+   * - budget (``input_max``, ``input_min``)
      - 250 ps
-     - -60 ps
+     - -35 ps
    * - left inside the partition, pin to first register, at 833.3 ps less 25 ps uncertainty, 20 ps setup and 30 ps skew to its earliest register
      - 508 ps
-     - hold buffers for 60 ps plus the 30 ps to its latest register
+     - hold delay for 35 ps plus the skew to its latest register
 
 .. list-table:: Output into a top register
    :header-rows: 1
 
    * - Term
-     - Setup (max)
-     - Hold (min)
+     - Setup (max, SS)
+     - Hold (min, FF)
    * - capturing clock against the partition's mean
      - -80 ps (top flop at 330 ps)
-     - -30 ps (top flop at 380 ps)
+     - -17 ps (top flop at 247 ps)
    * - setup or hold of the top register
      - 25 ps
      - 10 ps
@@ -564,32 +582,63 @@ The figures below are at the slow corner for maximum delays and the fast corner 
      - 5 ps
    * - time the top needs after the pin, before the next edge at the partition's mean
      - 155 ps
-     - data may change 25 ps before the partition's mean edge
-   * - budget in the SDC and in signoff/cgp_quadrant.toml
+     - data may change 12 ps before the partition's mean edge
+   * - budget (``output_max``, ``output_min``)
      - 200 ps
      - 0 ps
    * - left inside the partition, from a registered output launched at most 30 ps after the mean, at 833.3 ps less 25 ps uncertainty
      - 578 ps
-     - 8 ps beyond the top's need
+     - 12 ps beyond the top's need
+
+In run r6 the top's flops see the clock up to 36 ps after the partition's mean at FF, so its outputs need hold delay at the top until the top's tree is built to the planned window.
+
+The tester drives ``scan_en`` and ``scan_in`` at the top's pins, 40% of the 5 ns shift period after the clock edge at most and at the edge at the earliest, ahead of the clock's insertion into the registers of both levels.
+The top therefore holds both back by HB4 delay cells beside their pins: ten on ``scan_en`` and five on each ``scan_in``.
+One HB4 cell adds about 30 ps at FF and 80 ps at SS, with the derates.
 
 .. list-table:: Scan ports, shift at 5 ns
    :header-rows: 1
 
-   * - Port
-     - Max
-     - Min
-   * - ``scan_in``: 2 ns at the top's pin, up to 500 ps across the die, less the partition's 410 ps mean
-     - 2500 ps (50% of the period)
-     - -250 ps (at least 160 ps of top wire and buffers from the pin)
-   * - ``scan_en``, behind the top's delay chain
-     - 2500 ps (50% of the period)
-     - 50 ps (the chain holds it about 55 ps past the partition's mean at FF)
-   * - ``scan_out``, from the partition's exit latch, which opens on the falling edge, into the top's lockup latch of the same phase
-     - 1250 ps (25% of the period), the same share in every mode
+   * - Term
+     - ``scan_in`` max (SS)
+     - ``scan_in`` min (FF)
+     - ``scan_en`` max (SS)
+     - ``scan_en`` min (FF)
+   * - tester at the top's pin
+     - 2000 ps
      - 0 ps
+     - 2000 ps
+     - 0 ps
+   * - top delay cells and route to the partition pins
+     - 380 ps of route (run r6, flat) and 420 ps for five cells
+     - 12 ps of route (run r6, flat) and 142 ps for five cells
+     - 1532 ps for ten cells and the route (run r6, flat)
+     - 431 ps for ten cells and the route (run r6, flat)
+   * - less the partition's mean arrival
+     - -403 ps
+     - -264 ps
+     - -403 ps
+     - -264 ps
+   * - arrival against the mean
+     - 2397 ps
+     - -110 ps
+     - 3129 ps
+     - 167 ps
+   * - arrival against the mean, run t-scan-1 (flat, five cells on each ``scan_in``)
+     - 2361 ps
+     - -96 ps
+     - 2858 ps
+     - 253 ps
+   * - budget
+     - 2500 ps (``scan_in_max_share``, 50% of the period)
+     - -115 ps (``scan_in_min``)
+     - 3150 ps (``scan_en_shift_max``)
+     - 150 ps (``scan_en_shift_min``)
 
-The top holds ``scan_en`` back by a chain of ten HB4 delay cells beside its pin (about 300 ps at FF and 800 ps at SS) ahead of every scan flop of both levels, since the tester drives it at the pin ahead of the clock's insertion into the registers.
-In func, capture and mbist ``scan_en`` is held low, so setup into the scan inputs (the flops' SI pins and the partitions' ``scan_in``) is a false path there; the hold checks stay.
+``scan_en`` at 3150 ps leaves the partition's own ``scan_en`` tree about 1800 ps before its flops' setup in the 5 ns cycle, after 25 ps of uncertainty.
+Flat timing of both levels in shift (``make flat-timing``) checks the sum of the two levels' paths.
+``scan_out`` leaves each partition chain through an exit latch that opens on the falling edge, into the top's lockup latch of the same phase, so its budget is 25% of the period in every mode (``scan_out_max_share``) and 0 ps at the earliest, which leaves hold half a period.
+In func, capture and mbist ``scan_en`` is held low by case analysis, and ``scan_in`` keeps 50% of the period at most and ``scan_in_min`` at the earliest.
 
 .. list-table:: Static and clock ports
    :header-rows: 1
@@ -602,3 +651,94 @@ In func, capture and mbist ``scan_en`` is held low, so setup into the scan input
      - case analysis in every mode (0 in func and mbist, 1 in shift and capture)
    * - ``rst_n``
      - registered twice at the top, so it has the budget of a functional input
+
+Scan
+----
+
+Scan flops replace the plain flops after the floorplan (``flow/common/scan_swap.tcl``), and the chains are stitched by location after placement (``flow/common/scan_stitch.tcl``): 16 chains in each partition and 64 at the top, each top chain continuing one partition chain.
+Where a chain passes from a ``clk`` flop to an ``aclk`` flop or back, a lockup latch on the clock of the flop before it opens in that clock's low phase.
+In shift both clocks run in phase at 5 ns, and every link is timed as an ordinary path.
+At speed the ``aclk`` tree is about 250 ps shorter than the ``clk`` tree, so a link from ``clk`` into ``aclk`` cannot meet the half cycle that its latch leaves, and it carries nothing there with ``scan_en`` low. It is bounded to one ``clk`` period instead (``scan_link_bound``), and its hold check stays.
+Each partition chain ends in an exit latch beside its ``scan_out`` pin, and each top chain starts with an entry latch beside the partition's ``scan_out`` pin.
+
+``scan_en`` loads every scan flop and clock gate of its level, 10,812 pins in a partition.
+The stitch stage takes out the buffers that placement put on it and builds a tree of its own, which repair then leaves alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level of the tree
+     - Cell
+     - Fanout
+     - Placed at
+   * - root
+     - BUFx16f_ASAP7_75t_L
+     - 1
+     - the ``scan_en`` pin, behind the top's delay cells
+   * - branches
+     - BUFx12f_ASAP7_75t_L
+     - 4 at most
+     - the centroid of the leaves below it
+   * - leaves
+     - BUFx6f_ASAP7_75t_L
+     - 24 at most
+     - the centroid of a region of equal pin count
+
+The regions are found by halving the pins along the longer side until each holds 24 pins or fewer, and the branches group the leaves in the same way by fours, so no net of the tree spans more than about a quarter of the region above it and the wire's resistance stays small against the drive.
+The tree is built the same way at the top, where the partitions' ``scan_en`` pins are among its loads.
+
+Timing exceptions
+-----------------
+
+Every exception of both levels is listed here.
+A false or multicycle path inside one clock needs a proof or a testbench assertion, and one between clocks a bound.
+Neither level has a false path to the scan flops' SI pins: the chain links are timed at speed in every mode, within a clock as ordinary paths and from ``clk`` into ``aclk`` against a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and modes
+     - Exception
+     - Covers
+     - Reason
+     - Proof or check
+   * - both, every mode
+     - case analysis on ``test_mode`` (0 in func and mbist, 1 in shift and capture)
+     - the clock gates' test enables and, at the top, the reset synchronizers' bypass
+     - sets the mode
+     - the tester holds the pin for the whole mode
+   * - both, func, capture and mbist
+     - case analysis on ``scan_en`` at 0
+     - every scan flop's SE and clock gate's test enable
+     - the chains shift only in shift mode
+     - the tester holds the pin low
+   * - both, mbist
+     - case analysis on the outputs of every ``bist_select`` register
+     - the BIST multiplexers of the stack, record and lookup banks
+     - the march engine holds the banks on their test ports from start to done, so their functional inputs are timed in func
+     - ``cgp_march_engine`` sets ``bist_select`` at start and clears it when done; the BIST bench run (``+test=bist_axi``) covers the run
+   * - top, func, capture and mbist
+     - ``set_false_path -setup -through u_quadrant*/scan_in[*]``
+     - the 64 paths from the top's ``scan_in`` pins, through their delay cells, to the partitions' ``scan_in`` pins and on to the first flop of each partition chain
+     - with ``scan_en`` at 0 no register takes ``scan_in``; hold stays checked
+     - equivalence of the partition's netlist with ``scan_en`` and ``test_mode`` at 0 against the RTL, which has no chains (``make equiv-quadrant-final``)
+   * - top, func, capture and mbist
+     - ``set_max_delay -ignore_clock_latency`` of 833.3 ps from the lockup latches to ``aclk``
+     - the chain links from a ``clk`` lockup latch (a partition's entry latch or a domain-change latch) into the SI pin of an ``aclk`` flop
+     - the ``aclk`` tree is about 250 ps shorter than the ``clk`` tree, so the half cycle after the latch is not met at speed, where the link carries nothing with ``scan_en`` at 0; hold stays checked
+     - a bound between clocks, so none is needed; shift mode times the same links at 5 ns
+   * - top, every mode
+     - ``set_max_delay -ignore_clock_latency`` of 833.3 ps and ``set_false_path -hold``, both ways between ``tck`` and ``clk``
+     - the TAP's start and status handshakes and the status word
+     - ``tck`` is asynchronous, and each crossing is a request and acknowledge pair through ``cgp_sync`` with the status word held while ``tck`` copies it
+     - sign-off's crossings check (synchronizer and qualified schemes)
+   * - top, every mode
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_n``, ``aresetn`` and ``trst_n`` (833.3 ps in func and mbist, 2000 ps in shift and capture) and ``set_false_path -hold`` from them
+     - the reset synchronizers' asynchronous clears and, with ``test_mode`` at 1, the registers behind the bypass
+     - the resets are asserted asynchronously and released through ``cgp_reset_sync``; in shift and capture the tester moves them only while the clocks are stopped
+     - sign-off's crossings check, reset scheme in func and mbist (open, see signoff/pending)
+   * - top, every mode
+     - ``set_max_delay -ignore_clock_latency`` of one ``aclk`` period from ``aresetn`` to the ``s_axil_*`` outputs
+     - the ready and valid outputs gated by the bridge's ``aclk`` reset
+     - they fall with ``aresetn``, which the master takes as asynchronous
+     - none needed, since the paths keep a bound
