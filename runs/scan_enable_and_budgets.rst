@@ -109,4 +109,6 @@ It also gives the arrivals at the partitions' pins that the budgets assume, agai
 
 The layout commands ran with 3 threads, and sign-off with 2 or 3 jobs.
 The partition's stages were not rerun for commit b1bf42f, since its trunk gets no repeater (``make -o build/cgp_quadrant/pnr/3b_stitch.odb``).
-Not run: a whole sign-off of either level, capture and mbist of q-sec-2 (still running when this was written), flat timing in capture and mbist, the shift simulation of the new chains, and the equivalence of the new netlists.
+The chains of the two stitched layouts trace as 64 chains of 860 to 862 flops with 130 lockup latches, and shift through all of them with no mismatch (``make scan-chains check-scan-shift``, 56,323 bits checked).
+
+Not run: a whole sign-off of either level, capture and mbist of q-sec-2 (still running when this was written), flat timing in capture and mbist, and the equivalence of the new netlists.

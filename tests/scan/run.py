@@ -14,7 +14,7 @@ LIBRARY_GROUPS = ["AO_%s_SS_nldm_211120.lib.gz", "INVBUF_%s_SS_nldm_220122.lib.g
                   "SIMPLE_%s_SS_nldm_211120.lib.gz", "SEQ_%s_SS_nldm_220123.lib"]
 THRESHOLDS = ["LVT", "SLVT"]
 MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
-THREADS = 4
+THREADS = 3
 
 
 def run(command, log, show_tail=True):
