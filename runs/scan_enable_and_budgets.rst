@@ -84,7 +84,7 @@ Such links from ``clk`` into ``aclk`` are now bounded to one ``clk`` period by a
      - slack passes in all four modes at SS, TT and FF; electrical passes with the tree's wires unannotated
    * - q-sec-2
      - partition, routed
-     - every net annotated; electrical passes in func and shift at SS, TT and FF, worst slew 242 ps
+     - every net annotated; no slew over the limit in any mode at SS and TT, nor at FF in func, shift and capture, worst 242 ps
 
 The top of t-scan-1 was then routed with 0 router violations after the ECO stage (setup 0.0 ps, hold +10.8 ps).
 An earlier top run, before the repeaters on the trunk, had stopped at global routing at -48.4 ps on a functional path of ``u_control`` with three HB4 hold cells.
@@ -111,4 +111,4 @@ The layout commands ran with 3 threads, and sign-off with 2 or 3 jobs.
 The partition's stages were not rerun for commit b1bf42f, since its trunk gets no repeater (``make -o build/cgp_quadrant/pnr/3b_stitch.odb``).
 The chains of the two stitched layouts trace as 64 chains of 860 to 862 flops with 130 lockup latches, and shift through all of them with no mismatch (``make scan-chains check-scan-shift``, 56,323 bits checked).
 
-Not run: a whole sign-off of either level, capture and mbist of q-sec-2 (still running when this was written), flat timing in capture and mbist, and the equivalence of the new netlists.
+Not run: a whole sign-off of either level, the verdict of q-sec-2 (its mbist session at FF was still running when this was written), flat timing in capture and mbist, and the equivalence of the new netlists.
