@@ -109,3 +109,18 @@ The changes made during the first full pass (the 70.4 um spine, one clock tree a
      - high
      - The top's clock is built in two branches: a symmetric trunk to the four partition pins, and the register tree held back by six buffers at its root, so that the top's flops come 30 to 80 ps ahead of the partitions' mean (doc/plan.rst, Clocks and modes).
      - ``make check-clock-tree`` (insertion, skew and order in every mode at SS, TT and FF; order window judged at SS)
+   * - CR-2
+     - At 1.25 times the concurrent-BIST load the two levels' drops summed to 3.28% on VDD and 3.11% on VSS, over 3% a rail; the partition's peak stood at memory clock buffers in short rows that reach few M5 straps. The bump feed had a full 50 um array for each rail, twice the sites of one array.
+     - high
+     - One 50 um bump array with VDD and VSS alternating and 16 um pads, an M8/M9 mesh laid on it, M7 straps over the partitions sized to their current, and the partition's M5 straps of each rail every 2.16 um (doc/plan.rst, Power).
+     - ``make ir-bist`` and ``make ir-workload``, which judge each level's share and the sum of both levels on each rail; runs/power_integrity.rst
+   * - CR-3
+     - ``scan_en`` reaches the partition pins near 3,000 ps after the partition's clock mean in shift (the top pin, ten delay cells and the route), against the partition's 2,500 ps budget, so a partition that met its budget could miss flat shift setup.
+     - medium
+     - The partition budgets ``scan_en`` in shift from the top's measured arrival (3,150 ps), and its own tree is a planned buffer tree (doc/plan.rst, Partition port budgets and Scan).
+     - ``make flat-timing`` (shift at SS, TT and FF) and the partition's sign-off electrical check on ``SE`` slew
+   * - CR-4
+     - The ``scan_in`` hold budget of -250 ps was taken from the SS clock arrival, although hold binds at FF, where it asks 135 ps more delay than the top's path needs. That conflict led to the blanket setup false path into every scan input, which also took the bound off the chain links between ``clk`` and ``aclk`` flops.
+     - medium
+     - Every minimum budget is derived at FF and every maximum at SS; ``scan_in`` is held back by delay cells at the top's pins to meet -115 ps; the blanket false path is gone, and the ``clk`` to ``aclk`` links keep a lockup latch and a one-period bound (doc/plan.rst, Timing exceptions).
+     - sign-off constrained and exceptions checks of both levels, and ``make flat-timing``
