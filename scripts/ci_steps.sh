@@ -72,23 +72,42 @@ flow_lane() {
   step flow tip_spacing make check-tip-spacing
   step flow tip_spacing_fails_on_bad_input make check-tip-spacing-bad
 
-  # the last netlists against the RTL
-  step flow equivalence make equiv-quadrant-final equiv-top-final THREADS=4
-  step flow equivalence_fails_on_bad_input make equiv-final-bad THREADS=4
+  # checks of the final layouts, in lanes beside the flat timing
+  equivalence_lane &
+  local equivalence_pid=$!
+  final_lane &
+  local final_pid=$!
 
-  # BIST and TAP on the final netlists of both levels
-  step flow netlist_bist make netlist-bist
-  step flow netlist_bist_fails_on_bad_input make netlist-bist-bad
-
-  # flat timing, clock tree across levels, Vt mix and static drop at the BIST load
+  # flat timing, clock tree across levels and Vt mix
   step flow flat_timing make flat-timing THREADS=4
   step flow clock_tree make check-clock-tree
   step flow clock_tree_fails_on_bad_input make check-clock-tree-bad
   step flow vt_mix make check-vt-mix
   step flow vt_mix_fails_on_bad_input make check-vt-mix-bad
-  step flow ir_bist make ir-bist
-  step flow ir_bist_fails_on_bad_input make ir-bist-bad
+
+  # the views for chip integration, with the scan chain definitions, pins and clock figures
+  step flow handoff make handoff THREADS=4
+  step flow scan_definitions_fail_on_bad_input make check-scan-definitions-bad
+  step flow clock_figures_fail_on_bad_input make check-clock-figures-bad
+  step flow pin_summary_fails_on_bad_input make check-pin-summary-bad
+  wait "$equivalence_pid" "$final_pid"
   wait "$shift_pid" "$placed_pid"
+}
+
+equivalence_lane() {
+  # the last netlists against the RTL
+  step equivalence equivalence make equiv-quadrant-final equiv-top-final THREADS=4
+  step equivalence equivalence_fails_on_bad_input make equiv-final-bad THREADS=4
+}
+
+final_lane() {
+  # BIST and TAP on the final netlists of both levels
+  step final netlist_bist make netlist-bist
+  step final netlist_bist_fails_on_bad_input make netlist-bist-bad
+
+  # static drop at the BIST load, each level and their sum
+  step final ir_bist make ir-bist
+  step final ir_bist_fails_on_bad_input make ir-bist-bad
 }
 
 placed_lane() {
@@ -96,7 +115,7 @@ placed_lane() {
   step placed early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
 }
 
-lanes="bench flow placed scan"
+lanes="bench flow placed scan equivalence final"
 for lane in $lanes; do
   rm -f "$out/$lane.results"
 done
