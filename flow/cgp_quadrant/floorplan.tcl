@@ -108,6 +108,24 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4}]
+
+# The memories' clock buffers stand in the channel between the record bank pairs, in rows that the banks cut
+# short, and draw their current along the thin M2 rails to the nearest strap of their net. The channel gets
+# straps at the midpoints of the grid as well, which halves that reach.
+set record_columns [lsort -integer -unique [lmap bank $record_banks {[$bank getBBox] xMin}]]
+set channel_lo [expr {[lindex $record_columns 1] + $record_width + [dbu $macro_halo]}]
+set channel_hi [expr {[lindex $record_columns 2] - [dbu $macro_halo]}]
+set core_x0 [[$::block getCoreArea] xMin]
+set half_pitch [dbu [expr {$m5_strap_pitch / 2}]]
+set first [expr {$core_x0 + $half_pitch * int(ceil(double($channel_lo - $core_x0) / $half_pitch))}]
+set count [expr {($channel_hi - $first) / $half_pitch + 1}]
+if {$count < 1} {
+  error "the record bank channel holds no strap between [microns $channel_lo] and [microns $channel_hi] um"
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
+  -offset [microns [expr {$first - $core_x0}]] -number_of_straps [expr {($count + 1) / 2}]
+puts "extra M5 straps in the record bank channel: $count from [microns $first] um"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

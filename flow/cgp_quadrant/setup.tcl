@@ -33,11 +33,11 @@ set pin_step 0.288
 set pin_group_gap 2.0
 set pin_end_margin 4.0
 
-# power grid. The memory clock buffers stand at the ends of rows that the banks' halos cut short, so
-# they draw over the rails from one side only: M5 straps of each rail every 2.16 um keep that reach short.
+# power grid. M5 straps of each rail every 2.16 um over the whole core cost the partition 20 to 40 ps of
+# setup through the detours of the Q1 paths, so the grid keeps 4.32 um and the record bank channel gets more.
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 2.16
+set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 
