@@ -46,4 +46,4 @@ signoff: final
 	signoff run signoff/cgp_quadrant.toml
 	signoff run signoff/cgp_top.toml
 	$(MAKE) scan-chains check-scan-shift equiv-quadrant-final equiv-top-final netlist-bist xcheck xcheck-netlist \
-	  check-route-drc check-route-timing flat-timing check-clock-tree check-vt-mix ir-bist ir-workload
+	  check-route-drc check-route-timing check-tip-spacing flat-timing check-clock-tree check-vt-mix ir-bist ir-workload

@@ -503,67 +503,7 @@ Top grid
    * - M5
      - vertical
      - 0.12
-     - 2.16
-     - the spine's straps
-   * - M6
-     - horizontal
-     - 0.288
-     - 4.32
-     - the spine's straps
-   * - M7
-     - vertical
-     - 0.544
-     - 5.4
-     - over the whole core, to the partitions' M6 pins and the spine's M6 straps
-   * - M8
-     - horizontal
-     - 2.0
-     - 6.25
-     - mesh, supply only
-   * - M9
-     - vertical
-     - 2.0
-     - 6.25
-     - mesh under the bumps, supply only
-
-M8 and M9 carry nothing but the supply, so their straps are 2.0 um wide, the widest that M8 allows, with the 1.0 um spacing that straps of that width need.
-VDD and VSS straps alternate 3.125 um apart, a pitch of 6.25 um for each rail, which divides the bump pitch eight times.
-VDD straps lie 1.5 um east of each column of sites (north of each row on M8) and VSS straps 1.625 um west of it, so every pad covers three straps of its own rail.
-At 0.4 ohm a square for M8 and M9, each rail's straps act as a sheet of Rs = 0.4 x 6.25 / 2.0 = 1.25 ohm a square, along M9 and across on M8.
-A bump serves twice a site's area, 5,000 um2, which is the area of a disc of radius R = 39.9 um, and its pad acts as a disc of radius r = 9.0 um.
-With the bump's current I drawn evenly over that disc, the drop from the pad's edge to the disc's edge is I Rs / 2 pi x (ln(R / r) - 1/2) = 0.196 ohm x I.
-At the workload each rail carries 1.22 A through about 40 bumps, 30 mA a bump, which gives 5.9 mV (0.84%) in the mesh and leaves about 1% of the top's 1.8% for M7, the vias and the partitions' pins.
-The mesh of run r6, 1.6 um straps at 25 um, was a sheet of 6.25 ohm a square, five times as much.
-
-A partition's current enters its M6 supply pins only where M7 straps cross them, and runs along the pins from there.
-At the workload each record bank draws 8.4 mW at its supply pins (its simulated power and the 1.8 mW estimate).
-With M7 straps every 10.8 um of each rail, the M6 pins took 2.5 mV of the drop at such a bank's pin and the partition reached 0.80% against its 0.6% (run t-power-1).
-Every 5.4 um, M6 takes 0.7 mV and the partition drops 0.52%.
-Along M7 itself current runs at most 3.1 um, between M8 straps, and drops under 0.3 mV.
-The straps take 20% of M7's tracks, where a global route of the placed top uses 5% of them.
-The spine's M5 straps stand every 2.16 um of each rail, as in the partition (below): at 4.32 um the clock tree's buffers in the spine drew over the rails to far straps and gave the top its worst drop, 1.33% on VSS at 1.25 times the BIST load, against 0.68% at 2.16 um.
-M6 meets M7 with cuts at a 0.078 um pitch and M8 meets M9 at 0.114 um, where the default via arrays break the spacing rules.
-
-Partition grid
-~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Direction
-     - Width (um)
-     - Pitch of each rail (um)
-     - Use
-   * - M1, M2
-     - horizontal
-     - 0.018
-     - row
-     - rails
-   * - M5
-     - vertical
-     - 0.12
-     - 2.16
+     - 4.32, and 2.16 in the record bank pair channel
      - straps over the whole core, to the memories' M4 rails too
    * - M6
      - horizontal
@@ -573,12 +513,37 @@ Partition grid
 
 The rails carry each cell's current to the nearest M5 strap of its rail, at 28 ohm per um of row (M1 and M2 in parallel), so the distance along the rail decides most of the drop.
 Each memory's clock buffer (BUFx12) stands beside the memory's clock pin, at the end of a row that a bank's halo cuts short, and draws from one side only.
-With straps every 4.32 um such a buffer could stand up to 4.32 um from the nearest strap of its rail, and in the 6.5 um channels between the record banks' pairs each row reached one VDD strap.
-At 2.16 um the reach is half as long, and the rails' share of the worst drop at 1.25 times the BIST load fell from 5.5 mV to 2.7 mV.
-The straps take 12% more of M5's tracks and about 6% of M3's and M4's, where the stacked vias down to M2 land, and the placed partition still routes globally without overflow (runs/power_integrity.rst).
+With straps every 4.32 um such a buffer can stand up to 4.32 um from the nearest strap of its rail.
+Straps every 2.16 um over the whole core halve that reach and bring the drop at 1.25 times the BIST load to about 0.62% on each rail (runs/power_integrity.rst), but they take 12% of M5's tracks and about 6% of M3's and M4's, and the partition then ended 21 ps short of setup after the ECO stage, against 14 ps to spare at 4.32 um.
+The grid therefore keeps straps every 4.32 um and adds straps at the grid's midpoints only in the 8.64 um channel between the record bank pairs, where the worst buffers stood.
 
-In the project's analysis both levels meet their shares at both loads, so the split stays 0.6% and 1.8% (runs/power_integrity.rst).
-The sign-off's ir check of the top draws each partition's current at the middle of its M6 pins and reads far more there, which signoff/pending lists.
+.. list-table::
+   :header-rows: 1
+
+   * - Partition grid (run)
+     - Setup after the ECO stage at SS
+     - Drop at 1.25 times the BIST load, VDD and VSS
+   * - M5 every 4.32 um (q-grid-h)
+     - +12.8 ps
+     - 1.361%, 0.889%
+   * - M5 every 3.24 um (q-grid-i)
+     - +1.5 ps
+     - 0.863%, 0.818%
+   * - M5 every 4.32 um, 2.16 um in the pair channel (q-grid-j)
+     - +13.9 ps
+     - 1.099%, 0.843%
+   * - M5 every 4.32 um, 2.16 um within 4.32 um of every memory pin edge (q-grid-k)
+     - +0.7 ps
+     - 1.036%, 0.615%
+   * - M5 every 2.16 um (r7c)
+     - -21.2 ps
+     - not run on this layout; 0.62% and 0.60% on the grid of runs/power_integrity.rst
+
+The partition's share of 0.75% at 1.25 times the BIST load is then missed on VDD by 0.35%, while the sum of both levels stays well inside 3% (1.82% on VDD and 1.53% on VSS with the top's mesh, run q-grid-j).
+The layers support this split at 1.25 times the heavier load: 1.2% in the partition and 1.8% from the bumps to the partition's pins, which is 0.96% and 1.44% at the workload.
+The top's own drop of 0.73% leaves the top most of its 1.8%.
+The project's checks keep the 0.75% and 2.25% shares and list the partition's miss in signoff/pending with this derivation, and the sign-off's ir check of the partition at the workload is listed there too.
+The sign-off's ir check of the top draws each partition's current at the middle of its M6 pins and reads far more there, which signoff/pending also lists.
 
 Partition interface
 -------------------

@@ -403,6 +403,44 @@ Routed globally on one placement, first with the old grid and then with the new,
 Every gcell edge over the adjusted capacity still has free tracks, by the router's own report.
 At the top M7 loses 15% of its capacity to the straps, and a global route of the placed top used 5.3% of what remains.
 
+Partition grid against timing
+-----------------------------
+
+With the partition's M5 straps every 2.16 um, merged with the planned ``scan_en`` tree and the DRC fix, the partition's clock-gate enable paths ended 21.2 ps short of setup after the ECO stage (run r7c), where the same flow with straps every 4.32 um had 13 ps to spare.
+Four partition grids were then run from the floorplan through the ECO stage on one netlist, at 6 and 8 threads, with the static drop of ``make ir-bist`` at 1.25 times the BIST load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M5 straps of each rail
+     - Setup after ECO at SS
+     - Partition drop, VDD and VSS
+     - Sum with the top, VDD and VSS
+   * - q-grid-h
+     - every 4.32 um
+     - +12.8 ps
+     - 1.361%, 0.889%
+     - 2.101%, 1.571%
+   * - q-grid-i
+     - every 3.24 um
+     - +1.5 ps
+     - 0.863%, 0.818%
+     - 1.588%, 1.502%
+   * - q-grid-j
+     - every 4.32 um, 2.16 um in the record bank pair channel
+     - +13.9 ps
+     - 1.099%, 0.843%
+     - 1.824%, 1.527%
+   * - q-grid-k
+     - every 4.32 um, 2.16 um within 4.32 um of every memory pin edge
+     - +0.7 ps
+     - 1.036%, 0.615%
+     - 1.762%, 1.299%
+
+The worst node stayed at a memory clock buffer in every grid, and extra straps beside the buffers moved it less than the density suggested (q-grid-k), which leaves the partition's vias near the memories' pins, removed for the M4 spacing rule (runs/physical_verification.rst), as a cause that was not investigated.
+The flow takes q-grid-j: it keeps the timing and the sum of both levels inside 3% on each rail, and the partition's 0.75% share is missed on VDD, with the split that the layers support derived in doc/plan.rst (Power) and the miss listed in signoff/pending.
+
 Open and unchecked
 ------------------
 

@@ -16,6 +16,10 @@ set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set register_branch_delay_cell BUFx12f_ASAP7_75t_L
 set register_branch_delay_cells 6
 
+# aclk is timed with clk as one pair, and its small tree would otherwise reach its flops about 170 ps before
+# the register branch of clk, which the bridge's paths between the two pay for in hold cells
+set related_clock_delay_cells {aclk 10}
+
 # The partitions' clock pins face the spine at a quarter and three quarters of the die's height. Their trunk
 # runs up the spine to the middle and splits there into a south and a north pair, so that every pin sees the
 # same wire and the same buffers; the tree builder's own balancing of the four left the pairs 18 ps apart.

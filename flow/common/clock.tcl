@@ -99,6 +99,27 @@ if {[info exists register_branch_delay_cells]} {
   detailed_placement
 }
 
+# a clock timed together with clk gets its own chain at its root, so that its flops stay in phase with
+# the register branch of clk
+foreach {related_clock count} [expr {[info exists related_clock_delay_cells] ? $related_clock_delay_cells : {}}] {
+  set root_net [[$block findBTerm $related_clock] getNet]
+  set pin_box [[lindex [[$block findBTerm $related_clock] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set chain_x [microns [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+  set chain_y [microns [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    insert_buffer -buffer_cell $register_branch_delay_cell -load_pins $loads -location [list $chain_x $chain_y] \
+      -buffer_name ${related_clock}_delay_$index -net_name ${related_clock}_delay_$index
+  }
+  detailed_placement
+}
+
 # Nets that the tree builder did not make are signal nets to the router, which would take them onto the
 # lower layers. Each is made a clock net, and those that reach no block get the builder's wide rule.
 if {[info exists partition_branch_buffer]} {
@@ -108,6 +129,9 @@ if {[info exists partition_branch_buffer]} {
     set trunk_rule $register_root_rule
   }
   set pending [list $clock_net]
+  foreach {related_clock count} [expr {[info exists related_clock_delay_cells] ? $related_clock_delay_cells : {}}] {
+    lappend pending [[$block findBTerm $related_clock] getNet]
+  }
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
