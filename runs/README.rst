@@ -299,7 +299,50 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - M7 every 5.4 um, the spine's M5 every 2.16 um
      - power_integrity.rst
-
+   * - q-r7c
+     - 4dbfa7e, with the routing limit at 45 ps
+     - cgp_quadrant
+     - GDS and views
+     - -21.2 SS
+     - not recorded
+     - +10.6
+     - none
+     - 0, after one reroute of the nets at 23 markers
+     - M5 straps every 2.16 um with the planned scan_en tree
+     - power_integrity.rst
+   * - q-grid-j
+     - 4dbfa7e, with the partition grid of cb3b448
+     - cgp_quadrant
+     - ECO
+     - +13.9 SS
+     - 0
+     - +10.4
+     - none
+     - 0
+     - M5 every 4.32 um, 2.16 um in the record bank pair channel
+     - power_integrity.rst
+   * - q-r8
+     - cb3b448
+     - cgp_quadrant
+     - GDS and views
+     - +13.9 SS, +111.3 FF
+     - 0
+     - +28.3 SS, +10.4 FF
+     - none
+     - 0
+     - 25,641 um2, 68%
+     - README.rst
+   * - t-r8
+     - cb3b448
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +29.9 SS, +6.2 FF
+     - none
+     - 0
+     - two-branch clock tree, aclk chain of ten buffers
+     - clock_tree_skew.rst
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r5 and q-r5 (``make pictures-final``).
 
-signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r6 and t-signoff-r6).
+signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r8 and t-signoff-r8 on the layouts of q-r8 and t-r8).
