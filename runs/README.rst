@@ -343,6 +343,6 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - two-branch clock tree, aclk chain of ten buffers
      - clock_tree_skew.rst
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r5 and q-r5 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r8 and q-r8 (``make pictures-final``).
 
 signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r8 and t-signoff-r8 on the layouts of q-r8 and t-r8).
