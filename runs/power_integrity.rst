@@ -441,6 +441,9 @@ Four partition grids were then run from the floorplan through the ECO stage on o
 The worst node stayed at a memory clock buffer in every grid, and extra straps beside the buffers moved it less than the density suggested (q-grid-k), which leaves the partition's vias near the memories' pins, removed for the M4 spacing rule (runs/physical_verification.rst), as a cause that was not investigated.
 The flow takes q-grid-j: it keeps the timing and the sum of both levels inside 3% on each rail, and the partition's 0.75% share is missed on VDD, with the split that the layers support derived in doc/plan.rst (Power) and the miss listed in signoff/pending.
 
+The maps of run r8 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r8.png, ir_quadrant_vss_r8.png, ir_top_vdd_r8.png and ir_top_vss_r8.png.
+In the partition the hot spots stand at the corners of the record bank rows, where the memories' clock buffers sit at the ends of the short rows beside the banks.
+
 Open and unchecked
 ------------------
 
