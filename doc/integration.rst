@@ -7,8 +7,7 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-Runs q-r6 and t-r6 are the routed partition and top of the last full pass (runs/README.rst), and their figures come from the run records.
-Figures named q-r5 and t-r5 were computed by the scripts named beside them on the layouts of that earlier pass, and must be refreshed from the release run.
+Runs q-r8 and t-r8 are the routed partition and top of the release run, from the flow of commit cb3b448 (runs/README.rst), and r8 names figures that both levels gave together, such as flat timing.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -16,6 +15,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
+The views of r8 were built this way from the layouts of q-r8 and t-r8, and the pin, clock and scan figures below are the contents of their files.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ The targets depend on the final stage of the layout flow, so a clean checkout ru
      - scripts/clock_figures.py on the flops' clock arrivals that flat timing of both levels writes at SS and FF in func (``make flat-timing``)
 
 The timing views are written in func, where ``test_mode`` and ``scan_en`` are held at 0, so these two pins have no arcs in them, and the scan paths across the macro's edge are timed in shift by flat timing of both levels (``make flat-timing``) and not by the views.
-A timing view also leaves out the path exceptions that end at inner pins (the setup false path into the scan inputs), so its checks are tighter than the level's own analysis.
+A timing view also leaves out the path exceptions that pass through inner pins (the setup false path through the partitions' ``scan_in`` pins), so its checks are tighter than the level's own analysis.
 The views hold the clock tree delay of each clock port, so the chip's tree must treat the clock ports of ``cgp_top`` as sinks with that latency.
 The abstracts and timing views of the memories are the kit's.
 Their timing views are typical only, and the constraints derate them by 10%.
@@ -61,7 +61,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which was read from the final DEF of run t-r5, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r8, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@ The table is taken from ``cgp_top_pins.txt``, which was read from the final DEF 
      - M5, M7
      - 244.38 to 245.65
    * - die
-     - ``VDD`` and ``VSS``, 18 vertical M9 straps each, 1.6 um wide at a 25 um pitch, VDD from x = 20.91 um and VSS from x = 8.41 um
+     - ``VDD`` and ``VSS``, 72 vertical M9 straps each, 2 um wide at a 6.25 um pitch, VDD centred from x = 4.81 um and VSS from x = 7.94 um
      - M9
      - 
 
-The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``).
+The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r8).
 
 Clocks
 ------
@@ -137,44 +137,63 @@ In scan shift both run at 5 ns in phase.
 Every crossing between ``tck`` and ``clk`` passes a two-stage synchronizer or a request and acknowledge pair, bounded to one ``clk`` period.
 The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input, the clock pins included.
 
+The ``clk`` pin drives two branches from buffers beside it.
+The partition branch is a trunk of three ``BUFx16f_ASAP7_75t_L`` cells up the spine to the die's middle, where one more such cell drives each of a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition clock pin sees the same wire and the same cells.
+The register branch is a tree of its own over the top's flops and memories, and its root is held back by a chain of six ``BUFx12f_ASAP7_75t_L`` cells, so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes).
+``aclk`` is held back in the same way by ten ``BUFx12f_ASAP7_75t_L`` cells at its root, to keep its flops near the register branch of ``clk``.
+
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew of ``clk``, run r6 (flat timing)
+.. list-table:: Insertion and skew, run r8 (flat timing in func)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
      - Limit
-   * - top flops
-     - 400 to 425 ps
-     - 257 to 277 ps
+   * - top ``clk`` flops
+     - 349.1 to 369.7 ps
+     - 220.7 to 242.0 ps
      - 380 ps
    * - partition flops
-     - 377 to 419 ps
-     - 
+     - 401.8 to 444.7 ps
+     - 257.9 to 293.3 ps
      - 640 ps
-   * - skew within the top
-     - 25 ps
-     - 
+   * - ``aclk`` flops
+     - 262.6 to 265.7 ps
+     - 161.6 to 163.5 ps
+     - 380 ps
+   * - ``tck`` flops
+     - 101.8 to 103.3 ps
+     - 59.1 to 60.3 ps
+     - 380 ps
+   * - skew within the top's ``clk`` flops
+     - 20.6 ps
+     - 21.3 ps
      - 60 ps
    * - skew within a partition
-     - 33 ps
-     - 
+     - 31.5 ps
+     - 25.6 ps
      - 60 ps
    * - skew across levels
-     - 53 ps
-     - 41 ps
+     - 95.7 ps
+     - 72.6 ps
      - 120 ps
+   * - partitions' mean after the top's mean
+     - +57.5 to +69.0 ps
+     - +39.4 to +49.2 ps
+     - +30 to +80 ps, judged at SS
 
-The top's flops are late at SS, because the tree balances them to the partitions' flops (signoff/pending, ``clock_insertion_cgp_top_clk_slow``).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r8.
+The south pair of partitions sees the clock about 9 ps after the north pair (means of 425.5 and 428.0 ps against 416.4 and 418.5 ps at SS), which the order window absorbs.
+``aclk`` reaches its flops about 95 ps at SS and 66 ps at FF before ``clk`` reaches the top's flops (means of 263.8 and 359.0 ps at SS).
+
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
-Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the input buffer of ``u_quadrant<q>``.
+Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
-Run t-r5 gave ``aclk`` 210 to 217 ps and ``tck`` 111 to 119 ps at SS, so ``aclk`` reaches its flops about 200 ps before ``clk`` reaches the top's.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py, runs q-r5 and t-r5)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r8)
    :header-rows: 1
 
    * - Link
@@ -185,33 +204,33 @@ Run t-r5 gave ``aclk`` 210 to 217 ps and ``tck`` 111 to 119 ps at SS, so ``aclk`
      - T4, FF
      - Partition input, FF
    * - 0
-     - 415.5, 422.4, 437.3
-     - 406.4, 416.0, 426.1
-     - 390.3, 393.5, 424.6
-     - 261.4, 267.9, 280.6
-     - 253.3, 261.6, 272.2
-     - 257.0, 259.9, 273.4
+     - 352.8, 359.5, 363.5
+     - 357.1, 361.2, 364.4
+     - 413.3, 417.5, 444.7
+     - 224.2, 229.7, 233.0
+     - 226.8, 231.9, 234.7
+     - 269.3, 272.6, 289.3
    * - 1
-     - 415.9, 418.5, 427.8
-     - 402.3, 412.7, 425.9
-     - 389.1, 392.4, 423.5
-     - 262.0, 264.5, 273.4
-     - 249.3, 259.2, 271.4
-     - 255.8, 258.7, 272.1
+     - 349.6, 355.8, 359.7
+     - 355.0, 357.8, 363.4
+     - 410.9, 415.0, 442.3
+     - 223.4, 227.2, 230.1
+     - 225.0, 227.9, 230.1
+     - 267.0, 270.3, 287.0
    * - 2
-     - 403.7, 426.2, 437.6
-     - 403.1, 411.3, 424.7
-     - 393.2, 396.4, 427.5
-     - 249.9, 270.0, 280.0
-     - 249.9, 256.4, 270.4
-     - 259.4, 262.3, 275.8
+     - 355.1, 358.7, 364.8
+     - 351.9, 355.5, 358.6
+     - 403.8, 408.0, 435.2
+     - 223.3, 228.1, 230.4
+     - 221.2, 224.8, 228.2
+     - 261.5, 264.8, 281.6
    * - 3
-     - 414.8, 418.7, 430.4
-     - 402.0, 413.1, 425.9
-     - 392.4, 395.7, 426.8
-     - 261.0, 264.1, 274.4
-     - 248.9, 259.4, 271.3
-     - 258.7, 261.6, 275.0
+     - 354.1, 357.8, 363.5
+     - 353.5, 356.9, 358.5
+     - 401.8, 405.9, 433.2
+     - 222.1, 227.1, 231.0
+     - 222.1, 226.1, 229.3
+     - 259.5, 262.8, 279.5
 
 Resets
 ------
@@ -247,8 +266,8 @@ In scan shift and capture, ``test_mode`` takes the resets from the pins around t
 Supply
 ------
 
-The top is fed from the chip's bump array, assumed to be one array at a 50 um pitch over the die with VDD and VSS bumps alternating, so each rail has every second site.
-Each bump lands on the M9 straps of its rail, the M8 and M9 mesh (25 um pitch) carries the supply to M7 straps, and these join each partition's M6 supply pins.
+The top is fed from the chip's bump array, assumed to be one array at a 50 um pitch over the die with VDD and VSS bumps alternating, so each rail has every second site and the top's die holds 41 VDD and 40 VSS bumps.
+Each bump lands on the M9 straps of its rail, the M8 and M9 mesh (6.25 um pitch for each rail) carries the supply to M7 straps, and these join each partition's M6 supply pins.
 The supply is 0.7 V at TT, at which the currents below are given.
 
 .. list-table:: Current in each rail, mA
@@ -265,13 +284,13 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - 1,216.3 (851.4 mW)
      - q-signoff-r6, t-signoff-r6 (power check)
    * - concurrent BIST
-     - 125.2 (87.7 mW)
-     - 69.5 (48.6 mW)
-     - 570.5 (399.4 mW)
-     - q-r5, t-r5 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 124.8 (87.4 mW)
+     - 69.4 (48.6 mW)
+     - 568.6 (398.0 mW)
+     - r8 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
-In the partition the drop at the BIST load is the larger, 1.11% VDD at the load itself against 0.97% at the workload (r6), although the BIST draws less current, because sign-off feeds the partition over all of its M6 supply pins while ``make ir-bist`` feeds it only where the top's M7 straps cross them, as in the chip.
+``make ir-bist`` feeds the partition only where the top's M7 straps cross its M6 pins, as in the chip.
 
 .. list-table:: Static drop, % of the supply
    :header-rows: 1
@@ -282,35 +301,37 @@ In the partition the drop at the BIST load is the larger, 1.11% VDD at the load 
      - Sum
      - Run
    * - 1.25 times BIST, VDD
-     - 1.385
-     - 1.891
-     - 3.276
-     - r6 (``make ir-bist``)
+     - 1.099
+     - 0.778
+     - 1.878
+     - r8 (``make ir-bist``)
    * - 1.25 times BIST, VSS
-     - 0.800
-     - 2.310
-     - 3.110
-     - r6 (``make ir-bist``)
+     - 0.843
+     - 0.682
+     - 1.526
+     - r8 (``make ir-bist``)
    * - workload, VDD
-     - 0.970
+     - 0.962
+     - 0.92
      - 
-     - 
-     - q-signoff-r6
+     - q-ir-r6 (partition, sign-off), t-power-2 (top, ``make ir-workload`` with the power of t-ir-power-2)
    * - workload, VSS
-     - 0.638
+     - 0.644
+     - 1.09
      - 
-     - 
-     - q-signoff-r6
+     - q-ir-r6 (partition, sign-off), t-power-2 (top, ``make ir-workload`` with the power of t-ir-power-2)
 
-The r6 drops at the top were computed with a separate 50 um array for each rail, the VSS array offset by (12.5, 25) um from the VDD array (scripts/bumps.py and signoff/cgp_top.toml), which has twice the bumps of the array assumed here.
-They must be refreshed with the alternating array, and both sums stand above 3%.
-The partition's peak lies at the memory clock buffers in the short rows between its record banks.
+Both sums stand well inside 3%, and the top keeps most of its share, but the partition misses its 0.75% share on VDD.
+Its peak lies at a memory clock buffer at (171.1, 70.5) um, in the short rows between its record banks.
+M5 straps every 2.16 um over the whole partition meet the share, but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
+The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r8 stays within it on both rails at the BIST load.
 
 Timing views and constraints
 ----------------------------
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
+Flat timing of both levels passes every mode at all three corners on r8, with setup at 0.0 ps where lockup latches borrow and hold at +28.3 ps SS, +17.2 ps TT and +9.1 ps FF (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +403,8 @@ A port budget counts from the mean clock arrival at the registers behind the por
      - the pin
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF.
+Besides the budgets, the top's files for func, capture and mbist drop the setup check through the partitions' ``scan_in`` pins, where no register takes the chain with ``scan_en`` low, and bound the chain links from ``clk`` lockup latches into ``aclk`` flops to one ``clk`` period.
+Every mode also bounds the ``tck`` crossings and the reset pins without a hold check, and doc/plan.rst (Timing exceptions) lists each exception with its reason.
 The partition's own budgets are derived in doc/plan.rst (Partition port budgets) and held by its own sign-off run.
 
 Scan
@@ -391,7 +414,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r6 (``make scan-chains``), the same in t-r5 (``make handoff``)
+.. list-table:: Chains of run r8 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -399,16 +422,45 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - chains
      - 64, each from ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - 860 to 862 scan flops (674 or 675 in the partition and 186 or 187 at the top)
+     - 860 to 862 scan flops (674 or 675 in the partition and 186 or 187 at the top), the longest 0.12% over the mean
+   * - scan flops
+     - 55,101, which are 10,796 in each partition and 11,917 at the top (11,824 on ``clk`` and 93 on ``aclk``)
    * - lockup latches
-     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 62 changes from ``clk`` to ``aclk``
+     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 34 and 58 return from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 43 of 64 in t-r5, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 41 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
-Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase, and the domain latch of chain 62 hands the chain from ``clk`` to ``aclk``, which rise together in shift.
+Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
+Chains 34 and 58 pass from their entry latch into the ``aclk`` flops (3 and 90 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
-``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), about 300 ps at FF and 800 ps at SS by the estimate of doc/plan.rst, so that it changes after the clock has reached every scan flop of both levels.
+``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
+The ten cells add 836 ps at SS and 419 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r8).
+Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
+The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
+
+``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
+
+.. list-table:: ``scan_en`` trees of run r8
+   :header-rows: 1
+
+   * - Level
+     - Pins driven
+     - Root
+     - Branches
+     - Leaves
+   * - ``cgp_quadrant``
+     - 10,812
+     - ``BUFx16f_ASAP7_75t_L``
+     - 153 ``BUFx12f_ASAP7_75t_L``
+     - 451 ``BUFx6f_ASAP7_75t_L``
+   * - ``cgp_top``, the partitions' ``scan_en`` pins among them
+     - 11,921
+     - ``BUFx16f_ASAP7_75t_L`` and two repeaters
+     - 168 ``BUFx12f_ASAP7_75t_L``
+     - 497 ``BUFx6f_ASAP7_75t_L``
+
+The worst slew at the partition's SE pins is 133 ps at SS in the sign-off's extraction (run q-sec-2, the same tree).
 The TAP's flops are not on any chain.
 
 BIST and TAP
@@ -416,7 +468,8 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r6 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r8 (``make netlist-bist``), against a limit of 10,000.
+A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which is IDCODE after reset.
@@ -470,13 +523,10 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The top's clock insertion at SS is 425 ps against 380 ps (r6 flat timing).
-- The static drop at 1.25 times the BIST load is 1.385% VDD and 0.800% VSS in the partition against 0.75%, and 2.310% VSS at the top against 2.25% (r6). The partition's drop at the workload is 0.970% VDD and 0.638% VSS against 0.6% (q-signoff-r6).
-- The slew at 18 scan-enable pins of the partition is 324 ps against 320 ps (q-signoff-r6).
-- Two top ports, ``trace1_data[114]`` and ``trace3_valid``, lost their buffers in repair (t-signoff-r6).
-- The top's GDS has 74 M4 spacing markers inside ``u_quadrant0``'s outline (t-signoff-r6).
-- In func, capture and mbist the false path into the scan inputs also takes the bound off the chain links between ``clk`` and ``aclk`` flops (t-signoff-r6).
-- The top's unread inputs and its reset crossings in shift and capture are listed with their reasons and not yet judged by a run.
-- The mutant bar is open at both levels, which changes no view.
-
-The clock arrival at the link registers and the BIST currents above come from q-r5 and t-r5, and the drop with the alternating bump array has not been computed, so these wait for the release run.
+- The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.69 mV) and 0.843% VSS against its 0.75% share (r8). The sum with the top stays at 1.88% VDD and 1.53% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
+- The sign-off's drop of the partition at the workload is expected over its 0.6% share on VDD. Run q-ir-r6, on the same 4.32 um M5 grid without the straps between the record bank pairs, read 0.962% VDD and 0.644% VSS, and the split that the layers support is 0.96% and 1.44% at the workload.
+- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% once each partition draws 195.2 mW (t-ir-power-2), because the check takes a partition's current in at the middle of its M6 pins (5.2 mA in one M6 segment beside the centre of ``u_quadrant2``). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.92% VDD and 1.09% VSS (t-power-2).
+- In func and mbist ``rst_n`` and ``aresetn`` still reach 670 registers past their synchronizers (the links' input registers and the bridge's ready, valid and state registers), because synthesis maps the bypass multiplexer of ``cgp_reset_sync`` with a redundant product of the raw reset and the second stage, which ``test_mode`` at 0 does not block. In shift and capture the test entry takes them (t-sc-r6, and the crossings check of t-signoff-r8 gives the same item).
+- Four top ports met logic with no buffer (``trace0_valid``, ``trace1_data[114]``, ``trace1_data[131]`` and ``trace3_valid``, run so-t1), because the port buffering leaves out a port whose outside the constraints describe unless both direction flags are given. Every port is buffered and kept since commit d3c1c67, which r8 contains, and no sign-off run has judged it yet.
+- The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
+- The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's drop and mutant items are open.
