@@ -15,7 +15,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r8 were built this way from the layouts of q-r8 and t-r8, and the pin, clock and scan figures below are the contents of their files.
+The views of r8 were built this way from the layouts of q-r8 and t-r8, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
 
 Both sums stand well inside 3%, and the top keeps most of its share, but the partition misses its 0.75% share on VDD.
 Its peak lies at a memory clock buffer at (171.1, 70.5) um, in the short rows between its record banks.
-M5 straps every 2.16 um over the whole partition meet the share, but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
+M5 straps every 2.16 um over the whole partition bring the drop to about 0.62% on each rail (runs/power_integrity.rst), but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
 The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r8 stays within it on both rails at the BIST load.
 
 Timing views and constraints
