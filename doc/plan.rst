@@ -107,7 +107,7 @@ A tree that balances the top's flops to the partitions' therefore puts them over
      - 30 to 80 ps
 
 The ``clk`` pin drives two branches from buffers beside it.
-The partition branch is a trunk of four buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition pin sees the same wire and the same cells.
+The partition branch is a trunk of three buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), each behind a buffer of its own, so that every partition pin sees the same wire and the same cells.
 The register branch is a tree of its own over the top's flops, whose root is held back by a chain of six buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
