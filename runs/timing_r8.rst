@@ -27,7 +27,7 @@ Slacks are those of the final stage with extracted parasitics, 5% on-chip variat
      - ``make flat-timing``
 
 The partition's setup paths that bind all end at the stack banks and at the clock gates of the cores' frame registers.
-A clock gate sees the clock about 145 ps before the registers behind it, and the enable path from the event queue has to make that up.
+A clock gate sees the clock about 140 ps before the registers behind it, and the enable path from the event queue has to make that up.
 Repair at normal effort after the tree took back every buffering step on those paths (-46.6 ps after the tree); at high effort it reached -19.7 ps after the tree, and routing and the ECO stage took the partition to +13.9 ps.
 With M5 straps every 2.16 um the same paths ended at -21.2 ps (run r7c), which is why the partition grid keeps 4.32 um (runs/power_integrity.rst).
 
