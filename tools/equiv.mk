@@ -63,8 +63,10 @@ equiv-quadrant-final: $(QUADRANT_FINAL_NETLIST) $(QUADRANT_SYNTH)/files.f tools/
 equiv-top-final: $(TOP_FINAL_NETLIST) $(TOP_SYNTH)/files.f tools/equiv_netlist.py
 	$(call equivalence_final,cgp_top,$(TOP_SYNTH)/files.f,$<,$(TOP_SYNTH),$(TOP_EQUIV_FINAL),fakeram_256x64,clk aclk tck,rst_n aresetn trst_n,free,cgp_quadrant)
 
-# one NAND2 of the partition turned into a NOR2 must be found as a difference
+# one NAND2 of the partition turned into a NOR2 must be found as a difference; the search for the
+# counterexample took 165 s alone and over 300 s beside other runs, so it gets a longer budget
 equiv-final-bad: EQUIV_NETLIST_EDIT = --swap-cell NAND2xp33_ASAP7_75t_L=NOR2xp33_ASAP7_75t_L
 equiv-final-bad: EQUIV_EXPECTED_EXIT = 1
+equiv-final-bad: EQUIV_BUDGET_S = 1200
 equiv-final-bad: $(QUADRANT_FINAL_NETLIST) $(QUADRANT_SYNTH)/files.f tools/equiv_netlist.py
 	$(call equivalence_final,cgp_quadrant,$(QUADRANT_SYNTH)/files.f,$<,$(QUADRANT_SYNTH),$(EQUIV_BAD),fakeram_256x128 fakeregfile_128x64,clk,rst_n,dont_care)
