@@ -96,10 +96,10 @@ $(TOP_PNR)/cgp_top_place.png: $(TOP_PNR)/3_place.odb $(call content,scripts/layo
 	PICTURE_DEF=$(TOP_PNR)/3_place.def PICTURE_PNG=$@ PICTURE_LEFS="$(LAYOUT_LEFS) $(QUADRANT_ABSTRACT)" \
 	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 
-# constraints and taps of both placed levels
-early: $(QUADRANT_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
-	signoff run signoff/cgp_quadrant.toml --early $(QUADRANT_PNR)/3_place.def
-	signoff run signoff/cgp_top.toml --early $(TOP_PNR)/3_place.def
+# constraints and taps of both stitched levels
+early: $(QUADRANT_PNR)/3b_stitch.odb $(TOP_PNR)/3b_stitch.odb
+	signoff run signoff/cgp_quadrant.toml --early $(QUADRANT_PNR)/3b_stitch.def
+	signoff run signoff/cgp_top.toml --early $(TOP_PNR)/3b_stitch.def
 
 # placed setup slack at SS, against the open items
 check-placed-timing: $(QUADRANT_PNR)/3_place.odb $(TOP_PNR)/3_place.odb

@@ -46,10 +46,6 @@ flow_lane() {
   step flow quadrant_layout make final-quadrant THREADS=8
   step flow place make place THREADS=8
 
-  # constraints and taps on the placed databases, beside the rest of the flow
-  placed_lane &
-  local placed_pid=$!
-
   # floorplan, scan and placed-timing targets
   step flow floorplan_check make check-floorplan
   step flow floorplan_check_fails_on_bad_input make check-floorplan-bad
@@ -58,6 +54,11 @@ flow_lane() {
 
   # scan chains stitched on the placed levels, traced and shifted
   step flow scan_stitch make stitch scan-chains THREADS=8
+
+  # constraints and taps on the stitched databases, beside the rest of the flow; before the stitch the
+  # scan inputs reach nothing, and their exceptions would match no path
+  placed_lane &
+  local placed_pid=$!
   step flow scan_chains_fail_on_bad_input make check-scan-chains-bad
   step scan scan_shift make check-scan-shift &
   local shift_pid=$!
@@ -111,8 +112,8 @@ final_lane() {
 }
 
 placed_lane() {
-  step placed early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3_place.def --out "$out/early_quadrant"
-  step placed early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3_place.def --out "$out/early_top"
+  step placed early_quadrant signoff run signoff/cgp_quadrant.toml -j 4 --early build/cgp_quadrant/pnr/3b_stitch.def --out "$out/early_quadrant"
+  step placed early_top signoff run signoff/cgp_top.toml -j 4 --early build/cgp_top/pnr/3b_stitch.def --out "$out/early_top"
 }
 
 lanes="bench flow placed scan equivalence final"
