@@ -45,11 +45,37 @@ module fakeregfile_128x64 (
     start = 0;
     for (int i = 0; i <= list.len(); i++)
       if (i == list.len() || list[i] == ",") begin
-        if (i > start && find(name, list.substr(start, i - 1)) >= 0)
+        if (i > start && in_order(name, list.substr(start, i - 1)))
           return 1'b1;
         start = i + 1;
       end
     return 1'b0;
+  endfunction
+
+  // each dot-separated part of the text, in order, somewhere in the path; a
+  // flattened netlist may put a prefix before an escaped instance name
+  function automatic logic in_order(input string name, input string text);
+    int from;
+    int start;
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ".") begin
+        if (i > start) begin
+          from = find_from(name, text.substr(start, i - 1), from);
+          if (from < 0)
+            return 1'b0;
+        end
+        start = i + 1;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic int find_from(input string name, input string text, input int from);
+    for (int i = from; i + text.len() <= name.len(); i++)
+      if (name.substr(i, i + text.len() - 1) == text)
+        return i + text.len();
+    return -1;
   endfunction
 
   function automatic int find(input string name, input string text);
