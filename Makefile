@@ -41,9 +41,22 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
-# both levels rebuilt to GDS, every check of the sign-off tool, partition first, and the project's own checks
+# both levels rebuilt to GDS, every check of the sign-off tool, partition first, and the project's own checks.
+# Each level's whole run writes its figures to runs/signoff.csv. The levels can also be run one at a time
+# (make signoff-quadrant, then make signoff-top), since the top's ir check reads the partition's own power.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff-quadrant signoff-top signoff-checks
 signoff: final
-	signoff run signoff/cgp_quadrant.toml
-	signoff run signoff/cgp_top.toml
+	$(MAKE) signoff-quadrant
+	$(MAKE) signoff-top
+	$(MAKE) signoff-checks
+
+signoff-quadrant: final-quadrant
+	signoff run signoff/cgp_quadrant.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top: final
+	signoff run signoff/cgp_top.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-checks:
 	$(MAKE) scan-chains check-scan-shift equiv-quadrant-final equiv-top-final netlist-bist xcheck xcheck-netlist \
 	  check-route-drc check-route-timing check-tip-spacing flat-timing check-clock-tree check-vt-mix ir-bist ir-workload
