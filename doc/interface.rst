@@ -450,5 +450,6 @@ Scan
 ----
 
 ``test_mode`` is 1 in scan shift and capture, and holds every reset synchronizer's output at its pin.
+It moves only while ``rst_n``, ``aresetn`` and ``trst_n`` are low: the bypass in each synchronizer is a plain sum of two products, which may pulse if ``test_mode`` moves while the pin and the synchronizer both hold 1.
 ``scan_en`` selects shift in every scan flop and enables every clock gate.
 The 64 chains and their order are listed with the hand-off views.

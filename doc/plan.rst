@@ -439,6 +439,18 @@ The RTL is frozen at commit 61b5430.
 The partition's outline above is final, with a die of 190.944 x 207.36 um (39,594 um2), and the top's die, set from four partitions, the 70.4 um spine and the 9.72 um channels, is 456.624 x 429.84 um (196,275 um2).
 Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded with it.
 
+RTL changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Effect
+   * - ``cgp_reset_sync``: the test-mode bypass of the reset written as two kept products, ``test_mode & async_rst_n`` and ``~test_mode & stage2``, joined by an OR
+     - The sign-off crossings check of the top (run t-signoff-r8) found ``rst_n`` and ``aresetn`` reaching 670 registers past their synchronizers in func and mbist: synthesis builds a choice before asynchronous reset pins with a cover against pulses, a third product of the pin and ``stage2``, which ``test_mode`` at 0 does not cut in the netlist.
+     - Same function (the equivalence runs compare the netlists with this RTL); only the top uses the module, so the partition's netlist and layout are unchanged. ``test_mode`` moves only while the reset pins are low (doc/interface.rst, Scan).
+
 Power
 -----
 
