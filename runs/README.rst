@@ -343,6 +343,18 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - two-branch clock tree, aclk chain of ten buffers
      - clock_tree_skew.rst
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r8 and q-r8 (``make pictures-final``).
+   * - t-r9
+     - e2b4553
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +10.9 FF
+     - none
+     - 0
+     - reset bypass as two kept products, a buffer on every input that meets logic, case-analysis nets repaired
+     - top_reset_and_ports.rst
+
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r9 and q-r8 (``make pictures-final``).
 
 signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r8 and t-signoff-r8 on the layouts of q-r8 and t-r8).
