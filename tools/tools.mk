@@ -17,7 +17,10 @@ cat $(4)/counts.txt
 endef
 
 # place and route
-PNR_CMD = laypnr -threads $(THREADS) -no_splash -exit
+# steps that use the layout tool's own commands are hooks in tools/hooks, which the flow sources by name
+PNR_HOOKS = $(abspath tools/hooks)
+PNR_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
+PNR_CMD = FLOW_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # simulation
 SIM_CMD = poppy sim --threads $(THREADS)

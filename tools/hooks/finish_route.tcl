@@ -1,0 +1,2 @@
+# the router's own pass that mends markers where they lie; sets the count left
+set violations [finish_route]
