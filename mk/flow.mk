@@ -165,23 +165,27 @@ route-top: $(TOP_PNR)/5_route.odb
 
 $(QUADRANT_PNR)/4_cts.odb: private export FLOW_INPUT_DB = $(abspath $(QUADRANT_CTS_INPUT))
 $(QUADRANT_PNR)/4_cts.odb: $(QUADRANT_CTS_INPUT) $(call content,flow/common/clock.tcl) \
-  $(call content,flow/cgp_quadrant/clock.tcl)
+  $(call content,flow/cgp_quadrant/clock.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_quadrant,clock,$(QUADRANT_NETLIST),$(@D))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
 $(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb $(call content,flow/common/route.tcl) \
-  $(call content,flow/cgp_quadrant/route.tcl)
+  $(call content,flow/cgp_quadrant/route.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_quadrant,route,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/route_summary.rpt
 
 $(TOP_PNR)/4_cts.odb: private export FLOW_INPUT_DB = $(abspath $(TOP_CTS_INPUT))
 $(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) $(call content,flow/common/clock.tcl) \
-  $(call content,flow/cgp_top/clock.tcl)
+  $(call content,flow/cgp_top/clock.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_top,clock,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
 
 $(TOP_PNR)/5_route.odb: $(TOP_PNR)/4_cts.odb $(call content,flow/common/route.tcl) \
-  $(call content,flow/cgp_top/route.tcl)
+  $(call content,flow/cgp_top/route.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_top,route,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/route_summary.rpt
 
@@ -203,12 +207,14 @@ GDS_ABSTRACTS = fakeram_* fakeregfile_*
 
 # last setup and hold misses repaired by sizing on the routed database
 $(QUADRANT_PNR)/5b_eco.odb: $(QUADRANT_PNR)/5_route.odb $(call content,flow/common/eco.tcl) \
-  $(call content,flow/cgp_quadrant/eco.tcl)
+  $(call content,flow/cgp_quadrant/eco.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_quadrant,eco,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/eco_summary.rpt
 
 $(TOP_PNR)/5b_eco.odb: $(TOP_PNR)/5_route.odb $(call content,flow/common/eco.tcl) \
-  $(call content,flow/cgp_top/eco.tcl)
+  $(call content,flow/cgp_top/eco.tcl) \
+  $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_top,eco,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	cat $(@D)/reports/eco_summary.rpt
 

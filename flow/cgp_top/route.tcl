@@ -40,9 +40,9 @@ if {[info exists route_congestion_iterations]} {
   puts "input port buffers added: $leftover_buffers"
 
   # nets under case analysis (test_mode's, into the reset bypasses and the partitions) are repaired too,
-  # which the common repair leaves as they are; every repair here keeps 10% of the slew limit in hand, since
-  # the extracted slew at SS came out 23 ps over the 320 ps limit behind test_mode in run t-signoff-r8
-  repair_design -case_ports -slew_margin 10
+  # which the common repair leaves as they are, with 10% of the slew limit in hand, since the extracted
+  # slew at SS came out 23 ps over the 320 ps limit behind test_mode in run t-signoff-r8
+  tool_hook case_net_repair
   detailed_placement
   check_placement
 }

@@ -9,7 +9,7 @@ load_constraints
 # Repair from the tree on works at high effort: the clock gates' enables lose about 150 ps to the gates'
 # early clock, and at normal effort repair took back every buffering step on those paths (partition
 # setup -46.6 ps after the tree, -19.7 ps at high effort).
-set_opt_config -effort high
+tool_hook repair_effort
 
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement

@@ -217,3 +217,12 @@ proc write_report {name text} {
   close $stream
   puts $text
 }
+
+# a step that the layout tool does with a command of its own, from the hooks folder that the build names
+proc tool_hook {name} {
+  set hook [file join [flow_env FLOW_HOOKS] $name.tcl]
+  if {![file exists $hook]} {
+    error "no hook $name in [flow_env FLOW_HOOKS]"
+  }
+  uplevel 1 [list source $hook]
+}
