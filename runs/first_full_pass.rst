@@ -143,7 +143,7 @@ On the global routes the clock reaches the spine's flops about 100 ps later than
 2,048 gcells stand over the adjusted capacity, all in the spine and the channels, where the top's 60,000 cells share M2 to M6 and only M7 crosses the partitions.
 The first detailed route (t-r2) went from 27,280 violations to 996 in nine passes and was stopped, and t-r3 stopped in global routing (GRT-0232, 148% of the tracks near (247.4, 215.5) um).
 The lookup column takes 17 um of the 50 um spine over 345 um of its height, which left the top's logic about 15 um on each side.
-With a 70 um spine (t-r4) the global route left 28 gcells over the adjusted capacity and no overflow, repair no longer detoured, and the route ended with two end-of-line markers at one flop pin, which finish_route in the ECO stage now mends.
+With a 70 um spine (t-r4) the global route left 28 gcells over the adjusted capacity and no overflow, repair no longer detoured, and the route ended with two end-of-line markers at one flop pin, which the router's marker pass in the ECO stage now mends.
 
 Flat timing of t-r4 showed shift setup at SS missing by 204 ps on ``scan_en``, which passed the top's chain of ten HB4 cells and then the partition's own; only the top keeps the chain now.
 The ECO stage of t-r5 first left hold at -12.0 ps at FF on the trace port register ``g_link[3].u_ingress.port_site_group[1]``, whose clock comes 48 ps after the mean arrival at FF and 48 ps before it at SS; an HB1 at its D pin took hold to +8.4 ps, and setup at SS stands at -0.2 ps.

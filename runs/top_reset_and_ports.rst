@@ -43,8 +43,8 @@ Three ways were tried in synthesis alone before the RTL was touched, each on the
      - the cover term came back (AOI222 and OA222)
    * - ``test_mode`` given an input delay, so that synthesis times it
      - the cover term came back
-   * - ``cgp_reset_sync`` kept as a module, as placed and built once with its ports (``set_keep_hierarchy`` and its ``-ports`` form)
-     - the cover term came back inside the module (OAI222), and without ``-ports`` the choice moved out into the top
+   * - ``cgp_reset_sync`` kept as a level of its own in the netlist, first as placed, then built once with the ports as written
+     - the cover term came back inside the module (OAI222), and in the first form the choice moved out into the top
 
 The fix keeps the two products as named wires, ``(* keep *) from_pin = test_mode & async_rst_n`` and ``(* keep *) from_sync = ~test_mode & stage2``, joined by an OR.
 Synthesis then builds an AND2 and a NOR2 and no third product, and ``test_mode`` at 0 holds ``from_pin`` at 0, so the pin's path ends there.
@@ -62,7 +62,7 @@ Most of those reach a hold delay cell or a repair buffer later, but in r8 four m
 The top's route stage (flow/cgp_top/route.tcl) now, ahead of global routing:
 
 - puts a buffer at the pin of every input that meets logic with no buffer or delay cell as its one load, the clock inputs left out, and keeps it through repair like the other port buffers (14 inputs in t-r9: ``test_mode``, ``tdi``, the four ``trace*_valid`` and eight ``trace*_data`` bits);
-- repairs the nets under case analysis too, keeping 10% of each slew limit in hand (three cells resized and three buffers added in t-r9).
+- repairs the nets under case analysis too, keeping 10% of each slew limit in hand (three cells resized and three buffers added in t-r9), by a hook of the layout tool (tools/README.rst, Layout hooks).
 
 The partition's flow is unchanged: its own run q-signoff-r8 passed electrical.
 

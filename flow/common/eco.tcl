@@ -79,7 +79,7 @@ if {[file exists $drc_report]} {
 
 # markers that the router's passes leave are mended where they lie
 if {$violations > 0} {
-  tool_hook finish_route
+  tool_hook mend_markers
 }
 save_stage 5b_eco
 
