@@ -7,7 +7,8 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-Runs q-r8 and t-r8 are the routed partition and top of the release run, from the flow of commit cb3b448 (runs/README.rst), and r8 names figures that both levels gave together, such as flat timing.
+The release layouts are run q-r8 of the partition, from the flow of commit cb3b448, and run t-r9 of the top, from the flow of commit e2b4553 (runs/README.rst), and r9 names figures that both levels give together, such as flat timing.
+The partition of q-r8 rebuilds from a clean checkout to the same DEF, netlist, SPEF and views.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -15,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r8 were built this way from the layouts of q-r8 and t-r8, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r9 were built this way from the layouts of q-r8 and t-r9, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r8, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r9, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ The register branch is a tree of its own over the top's flops and memories, and 
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r8 (flat timing in func)
+.. list-table:: Insertion and skew, run r9 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -152,48 +153,48 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 349.1 to 369.7 ps
-     - 220.7 to 242.0 ps
+     - 355.8 to 374.9 ps
+     - 220.5 to 238.6 ps
      - 380 ps
    * - partition flops
-     - 401.8 to 444.7 ps
-     - 257.9 to 293.3 ps
+     - 396.0 to 445.3 ps
+     - 253.7 to 295.2 ps
      - 640 ps
    * - ``aclk`` flops
-     - 262.6 to 265.7 ps
-     - 161.6 to 163.5 ps
+     - 269.2 to 271.9 ps
+     - 164.6 to 167.3 ps
      - 380 ps
    * - ``tck`` flops
-     - 101.8 to 103.3 ps
-     - 59.1 to 60.3 ps
+     - 93.3 to 98.9 ps
+     - 57.9 to 61.5 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 20.6 ps
-     - 21.3 ps
+     - 19.1 ps
+     - 18.1 ps
      - 60 ps
    * - skew within a partition
      - 31.5 ps
      - 25.6 ps
      - 60 ps
    * - skew across levels
-     - 95.7 ps
-     - 72.6 ps
+     - 89.5 ps
+     - 74.7 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +57.5 to +69.0 ps
-     - +39.4 to +49.2 ps
+     - +48.6 to +66.5 ps
+     - +34.2 to +50.2 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r8.
-The south pair of partitions sees the clock about 9 ps after the north pair (means of 425.5 and 428.0 ps against 416.4 and 418.5 ps at SS), which the order window absorbs.
-``aclk`` reaches its flops about 95 ps at SS and 66 ps at FF before ``clk`` reaches the top's flops (means of 263.8 and 359.0 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r9.
+The south pair of partitions sees the clock about 16 ps after the north pair (means of 426.0 and 428.5 ps against 410.7 and 412.7 ps at SS), which the order window absorbs.
+``aclk`` reaches its flops about 92 ps at SS and 63 ps at FF before ``clk`` reaches the top's flops (means of 270.5 and 362.1 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r8)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r9)
    :header-rows: 1
 
    * - Link
@@ -204,33 +205,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 352.8, 359.5, 363.5
-     - 357.1, 361.2, 364.4
-     - 413.3, 417.5, 444.7
-     - 224.2, 229.7, 233.0
-     - 226.8, 231.9, 234.7
-     - 269.3, 272.6, 289.3
+     - 357.0, 359.8, 364.4
+     - 357.0, 361.1, 367.0
+     - 413.9, 418.0, 445.3
+     - 222.0, 225.9, 230.7
+     - 222.0, 226.6, 233.7
+     - 271.2, 274.5, 291.2
    * - 1
-     - 349.6, 355.8, 359.7
-     - 355.0, 357.8, 363.4
-     - 410.9, 415.0, 442.3
-     - 223.4, 227.2, 230.1
-     - 225.0, 227.9, 230.1
-     - 267.0, 270.3, 287.0
+     - 355.8, 358.2, 368.6
+     - 356.9, 359.5, 366.3
+     - 411.3, 415.5, 442.7
+     - 225.4, 228.4, 235.4
+     - 224.5, 228.5, 233.1
+     - 268.7, 272.1, 288.8
    * - 2
-     - 355.1, 358.7, 364.8
-     - 351.9, 355.5, 358.6
-     - 403.8, 408.0, 435.2
-     - 223.3, 228.1, 230.4
-     - 221.2, 224.8, 228.2
-     - 261.5, 264.8, 281.6
+     - 357.5, 359.7, 362.6
+     - 356.9, 360.3, 365.7
+     - 398.0, 402.2, 429.4
+     - 225.7, 230.1, 233.6
+     - 225.3, 229.6, 231.6
+     - 257.2, 260.5, 277.2
    * - 3
-     - 354.1, 357.8, 363.5
-     - 353.5, 356.9, 358.5
-     - 401.8, 405.9, 433.2
-     - 222.1, 227.1, 231.0
-     - 222.1, 226.1, 229.3
-     - 259.5, 262.8, 279.5
+     - 357.6, 362.4, 366.1
+     - 361.8, 363.9, 366.0
+     - 396.0, 400.2, 427.4
+     - 224.3, 229.2, 234.1
+     - 228.8, 232.0, 234.0
+     - 255.2, 258.6, 275.3
 
 Resets
 ------
@@ -262,6 +263,8 @@ The resets need no order, and each can be applied alone.
 At power-up all three are held low with their clocks running for their minimum lengths and released in any order.
 Software then loads the tables, clears the records and the stacks, and unfreezes the engine (doc/interface.rst, Commands, freeze and busy), and every ``trace<q>_ready`` is low until then.
 In scan shift and capture, ``test_mode`` takes the resets from the pins around their synchronizers, and the tester must move them only while the clocks are stopped.
+``test_mode`` itself may change only while ``rst_n``, ``aresetn`` and ``trst_n`` are all low (doc/interface.rst, Scan).
+The bypass in each synchronizer is a plain sum of two products with no cover term, so it can pulse the reset if ``test_mode`` moves while the pin and the synchronizer both hold 1.
 
 Supply
 ------
@@ -279,18 +282,21 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Whole macro
      - Run
    * - workload, all links at full rate
-     - 278.7 (195.08 mW)
-     - 101.5 (71.06 mW)
-     - 1,216.3 (851.4 mW)
-     - q-signoff-r6, t-signoff-r6 (power check)
+     - 203.3 (142.29 mW)
+     - 79.0 (55.33 mW)
+     - 892.1 (624.5 mW)
+     - q-signoff-1.0, t-signoff-1.0 (power check)
    * - concurrent BIST
      - 124.8 (87.4 mW)
-     - 69.4 (48.6 mW)
-     - 568.6 (398.0 mW)
-     - r8 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 69.7 (48.8 mW)
+     - 569.0 (398.3 mW)
+     - r9 (``make ir-bist``, run at 1.25 times the load and scaled back)
+
+Of each partition's workload power, 132.3 mW is drawn by its 24 memories, whose figure comes from the kit's Liberty and is an estimate.
+``make ir-workload`` adds the memory estimates of doc/plan.rst (Power) on top, and so draws 195.1 mW in each partition and 851.7 mW in the whole macro.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
-``make ir-bist`` feeds the partition only where the top's M7 straps cross its M6 pins, as in the chip.
+``make ir-bist`` and ``make ir-workload`` feed the partition only where the top's M7 straps cross its M6 pins, as in the chip.
 
 .. list-table:: Static drop, % of the supply
    :header-rows: 1
@@ -302,36 +308,47 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Run
    * - 1.25 times BIST, VDD
      - 1.099
-     - 0.778
-     - 1.878
-     - r8 (``make ir-bist``)
+     - 0.649
+     - 1.749
+     - r9 (``make ir-bist``)
    * - 1.25 times BIST, VSS
      - 0.843
-     - 0.682
-     - 1.526
-     - r8 (``make ir-bist``)
+     - 0.693
+     - 1.536
+     - r9 (``make ir-bist``)
    * - workload, VDD
-     - 0.962
-     - 0.92
-     - 
-     - q-ir-r6 (partition, sign-off), t-power-2 (top, ``make ir-workload`` with the power of t-ir-power-2)
+     - 1.809
+     - 0.924
+     - 2.733
+     - r9 (``make ir-workload``)
    * - workload, VSS
-     - 0.644
-     - 1.09
+     - 0.809
+     - 1.094
+     - 1.903
+     - r9 (``make ir-workload``)
+   * - workload, VDD, sign-off's check
+     - 0.746
      - 
-     - q-ir-r6 (partition, sign-off), t-power-2 (top, ``make ir-workload`` with the power of t-ir-power-2)
+     - 
+     - q-signoff-r8
+   * - workload, VSS, sign-off's check
+     - 0.762
+     - 
+     - 
+     - q-signoff-r8
 
-Both sums stand well inside 3%, and the top keeps most of its share, but the partition misses its 0.75% share on VDD.
+At the BIST load both sums stand well inside 3%, and the top keeps most of its share, but the partition misses its 0.75% share on VDD.
 Its peak lies at a memory clock buffer at (171.1, 70.5) um, in the short rows between its record banks.
 M5 straps every 2.16 um over the whole partition bring the drop to about 0.62% on each rail (runs/power_integrity.rst), but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
-The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r8 stays within it on both rails at the BIST load.
+The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r9 stays within it on both rails at the BIST load.
+At the workload ``make ir-workload`` puts the partition's VDD peak at the supply pin of the record bank ``u_record_unit.g_function_group[1].g_bank[0]``, where each ``fakeregfile_128x64`` draws 8.4 mW (6.6 mW of Liberty power and the 1.8 mW estimate), and the VDD sum exceeds 2.4%.
 
 Timing views and constraints
 ----------------------------
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r8, with setup at 0.0 ps where lockup latches borrow and hold at +28.3 ps SS, +17.2 ps TT and +9.1 ps FF (``make flat-timing``).
+Flat timing of both levels passes every mode at all three corners on r9, with setup at 0.0 ps where lockup latches borrow and hold at +28.3 ps SS, +18.1 ps TT and +10.4 ps FF (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +431,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r8 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r9 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -426,22 +443,22 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - scan flops
      - 55,101, which are 10,796 in each partition and 11,917 at the top (11,824 on ``clk`` and 93 on ``aclk``)
    * - lockup latches
-     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 34 and 58 return from ``aclk`` flops to ``clk`` flops
+     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 42 and 50 return from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 41 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 43 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chains 34 and 58 pass from their entry latch into the ``aclk`` flops (3 and 90 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chains 42 and 50 pass from their entry latch into the ``aclk`` flops (87 and 6 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
-The ten cells add 836 ps at SS and 419 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r8).
+The ten cells add 836 ps at SS and 419 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r9).
 Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
 The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of run r8
+.. list-table:: ``scan_en`` trees of runs q-r8 and t-r9
    :header-rows: 1
 
    * - Level
@@ -468,7 +485,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r8 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r9 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
@@ -523,10 +540,13 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.69 mV) and 0.843% VSS against its 0.75% share (r8). The sum with the top stays at 1.88% VDD and 1.53% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
-- The sign-off's drop of the partition at the workload is expected over its 0.6% share on VDD. Run q-ir-r6, on the same 4.32 um M5 grid without the straps between the record bank pairs, read 0.962% VDD and 0.644% VSS, and the split that the layers support is 0.96% and 1.44% at the workload.
-- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% once each partition draws 195.2 mW (t-ir-power-2), because the check takes a partition's current in at the middle of its M6 pins (5.2 mA in one M6 segment beside the centre of ``u_quadrant2``). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.92% VDD and 1.09% VSS (t-power-2).
-- In func and mbist ``rst_n`` and ``aresetn`` still reach 670 registers past their synchronizers (the links' input registers and the bridge's ready, valid and state registers), because synthesis maps the bypass multiplexer of ``cgp_reset_sync`` with a redundant product of the raw reset and the second stage, which ``test_mode`` at 0 does not block. In shift and capture the test entry takes them (t-sc-r6, and the crossings check of t-signoff-r8 gives the same item).
-- Four top ports met logic with no buffer (``trace0_valid``, ``trace1_data[114]``, ``trace1_data[131]`` and ``trace3_valid``, run so-t1), because the port buffering leaves out a port whose outside the constraints describe unless both direction flags are given. Every port is buffered and kept since commit d3c1c67, which r8 contains, and no sign-off run has judged it yet.
+- The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.70 mV) and 0.843% VSS against its 0.75% share (r9). The sum with the top stays at 1.75% VDD and 1.54% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
+- The sign-off's ir check of the partition reads 0.746% VDD (5.22 mV) and 0.762% VSS at the workload against its 0.6% share (q-signoff-r8). The layers support 0.96% in the partition at the workload, and straps dense enough for 0.6% cost the partition 21 ps of setup (runs/power_integrity.rst).
+- ``make ir-workload`` reads 1.809% VDD (12.67 mV) and 0.809% VSS in the partition at the workload, and the VDD sum with the top is 2.733% against 2.4% (r9). The peak lies at the supply pin of a record bank, whose power is the kit's Liberty figure with the memory estimate added, so the item rests on an estimate.
+- The sign-off's ir check of the top reads 2.91% VDD (20.4 mV) at ``u_quadrant3`` and 2.87% VSS at ``u_quadrant0`` against 1.8% with each partition drawing 142.3 mW (t9b-ir). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.924% VDD and 1.094% VSS at the top (r9).
 - The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
 - The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's drop and mutant items are open.
+
+Two items of t-signoff-r8 are closed on t-r9 (run t9b-check, runs/top_reset_and_ports.rst).
+The raw ``rst_n`` and ``aresetn`` no longer reach the registers past their synchronizers in func and mbist, because the bypass of ``cgp_reset_sync`` is now built from two kept products, and ``test_mode`` at 0 cuts the one that carries the pin.
+The top's route stage now buffers every input that meets logic at its pin and repairs the nets under case analysis with 10% of each slew limit in hand, which clears the four unbuffered inputs and the slew behind ``test_mode``.
