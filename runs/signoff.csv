@@ -1,19 +1,20 @@
 name,figure,value
 cgp_quadrant,bench_bist_cycles,2573
 cgp_quadrant,bench_events_per_kcycle,4000
+cgp_quadrant,bench_max_latency_cycles,12
 cgp_quadrant,bench_random_events_per_kcycle,3340
-cgp_quadrant,cell_area_um2,9891.64
+cgp_quadrant,cell_area_um2,9714.23
 cgp_quadrant,core_area_um2,37892.1
 cgp_quadrant,die_area_um2,39594.1
-cgp_quadrant,excepted_endpoints,32387
+cgp_quadrant,excepted_endpoints,48
 cgp_quadrant,exceptions,11
-cgp_quadrant,hold_slack_ns,0.009742
+cgp_quadrant,hold_slack_ns,0.009114
 cgp_quadrant,period_ns,0.8333
-cgp_quadrant,power_mw,195.082
-cgp_quadrant,setup_slack_ns,0.004417
+cgp_quadrant,power_mw,195.093
+cgp_quadrant,setup_slack_ns,0.021702
 cgp_quadrant,synth_cells,57362
-cgp_quadrant,timed_endpoints,74768
-cgp_quadrant,wire_length_um,806225
+cgp_quadrant,timed_endpoints,107107
+cgp_quadrant,wire_length_um,802676
 cgp_top,bench_bist_cycles,2573
 cgp_top,bench_events_per_kcycle,4000
 cgp_top,bench_random_events_per_kcycle,3340
