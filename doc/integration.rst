@@ -282,9 +282,9 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Whole macro
      - Run
    * - workload, all links at full rate
-     - 203.3 (142.29 mW)
-     - 79.0 (55.33 mW)
-     - 892.1 (624.5 mW)
+     - 278.7 (195.09 mW)
+     - 101.9 (71.33 mW)
+     - 1,216.7 (851.7 mW)
      - q-signoff-1.0, t-signoff-1.0 (power check)
    * - concurrent BIST
      - 124.8 (87.4 mW)
@@ -292,8 +292,8 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - 569.0 (398.3 mW)
      - r9 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
-Of each partition's workload power, 132.3 mW is drawn by its 24 memories, whose figure comes from the kit's Liberty and is an estimate.
-``make ir-workload`` adds the memory estimates of doc/plan.rst (Power) on top, and so draws 195.1 mW in each partition and 851.7 mW in the whole macro.
+The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added, as ``make ir-workload`` draws them too.
+Of each partition's 195.09 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
 ``make ir-bist`` and ``make ir-workload`` feed the partition only where the top's M7 straps cross its M6 pins, as in the chip.
@@ -543,7 +543,7 @@ These items of signoff/pending stand against the views above, each with the run 
 - The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.70 mV) and 0.843% VSS against its 0.75% share (r9). The sum with the top stays at 1.75% VDD and 1.54% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
 - The sign-off's ir check of the partition reads 0.746% VDD (5.22 mV) and 0.762% VSS at the workload against its 0.6% share (q-signoff-r8). The layers support 0.96% in the partition at the workload, and straps dense enough for 0.6% cost the partition 21 ps of setup (runs/power_integrity.rst).
 - ``make ir-workload`` reads 1.809% VDD (12.67 mV) and 0.809% VSS in the partition at the workload, and the VDD sum with the top is 2.733% against 2.4% (r9). The peak lies at the supply pin of a record bank, whose power is the kit's Liberty figure with the memory estimate added, so the item rests on an estimate.
-- The sign-off's ir check of the top reads 2.91% VDD (20.4 mV) at ``u_quadrant3`` and 2.87% VSS at ``u_quadrant0`` against 1.8% with each partition drawing 142.3 mW (t9b-ir). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.924% VDD and 1.094% VSS at the top (r9).
+- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.924% VDD and 1.094% VSS at the top (r9).
 - The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
 - The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's drop and mutant items are open.
 

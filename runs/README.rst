@@ -357,4 +357,5 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r9 and q-r8 (``make pictures-final``).
 
-signoff.csv holds the figures of the last whole sign-off runs, written by ``signoff run --record`` (runs q-signoff-r8 and t-signoff-r8 on the layouts of q-r8 and t-r8).
+signoff.csv holds the figures of the whole sign-off runs of release 1.0, written by ``signoff run --record`` (runs q-signoff-1.0 and t-signoff-1.0 on the layouts of q-r8 and t-r9, release_1.0.rst).
+The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

@@ -17,17 +17,18 @@ cgp_quadrant,timed_endpoints,107107
 cgp_quadrant,wire_length_um,802676
 cgp_top,bench_bist_cycles,2573
 cgp_top,bench_events_per_kcycle,4000
+cgp_top,bench_max_latency_cycles,12
 cgp_top,bench_random_events_per_kcycle,3340
-cgp_top,cell_area_um2,8729.75
+cgp_top,cell_area_um2,8754.31
 cgp_top,core_area_um2,192464
 cgp_top,die_area_um2,196275
-cgp_top,excepted_endpoints,41826
-cgp_top,exceptions,18
-cgp_top,hold_slack_ns,0.005895
+cgp_top,excepted_endpoints,3328
+cgp_top,exceptions,21
+cgp_top,hold_slack_ns,0.009955
 cgp_top,max_delays_ns,9.4999
 cgp_top,period_ns,0.8333
-cgp_top,power_mw,71.0589
+cgp_top,power_mw,851.729
 cgp_top,setup_slack_ns,0
-cgp_top,synth_cells,49357
-cgp_top,timed_endpoints,76524
-cgp_top,wire_length_um,679636
+cgp_top,synth_cells,49415
+cgp_top,timed_endpoints,112212
+cgp_top,wire_length_um,673427
