@@ -1099,12 +1099,24 @@
     tap_expect_idcode();
   endtask
 
+  // no BIST since rst_n; compared with !== so that a flag that rst_n leaves
+  // unknown fails in a four-state simulator
   task automatic expect_no_bist_result();
-    reg_expect(REG_STATUS, 32'h30, 32'd0);
-    reg_expect(REG_BIST_RESULT, 32'h1f, 32'd0);
-    for (int n = 0; n < LINKS; n++)
-      reg_expect(REG_BIST_MAP + 20'(4 * n), 32'h00ff_ffff, 32'd0);
-    reg_expect(REG_BIST_MAP_TOP, 32'hff, 32'd0);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data, RESP_OKAY);
+    if (data[STATUS_BIST_FAIL:STATUS_BIST_DONE] !== 2'b00)
+      fail($sformatf("STATUS %08h after rst_n, before any BIST", data));
+    reg_read(REG_BIST_RESULT, data, RESP_OKAY);
+    if (data[4:0] !== 5'd0)
+      fail($sformatf("BIST_RESULT %02h after rst_n, before any BIST", data[4:0]));
+    for (int n = 0; n < LINKS; n++) begin
+      reg_read(REG_BIST_MAP + 20'(4 * n), data, RESP_OKAY);
+      if (data[23:0] !== 24'd0)
+        fail($sformatf("BIST_MAP%0d %06h after rst_n, before any BIST", n, data[23:0]));
+    end
+    reg_read(REG_BIST_MAP_TOP, data, RESP_OKAY);
+    if (data[7:0] !== 8'd0)
+      fail($sformatf("BIST_MAP_TOP %02h after rst_n, before any BIST", data[7:0]));
   endtask
 
   task automatic bist_check_result();
@@ -1382,6 +1394,7 @@
     end
     tap_expect_idcode_from_reset();
     wait_not_busy(status);
+    expect_no_bist_result();
 
     // started over AXI4-Lite
     command(CMD_BIST_START, RESP_OKAY);
@@ -1414,6 +1427,10 @@
       fail($sformatf("STATUS %08h after the TAP start", status));
     bist_check_fault_map(maps, top_map, "TAP");
     bist_check_cycles("TAP");
+
+    // rst_n clears the failed result
+    pulse_rst_n(16);
+    expect_engine_reset_status();
   endtask
 
   // one event alone on its link, and the last write that it makes in a stack
