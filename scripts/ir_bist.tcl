@@ -59,8 +59,7 @@ set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 
 # the workload's power comes from the table of a simulated run (instance, cell and four powers in
-# watts), with each macro's estimate on top of its own; a cell that the table lacks, such as a buffer
-# of this placement, takes the BIST activity
+# watts); a cell that the table lacks, such as a buffer of this placement, takes the BIST activity
 set workload_power [dict create]
 if {$load eq "workload"} {
   set handle [open [setting IR_POWER_FILE]]
@@ -75,17 +74,13 @@ if {$load eq "workload"} {
   close $handle
 }
 
-# under BIST every macro runs the March test in every cycle of the run
+# every memory draws its estimate at either load, in place of the kit's memory Liberty, which gives
+# one fixed energy for each edge of every pin
 set macro_power 0.0
 set macro_count 0
 dict for {macro milliwatts} $macro_estimate_mw {
   foreach inst [get_cells -quiet -filter "ref_name == $macro"] {
-    set plain_name [string map {\\ {}} [get_full_name $inst]]
-    set simulated 0.0
-    if {[dict exists $workload_power $plain_name]} {
-      set simulated [dict get $workload_power $plain_name]
-    }
-    set power [expr {($milliwatts * 1e-3 + $simulated) * $load_scale}]
+    set power [expr {$milliwatts * 1e-3 * $load_scale}]
     set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
     set macro_power [expr {$macro_power + $power}]
     incr macro_count
