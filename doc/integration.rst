@@ -292,8 +292,9 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - 569.0 (398.3 mW)
      - r9 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
-The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added, as ``make ir-workload`` draws them too.
+The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
 Of each partition's 195.09 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 62.8 mW and the top's own cells and lookup banks at 44.3 mW.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
 ``make ir-bist`` and ``make ir-workload`` feed the partition only where the top's M7 straps cross its M6 pins, as in the chip.
@@ -317,15 +318,15 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - 1.536
      - r9 (``make ir-bist``)
    * - workload, VDD
-     - 1.809
-     - 0.924
-     - 2.733
-     - r9 (``make ir-workload``)
+     - 0.814
+     - 0.637
+     - 1.451
+     - r9 (run ir-w-est, ``make ir-workload``)
    * - workload, VSS
      - 0.809
-     - 1.094
-     - 1.903
-     - r9 (``make ir-workload``)
+     - 0.590
+     - 1.400
+     - r9 (run ir-w-est, ``make ir-workload``)
    * - workload, VDD, sign-off's check
      - 0.746
      - 
@@ -341,7 +342,8 @@ At the BIST load both sums stand well inside 3%, and the top keeps most of its s
 Its peak lies at a memory clock buffer at (171.1, 70.5) um, in the short rows between its record banks.
 M5 straps every 2.16 um over the whole partition bring the drop to about 0.62% on each rail (runs/power_integrity.rst), but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
 The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r9 stays within it on both rails at the BIST load.
-At the workload ``make ir-workload`` puts the partition's VDD peak at the supply pin of the record bank ``u_record_unit.g_function_group[1].g_bank[0]``, where each ``fakeregfile_128x64`` draws 8.4 mW (6.6 mW of Liberty power and the 1.8 mW estimate), and the VDD sum exceeds 2.4%.
+At the workload ``make ir-workload`` puts the partition's peaks at a memory clock buffer (VDD) and a clock leaf buffer (VSS), over the 0.6% share and within the 0.96% that the layers support, and both sums stand inside 2.4%.
+The sign-off's own check of the partition adds each memory's estimate to its Liberty power and reads 0.746% VDD and 0.762% VSS.
 
 Timing views and constraints
 ----------------------------
@@ -542,8 +544,8 @@ These items of signoff/pending stand against the views above, each with the run 
 
 - The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.70 mV) and 0.843% VSS against its 0.75% share (r9). The sum with the top stays at 1.75% VDD and 1.54% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
 - The sign-off's ir check of the partition reads 0.746% VDD (5.22 mV) and 0.762% VSS at the workload against its 0.6% share (q-signoff-r8). The layers support 0.96% in the partition at the workload, and straps dense enough for 0.6% cost the partition 21 ps of setup (runs/power_integrity.rst).
-- ``make ir-workload`` reads 1.809% VDD (12.67 mV) and 0.809% VSS in the partition at the workload, and the VDD sum with the top is 2.733% against 2.4% (r9). The peak lies at the supply pin of a record bank, whose power is the kit's Liberty figure with the memory estimate added, so the item rests on an estimate.
-- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.924% VDD and 1.094% VSS at the top (r9).
+- ``make ir-workload`` reads 0.814% VDD (5.70 mV) and 0.809% VSS in the partition at the workload against 0.6%, with the memories at their estimates (run ir-w-est on r9). The sums with the top, 1.451% VDD and 1.400% VSS, stand inside 2.4%.
+- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. The same figures came again with sign-off version 1.6d (run t-ir-16d). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.637% VDD and 0.590% VSS at the top (run ir-w-est on r9), and 0.924% VDD and 1.094% VSS with each partition at the power check's 195.1 mW (r9).
 - The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
 - The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's drop and mutant items are open.
 

@@ -465,6 +465,8 @@ Drop scales with current, so at the workload's own power the limit is 3% / 1.25 
 It is shared as 0.6% inside a partition and 1.8% from the bumps to the partitions' pins, and since the two drops add, the sum of both levels' worst drops on a rail is held to the whole limit as well.
 At 1.25 times a load the shares are 0.75% and 2.25%, and the sum is 3%.
 The SRAM power estimates for the analysis are 3.0 mW for ``fakeram_256x128``, 1.8 mW for ``fakeregfile_128x64`` and 2.0 mW for ``fakeram_256x64``.
+``make ir-bist`` and ``make ir-workload`` draw each memory at its estimate alone, at either load.
+The sign-off's power and ir checks add the estimate to the power of the kit's memory Liberty, which gives one fixed energy for each pin edge, so their workload figures stand well above the project's analysis.
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +479,17 @@ The SRAM power estimates for the analysis are 3.0 mW for ``fakeram_256x128``, 1.
      - 195.2 mW
      - 851 mW (71.1 mW of the top's own)
      - 1.22 A
+   * - workload, memories at their estimates
+     - 62.8 mW
+     - 296 mW (44.3 mW of the top's own)
+     - 0.42 A
    * - concurrent BIST, times 1.25
      - 109.4 mW
      - 498 mW
      - 0.71 A
 
-The workload figures are the sign-off's power checks of runs q-ir-power-1 and t-signoff-r6, and the BIST figures come from ``make ir-bist`` on runs q-power-1 and t-power-2 (runs/power_integrity.rst).
-The workload draws the larger current through the top, and concurrent BIST gives the larger drop inside a partition, where every memory's clock buffer runs at the full rate.
+The first workload row is the sign-off's power checks of runs q-ir-power-1 and t-signoff-r6, the second is ``make ir-workload`` on r9 (run ir-w-est), and the BIST figures come from ``make ir-bist`` on runs q-power-1 and t-power-2 (runs/power_integrity.rst).
+With the memories at their estimates, concurrent BIST is the heavier load at both levels, and inside a partition every memory's clock buffer then runs at the full rate.
 Both loads are therefore judged at both levels: the sign-off's ir check and ``make ir-workload`` at the workload's own power against 0.6%, 1.8% and 2.4%, and ``make ir-bist`` at 1.25 times the BIST load against 0.75%, 2.25% and 3%.
 
 Bumps

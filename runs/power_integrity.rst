@@ -444,6 +444,59 @@ The flow takes q-grid-j: it keeps the timing and the sum of both levels inside 3
 The maps of run r8 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r8.png, ir_quadrant_vss_r8.png, ir_top_vdd_r8.png and ir_top_vss_r8.png.
 In the partition the hot spots stand at the corners of the record bank rows, where the memories' clock buffers sit at the ends of the short rows beside the banks.
 
+Memory power at the workload
+----------------------------
+
+The statement of work gives the power of each SRAM for the drop analysis as an estimate (doc/plan.rst, Power).
+Up to release 1.0, ``make ir-workload`` drew each memory at the power that the sign-off's power check simulates from the kit's memory Liberty, with the estimate added, as the sign-off's own ir check counts it.
+That Liberty gives one fixed energy for each edge of every pin, whatever the slew, so a record bank drew 8.4 mW at the workload against 2.25 mW at 1.25 times the BIST load, where it runs the March test in every cycle.
+The analysis now draws every memory at its estimate at both loads, and the cells keep their simulated power.
+Both rows below use the layouts of q-r8 and t-r9 and the power tables of q-signoff-1.0 and t-signoff-1.0; run ir-w-est is ``make ir-workload`` at commit a0da31c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory power
+     - Run
+     - Partition power
+     - Partition VDD
+     - Partition VSS
+     - Top VDD
+     - Top VSS
+     - Sum VDD
+     - Sum VSS
+   * - Liberty and estimate
+     - release 1.0
+     - 195.1 mW
+     - 1.809%
+     - 0.809%
+     - 0.924%
+     - 1.094%
+     - 2.733%
+     - 1.903%
+   * - estimate
+     - ir-w-est
+     - 62.8 mW
+     - 0.814%
+     - 0.809%
+     - 0.637%
+     - 0.590%
+     - 1.451%
+     - 1.400%
+
+.. code-block:: text
+
+   cgp_quadrant: workload load times 1, typical corner at 0.7 V, 62.8 mW, limit 0.60%
+   OPEN cgp_quadrant VDD 0.814% (5.70 mV) at memory_clock_buffer_1422832/VDD on M1 (150.61, 165.51), 438505 pins, listed as ir_workload_cgp_quadrant
+   OPEN cgp_quadrant VSS 0.809% (5.67 mV) at clkbuf_4_5__f_clk/VSS on M1 (36.07, 162.00), 438505 pins, listed as ir_workload_cgp_quadrant
+   cgp_top: workload load times 1, typical corner at 0.7 V, 295.6 mW, limit 1.80%
+   PASS sum VDD 1.451% (cgp_quadrant 0.814% + cgp_top 0.637%), limit 2.40%
+   PASS sum VSS 1.400% (cgp_quadrant 0.809% + cgp_top 0.590%), limit 2.40%
+
+The partition's peak moves from a record bank's supply pin to the memory clock buffers and clock leaf buffers, as at the BIST load, and stays over the 0.6% share, within the 0.96% that the layers support (doc/plan.rst, Power).
+With memories at their estimates, concurrent BIST at 109.2 mW a partition (times 1.25) is the heavier load inside a partition, and ``make ir-bist`` judges it.
+The sign-off's ir check is unchanged and still adds each estimate to the Liberty power: runs q-ir-16d and t-ir-16d, with sign-off version 1.6d, read the same 0.746% VDD and 0.762% VSS in the partition and 3.99% VDD and 3.94% VSS at the top as the release run.
+
 Open and unchecked
 ------------------
 
