@@ -16,3 +16,6 @@ set clock_macro_masters {fakeram_256x128 fakeregfile_128x64}
 # hold at both corners, with room for the few picoseconds that flat timing loses against the block alone
 set hold_margin 5
 
+
+# how far a clock buffer may move along its row towards the supply via stacks (um)
+set clock_buffer_rail_reach 6.0

@@ -219,6 +219,49 @@ dict for {inst pins} $macro_clock_pins {
   incr memory_index
 }
 puts "memories hung on the register tree: $memory_index"
+
+# Clock buffers switch in every cycle, and one at the end of a row that a macro halo cuts short draws
+# its current along up to 3 um of M1 and M2 rail to a strap (1.1% VDD at 1.25 times the BIST load).
+# Each buffer moves along its row to the site nearest a via stack of both rails.
+if {[info exists clock_buffer_rail_reach]} {
+  set power_columns [rail_via_columns VDD]
+  set ground_columns [rail_via_columns VSS]
+  set site_width [dbu 0.054]
+  set reach [expr {int([dbu $clock_buffer_rail_reach] / $site_width)}]
+  set moved_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match memory_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_start [$box xMin]
+    set y_low [expr {[$box yMin] - [dbu 0.3]}]
+    set y_high [expr {[$box yMax] + [dbu 0.3]}]
+    set power_xs [rail_columns_between $power_columns $y_low $y_high]
+    set ground_xs [rail_columns_between $ground_columns $y_low $y_high]
+    set best_x $x_start
+    set best_cost ""
+    for {set step -$reach} {$step <= $reach} {incr step} {
+      set x [expr {$x_start + $step * $site_width}]
+      set centre [expr {$x + [$box getDX] / 2}]
+      set power [nearest_column $power_xs $centre]
+      set ground [nearest_column $ground_xs $centre]
+      if {$power eq "" || $ground eq ""} {
+        continue
+      }
+      set cost [expr {max($power, $ground) + 0.2 * abs($x - $x_start)}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_x $x
+      }
+    }
+    if {$best_x != $x_start} {
+      $inst setLocation $best_x [$box yMin]
+      incr moved_buffers
+    }
+  }
+  puts "clock buffers moved beside the rails' via stacks: $moved_buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 

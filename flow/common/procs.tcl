@@ -226,3 +226,48 @@ proc tool_hook {name} {
   }
   uplevel 1 [list source $hook]
 }
+
+# x positions of a supply net's via stacks down to the M2 rails, by row
+proc rail_via_columns {net_name} {
+  set columns [dict create]
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      dict lappend columns $y $x
+    }
+  }
+  return $columns
+}
+
+# via stacks of a net's rails between y_low and y_high
+proc rail_columns_between {columns y_low y_high} {
+  set xs {}
+  dict for {y row} $columns {
+    if {$y >= $y_low && $y <= $y_high} {
+      lappend xs {*}$row
+    }
+  }
+  return $xs
+}
+
+# distance from x to the nearest of the columns, empty if there is none
+proc nearest_column {xs x} {
+  set best ""
+  foreach column_x $xs {
+    set distance [expr {abs($column_x - $x)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
