@@ -530,10 +530,11 @@ Top grid
      - straps, the partition's supply pins
 
 The rails carry each cell's current to the nearest M5 strap of its rail, at 28 ohm per um of row (M1 and M2 in parallel), so the distance along the rail decides most of the drop.
-Each memory's clock buffer (BUFx12) stands beside the memory's clock pin, at the end of a row that a bank's halo cuts short, and draws from one side only.
+Each memory's clock buffer (BUFx12) is inserted beside the memory's clock pin, at the end of a row that a bank's halo cuts short, where it draws from one side only.
 With straps every 4.32 um such a buffer can stand up to 4.32 um from the nearest strap of its rail.
 Straps every 2.16 um over the whole core halve that reach and bring the drop at 1.25 times the BIST load to about 0.62% on each rail (runs/power_integrity.rst), but they take 12% of M5's tracks and about 6% of M3's and M4's, and the partition then ended 21 ps short of setup after the ECO stage, against 14 ps to spare at 4.32 um.
-The grid therefore keeps straps every 4.32 um and adds straps at the grid's midpoints only in the 8.64 um channel between the record bank pairs, where the worst buffers stood.
+The grid therefore keeps straps every 4.32 um and adds straps at the grid's midpoints only in the 8.64 um channel between the record bank pairs.
+The clock buffers are moved to the supply instead: after the tree is built, each clock buffer moves along its row, by up to 6 um, to the site nearest a via stack of both rails, which brings it within about 1.1 um of a stack of each.
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +557,9 @@ The grid therefore keeps straps every 4.32 um and adds straps at the grid's midp
    * - M5 every 2.16 um (r7c)
      - -21.2 ps
      - not run on this layout; 0.62% and 0.60% on the grid of runs/power_integrity.rst
+   * - q-grid-j with the clock buffers moved to the via stacks (q-r10)
+     - +3.9 ps
+     - 0.724%, 0.618%
 
 The partition's share of 0.75% at 1.25 times the BIST load is then missed on VDD by 0.35%, while the sum of both levels stays well inside 3% (1.82% on VDD and 1.53% on VSS with the top's mesh, run q-grid-j).
 The layers support this split at 1.25 times the heavier load: 1.2% in the partition and 1.8% from the bumps to the partition's pins, which is 0.96% and 1.44% at the workload.

@@ -354,6 +354,28 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - reset bypass as two kept products, a buffer on every input that meets logic, case-analysis nets repaired
      - top_reset_and_ports.rst
+   * - q-r10
+     - 3807aee
+     - cgp_quadrant
+     - GDS and views
+     - +3.9 SS, +110.0 FF
+     - 0
+     - +26.4 SS, +10.4 FF
+     - none
+     - 0
+     - 25,757 um2, 68%; clock buffers moved beside the rails' via stacks
+     - power_integrity.rst
+   * - t-r10
+     - 3807aee
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +23.0 SS, +6.7 FF
+     - none
+     - 0
+     - the flow of t-r9 on the views of q-r10
+     - power_integrity.rst
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r9 and q-r8 (``make pictures-final``).
 

@@ -444,6 +444,58 @@ The flow takes q-grid-j: it keeps the timing and the sum of both levels inside 3
 The maps of run r8 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r8.png, ir_quadrant_vss_r8.png, ir_top_vdd_r8.png and ir_top_vss_r8.png.
 In the partition the hot spots stand at the corners of the record bank rows, where the memories' clock buffers sit at the ends of the short rows beside the banks.
 
+Clock buffers at the rails
+--------------------------
+
+In every grid above the worst node stayed at a clock buffer at the end of a row that a macro halo cuts short.
+The tree builder and the memory clock insertion leave such a buffer at its pin or its cluster's centre, and the strap nearest to it over the halo has no rail under it, so its current runs along up to 3.6 um of M1 and M2 rail to a strap on one side (run q-r8: memory_clock_buffer_722825 2.75 um from the nearest VDD via stack, memory_clock_buffer_2322841 3.62 um from the nearest VSS stack).
+The clock stage now moves every clock buffer along its row, by up to 6 um, to the site nearest a via stack of both rails (flow/common/clock.tcl), before timing repair.
+A trial on q-r8's placed tree (4_cts.odb, 378 buffers moved, at most 1.2 um of legalization) gave the first row below, and run q-r10 takes the change through routing, the ECO stage and GDS with no other change to the partition's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Partition VDD
+     - Partition VSS
+     - Sum VDD
+     - Sum VSS
+   * - q-r8
+     - placed, clock tree built
+     - 1.099%
+     - 0.843%
+     - 
+     - 
+   * - q-r8, memory clock buffers moved
+     - placed, clock tree built
+     - 0.642%
+     - 0.789%
+     - 
+     - 
+   * - q-r8, every clock buffer moved
+     - placed, clock tree built
+     - 0.643%
+     - 0.530%
+     - 
+     - 
+   * - q-r8, t-r9
+     - routed
+     - 1.099%
+     - 0.843%
+     - 1.749%
+     - 1.536%
+   * - q-r10, t-r10
+     - routed
+     - 0.724%
+     - 0.618%
+     - 1.398%
+     - 1.314%
+
+All figures are at 1.25 times the BIST load (``make ir-bist``); limits are 0.75% in the partition and 3% summed.
+In q-r10 the worst VDD node is still memory_clock_buffer_722825, which timing repair resized and moved one row up after the clock stage, and the worst VSS node is a repair buffer beside a stack bank's halo.
+Setup after the ECO stage fell from +13.9 ps to +3.9 ps at SS in the flow's own report, on a port path of ``rst_n``, and hold stayed at +10.4 ps at FF.
+
 Memory power at the workload
 ----------------------------
 
