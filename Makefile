@@ -43,7 +43,7 @@ model:
 
 # both levels rebuilt to GDS, every check of the sign-off tool, partition first, and the project's own checks.
 # Each level's whole run writes its figures to runs/signoff.csv. The levels can also be run one at a time
-# (make signoff-quadrant, then make signoff-top), since the top's ir check reads the partition's own power.
+# (make signoff-quadrant, then make signoff-top), since the top's levels check reads the partition's own run.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff-quadrant signoff-top signoff-checks
 signoff: final
