@@ -107,12 +107,12 @@ The changes made during the first full pass (the 70.4 um spine, one clock tree a
    * - CR-1
      - A tree that balances every sink to one target cannot put the top's flops before the partitions' (380 to 440 ps at SS), so the top's flops saw the clock at 400 to 425 ps against the 380 ps cap, up to 27 ps behind the partition's mean that the port budgets assume them ahead of.
      - high
-     - The top's clock is built in two branches: a symmetric trunk to the four partition pins, and the register tree held back by six buffers at its root, so that the top's flops come 30 to 80 ps ahead of the partitions' mean (doc/plan.rst, Clocks and modes).
+     - The top's clock is built in two branches: a symmetric trunk to the four partition pins, and the register tree held back by five buffers at its root, so that the top's flops come 30 to 80 ps ahead of the partitions' mean (doc/plan.rst, Clocks and modes).
      - ``make check-clock-tree`` (insertion, skew and order in every mode at SS, TT and FF; order window judged at SS)
    * - CR-2
      - At 1.25 times the concurrent-BIST load the two levels' drops summed to 3.28% on VDD and 3.11% on VSS, over 3% a rail; the partition's peak stood at memory clock buffers in short rows that reach few M5 straps. The bump feed had a full 50 um array for each rail, twice the sites of one array.
      - high
-     - One 50 um bump array with VDD and VSS alternating and 16 um pads, an M8/M9 mesh laid on it, M7 straps over the partitions sized to their current, and the partition's M5 straps of each rail every 2.16 um (doc/plan.rst, Power).
+     - One 50 um bump array with VDD and VSS alternating and 16 um pads, an M8/M9 mesh laid on it, M7 straps over the partitions sized to their current, the partition's M5 straps of each rail every 4.32 um with 2.16 um in the record bank pair channel, and every clock buffer of the partition moved along its row to the site nearest a via stack of both rails (doc/plan.rst, Power).
      - ``make ir-bist`` and ``make ir-workload``, which judge each level's share and the sum of both levels on each rail; runs/power_integrity.rst
    * - CR-3
      - ``scan_en`` reaches the partition pins near 3,000 ps after the partition's clock mean in shift (the top pin, ten delay cells and the route), against the partition's 2,500 ps budget, so a partition that met its budget could miss flat shift setup.

@@ -16,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r9 were built this way from the layouts of q-r8 and t-r9, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r10 were built this way from the layouts of q-r10 and t-r10, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r9, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r10, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read 
      - M9
      - 
 
-The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r8).
+The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r10).
 
 Clocks
 ------
@@ -140,12 +140,12 @@ The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input, the clock pin
 
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three ``BUFx16f_ASAP7_75t_L`` cells up the spine to the die's middle, where one more such cell drives each of a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition clock pin sees the same wire and the same cells.
-The register branch is a tree of its own over the top's flops and memories, and its root is held back by a chain of six ``BUFx12f_ASAP7_75t_L`` cells, so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes).
+The register branch is a tree of its own over the top's flops and memories, and its root is held back by a chain of five ``BUFx12f_ASAP7_75t_L`` cells, so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes).
 ``aclk`` is held back in the same way by ten ``BUFx12f_ASAP7_75t_L`` cells at its root, to keep its flops near the register branch of ``clk``.
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r9 (flat timing in func)
+.. list-table:: Insertion and skew, run r10 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -153,48 +153,48 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 355.8 to 374.9 ps
-     - 220.5 to 238.6 ps
+     - 351.9 to 369.5 ps
+     - 215.1 to 235.7 ps
      - 380 ps
    * - partition flops
-     - 396.0 to 445.3 ps
-     - 253.7 to 295.2 ps
+     - 394.2 to 446.4 ps
+     - 252.8 to 294.6 ps
      - 640 ps
    * - ``aclk`` flops
-     - 269.2 to 271.9 ps
-     - 164.6 to 167.3 ps
+     - 243.2 to 246.3 ps
+     - 148.0 to 152.6 ps
      - 380 ps
    * - ``tck`` flops
-     - 93.3 to 98.9 ps
-     - 57.9 to 61.5 ps
+     - 104.4 to 107.6 ps
+     - 60.7 to 62.9 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 19.1 ps
-     - 18.1 ps
+     - 17.6 ps
+     - 20.6 ps
      - 60 ps
    * - skew within a partition
-     - 31.5 ps
-     - 25.6 ps
+     - 35.4 ps
+     - 27.3 ps
      - 60 ps
    * - skew across levels
-     - 89.5 ps
-     - 74.7 ps
+     - 94.5 ps
+     - 79.5 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +48.6 to +66.5 ps
-     - +34.2 to +50.2 ps
+     - +52.0 to +68.8 ps
+     - +38.0 to +52.5 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r9.
-The south pair of partitions sees the clock about 16 ps after the north pair (means of 426.0 and 428.5 ps against 410.7 and 412.7 ps at SS), which the order window absorbs.
-``aclk`` reaches its flops about 92 ps at SS and 63 ps at FF before ``clk`` reaches the top's flops (means of 270.5 and 362.1 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r10.
+The south pair of partitions sees the clock about 14 ps after the north pair (means of 424.7 and 427.5 ps against 410.7 and 412.8 ps at SS), which the order window absorbs.
+``aclk`` reaches its flops about 114 ps at SS and 74 ps at FF before ``clk`` reaches the top's flops (means of 244.9 and 358.7 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r9)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r10)
    :header-rows: 1
 
    * - Link
@@ -205,33 +205,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 357.0, 359.8, 364.4
-     - 357.0, 361.1, 367.0
-     - 413.9, 418.0, 445.3
-     - 222.0, 225.9, 230.7
-     - 222.0, 226.6, 233.7
-     - 271.2, 274.5, 291.2
+     - 353.1, 357.1, 362.7
+     - 356.7, 359.9, 364.6
+     - 410.9, 416.3, 440.1
+     - 216.1, 224.2, 230.4
+     - 224.5, 228.1, 231.0
+     - 268.4, 272.3, 286.9
    * - 1
-     - 355.8, 358.2, 368.6
-     - 356.9, 359.5, 366.3
-     - 411.3, 415.5, 442.7
-     - 225.4, 228.4, 235.4
-     - 224.5, 228.5, 233.1
-     - 268.7, 272.1, 288.8
+     - 353.3, 355.0, 360.8
+     - 352.6, 356.2, 363.8
+     - 408.2, 413.5, 437.3
+     - 220.3, 222.2, 226.2
+     - 220.4, 222.9, 229.8
+     - 265.8, 269.7, 284.3
    * - 2
-     - 357.5, 359.7, 362.6
-     - 356.9, 360.3, 365.7
-     - 398.0, 402.2, 429.4
-     - 225.7, 230.1, 233.6
-     - 225.3, 229.6, 231.6
-     - 257.2, 260.5, 277.2
+     - 353.7, 355.6, 363.7
+     - 354.1, 356.5, 363.3
+     - 396.2, 401.5, 425.3
+     - 219.4, 221.7, 230.7
+     - 220.3, 223.2, 229.4
+     - 255.8, 259.7, 274.3
    * - 3
-     - 357.6, 362.4, 366.1
-     - 361.8, 363.9, 366.0
-     - 396.0, 400.2, 427.4
-     - 224.3, 229.2, 234.1
-     - 228.8, 232.0, 234.0
-     - 255.2, 258.6, 275.3
+     - 353.8, 358.4, 364.8
+     - 355.5, 357.3, 358.7
+     - 394.2, 399.5, 423.3
+     - 219.3, 224.7, 231.0
+     - 222.1, 224.2, 225.6
+     - 253.8, 257.7, 272.3
 
 Resets
 ------
@@ -350,7 +350,7 @@ Timing views and constraints
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r9, with setup at 0.0 ps where lockup latches borrow and hold at +28.3 ps SS, +18.1 ps TT and +10.4 ps FF (``make flat-timing``).
+Flat timing of both levels passes every mode at all three corners on r10, with setup at 0.0 ps where lockup latches borrow and hold at +26.4 ps SS, +17.0 ps TT and +9.1 ps FF (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r9 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r10 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -445,22 +445,22 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - scan flops
      - 55,101, which are 10,796 in each partition and 11,917 at the top (11,824 on ``clk`` and 93 on ``aclk``)
    * - lockup latches
-     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 42 and 50 return from ``aclk`` flops to ``clk`` flops
+     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 43 and 52 return from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 43 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 41 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chains 42 and 50 pass from their entry latch into the ``aclk`` flops (87 and 6 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chains 43 and 52 pass from their entry latch into the ``aclk`` flops (90 and 3 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
-The ten cells add 836 ps at SS and 419 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r9).
+The ten cells add 836 ps at SS and 418 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r10).
 Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
 The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r8 and t-r9
+.. list-table:: ``scan_en`` trees of runs q-r10 and t-r10
    :header-rows: 1
 
    * - Level
@@ -487,7 +487,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r9 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r10 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 

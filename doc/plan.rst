@@ -108,7 +108,8 @@ A tree that balances the top's flops to the partitions' therefore puts them over
 
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), each behind a buffer of its own, so that every partition pin sees the same wire and the same cells.
-The register branch is a tree of its own over the top's flops, whose root is held back by a chain of six buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
+The register branch is a tree of its own over the top's flops, whose root is held back by a chain of five buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
+The chain's length follows the routed tree: six cells put the top's flops at up to 385 ps at SS on the partition views of q-r10, and five put them at 352 to 370 ps with the partitions' means 52 to 69 ps after (runs t-r10a and t-r10).
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
 The order, insertion and skew are checked on both routed levels together, in every mode at SS and FF (``make check-clock-tree``), and the order window is judged at SS.

@@ -365,7 +365,7 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - 25,757 um2, 68%; clock buffers moved beside the rails' via stacks
      - power_integrity.rst
-   * - t-r10
+   * - t-r10a
      - 3807aee
      - cgp_top
      - GDS
@@ -374,7 +374,18 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - +23.0 SS, +6.7 FF
      - none
      - 0
-     - the flow of t-r9 on the views of q-r10
+     - the flow of t-r9 on the views of q-r10; top flops up to 385.1 ps at SS, over the 380 ps limit
+     - power_integrity.rst
+   * - t-r10
+     - 6942153
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +28.1 SS, +6.7 FF
+     - none
+     - 0
+     - five delay cells on the register branch; top flops 351.9 to 369.5 ps at SS
      - power_integrity.rst
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r9 and q-r8 (``make pictures-final``).

@@ -490,11 +490,12 @@ A trial on q-r8's placed tree (4_cts.odb, 378 buffers moved, at most 1.2 um of l
      - 0.724%
      - 0.618%
      - 1.398%
-     - 1.314%
+     - 1.316%
 
 All figures are at 1.25 times the BIST load (``make ir-bist``); limits are 0.75% in the partition and 3% summed.
 In q-r10 the worst VDD node is still memory_clock_buffer_722825, which timing repair resized and moved one row up after the clock stage, and the worst VSS node is a repair buffer beside a stack bank's halo.
 Setup after the ECO stage fell from +13.9 ps to +3.9 ps at SS in the flow's own report, on a port path of ``rst_n``, and hold stayed at +10.4 ps at FF.
+The top was rebuilt on the new partition views (t-r10, with one delay cell fewer on its register branch, runs/README.rst), and its own drop reads 0.674% VDD and 0.698% VSS.
 
 Memory power at the workload
 ----------------------------
