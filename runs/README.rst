@@ -388,7 +388,7 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - five delay cells on the register branch; top flops 351.9 to 369.5 ps at SS
      - power_integrity.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r9 and q-r8 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r10 and q-r10 (``make pictures-final``).
 
 signoff.csv holds the figures of the whole sign-off runs of release 1.0, written by ``signoff run --record`` (runs q-signoff-1.0 and t-signoff-1.0 on the layouts of q-r8 and t-r9, release_1.0.rst).
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.
