@@ -496,7 +496,7 @@ All figures are at 1.25 times the BIST load (``make ir-bist``); limits are 0.75%
 In q-r10 the worst VDD node is still memory_clock_buffer_722825, which timing repair resized and moved one row up after the clock stage, and the worst VSS node is a repair buffer beside a stack bank's halo.
 Setup after the ECO stage fell from +13.9 ps to +3.9 ps at SS in the flow's own report, on a port path of ``rst_n``, and hold stayed at +10.4 ps at FF.
 The top was rebuilt on the new partition views (t-r10, with one delay cell fewer on its register branch, runs/README.rst), and its own drop reads 0.674% VDD and 0.698% VSS.
-The maps of r10 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r10.png, ir_quadrant_vss_r10.png, ir_top_vdd_r10.png and ir_top_vss_r10.png; the red spots at the record banks' corners of r8 are gone.
+The maps of r10 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r10.png, ir_quadrant_vss_r10.png, ir_top_vdd_r10.png and ir_top_vss_r10.png; the spots at the record banks' corners of r8 remain, fainter, since the map's red stands at the 0.75% share and the worst pin at 0.724%.
 
 Memory power at the workload
 ----------------------------
