@@ -11,8 +11,9 @@ if {[info exists route_congestion_iterations]} {
   # every input that meets logic gets a buffer at its pin. The port buffering after placement leaves some
   # out (trace0_valid, trace1_data[122], trace1_data[143] and trace3_valid in run t-signoff-r8), and
   # test_mode, which is under case analysis. An input whose one load is a buffer or a delay cell (hold
-  # repair's, or the scan inputs' delay chains) has one already, the clock inputs go to their trees, and
-  # the new buffers are kept through repair like the other port buffers.
+  # repair's, or the scan inputs' delay chains) has one already, and the clock inputs go to their trees.
+  # Every port buffer is kept through the repairs that follow: repair on the global routes removed a
+  # timing repair buffer that stood alone at trace3_data[111] (run t-r10).
   set clock_ports {clk aclk tck}
   set leftover_buffers 0
   foreach bterm [$block getBTerms] {
@@ -26,6 +27,7 @@ if {[info exists route_congestion_iterations]} {
     }
     set load_master [[[lindex $loads 0] getInst] getMaster]
     if {[llength $loads] == 1 && ([string match {BUF*} [$load_master getName]] || [string match {HB*} [$load_master getName]])} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
       continue
     }
     set box [$bterm getBBox]
