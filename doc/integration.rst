@@ -7,8 +7,8 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-The release layouts are run q-r8 of the partition, from the flow of commit cb3b448, and run t-r9 of the top, from the flow of commit e2b4553 (runs/README.rst), and r9 names figures that both levels give together, such as flat timing.
-The partition of q-r8 rebuilds from a clean checkout to the same DEF, netlist, SPEF and views.
+The release layouts are run q-r10 of the partition, from the flow of commit 3807aee, and run t-r11 of the top, from the flow of commit ac44595 (runs/README.rst), and r11 names figures that both levels give together, such as flat timing.
+A clean checkout of ac44595 rebuilds both levels to the same DEF, netlist, SPEF and views.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -16,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r10 were built this way from the layouts of q-r10 and t-r10, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r11 were built this way from the layouts of q-r10 and t-r11, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r10, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r11, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The register branch is a tree of its own over the top's flops and memories, and 
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r10 (flat timing in func)
+.. list-table:: Insertion and skew, run r11 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -153,48 +153,48 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 351.9 to 369.5 ps
-     - 215.1 to 235.7 ps
+     - 350.5 to 372.1 ps
+     - 216.6 to 237.6 ps
      - 380 ps
    * - partition flops
-     - 394.2 to 446.4 ps
-     - 252.8 to 294.6 ps
+     - 393.2 to 448.2 ps
+     - 252.2 to 296.7 ps
      - 640 ps
    * - ``aclk`` flops
-     - 243.2 to 246.3 ps
-     - 148.0 to 152.6 ps
+     - 243.2 to 246.2 ps
+     - 147.9 to 152.5 ps
      - 380 ps
    * - ``tck`` flops
      - 104.4 to 107.6 ps
-     - 60.7 to 62.9 ps
+     - 60.8 to 62.9 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 17.6 ps
-     - 20.6 ps
+     - 21.6 ps
+     - 21.0 ps
      - 60 ps
    * - skew within a partition
      - 35.4 ps
      - 27.3 ps
      - 60 ps
    * - skew across levels
-     - 94.5 ps
-     - 79.5 ps
+     - 97.7 ps
+     - 80.1 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +52.0 to +68.8 ps
-     - +38.0 to +52.5 ps
+     - +50.5 to +70.2 ps
+     - +36.9 to +54.1 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r10.
-The south pair of partitions sees the clock about 14 ps after the north pair (means of 424.7 and 427.5 ps against 410.7 and 412.8 ps at SS), which the order window absorbs.
-``aclk`` reaches its flops about 114 ps at SS and 74 ps at FF before ``clk`` reaches the top's flops (means of 244.9 and 358.7 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r11.
+The south pair of partitions sees the clock about 17 ps after the north pair (means of 426.5 and 429.3 ps against 409.7 and 411.8 ps at SS), which the order window absorbs.
+``aclk`` reaches its flops about 114 ps at SS and 75 ps at FF before ``clk`` reaches the top's flops (means of 244.8 and 359.1 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r10)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r11)
    :header-rows: 1
 
    * - Link
@@ -205,33 +205,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 353.1, 357.1, 362.7
-     - 356.7, 359.9, 364.6
-     - 410.9, 416.3, 440.1
-     - 216.1, 224.2, 230.4
-     - 224.5, 228.1, 231.0
-     - 268.4, 272.3, 286.9
+     - 352.1, 358.0, 365.3
+     - 357.1, 361.7, 365.2
+     - 412.8, 418.1, 441.9
+     - 217.4, 225.2, 232.8
+     - 224.8, 229.8, 233.5
+     - 270.4, 274.4, 288.9
    * - 1
-     - 353.3, 355.0, 360.8
-     - 352.6, 356.2, 363.8
-     - 408.2, 413.5, 437.3
-     - 220.3, 222.2, 226.2
-     - 220.4, 222.9, 229.8
-     - 265.8, 269.7, 284.3
+     - 351.4, 353.4, 360.4
+     - 350.7, 354.9, 362.9
+     - 409.9, 415.3, 439.0
+     - 218.7, 220.9, 226.0
+     - 218.8, 221.9, 229.2
+     - 267.9, 271.8, 286.3
    * - 2
-     - 353.7, 355.6, 363.7
-     - 354.1, 356.5, 363.3
-     - 396.2, 401.5, 425.3
-     - 219.4, 221.7, 230.7
-     - 220.3, 223.2, 229.4
-     - 255.8, 259.7, 274.3
+     - 352.8, 354.8, 366.6
+     - 353.3, 356.1, 363.7
+     - 395.3, 400.6, 424.4
+     - 218.8, 221.0, 233.4
+     - 219.7, 223.0, 229.8
+     - 255.3, 259.2, 273.8
    * - 3
-     - 353.8, 358.4, 364.8
-     - 355.5, 357.3, 358.7
-     - 394.2, 399.5, 423.3
-     - 219.3, 224.7, 231.0
-     - 222.1, 224.2, 225.6
-     - 253.8, 257.7, 272.3
+     - 352.5, 359.0, 365.9
+     - 356.0, 357.8, 359.1
+     - 393.2, 398.5, 422.3
+     - 218.4, 225.4, 232.7
+     - 222.5, 224.6, 225.9
+     - 253.3, 257.2, 271.7
 
 Resets
 ------
@@ -282,19 +282,19 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Whole macro
      - Run
    * - workload, all links at full rate
-     - 278.7 (195.09 mW)
-     - 101.9 (71.33 mW)
-     - 1,216.7 (851.7 mW)
-     - q-signoff-1.0, t-signoff-1.0 (power check)
+     - 278.8 (195.13 mW)
+     - 102.0 (71.39 mW)
+     - 1,216.8 (851.8 mW)
+     - q-signoff-1.1, t-signoff-1.1 (power check)
    * - concurrent BIST
-     - 124.8 (87.4 mW)
-     - 69.7 (48.8 mW)
-     - 569.0 (398.3 mW)
-     - r9 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 125.1 (87.6 mW)
+     - 69.8 (48.9 mW)
+     - 570.2 (399.1 mW)
+     - r11 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
 The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
-Of each partition's 195.09 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
-``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 62.8 mW and the top's own cells and lookup banks at 44.3 mW.
+Of each partition's 195.13 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 62.8 mW and the top's own cells and lookup banks at 44.4 mW (r11).
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
 ``make ir-bist`` and ``make ir-workload`` feed the partition only where the top's M7 straps cross its M6 pins, as in the chip.
@@ -308,49 +308,46 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Sum
      - Run
    * - 1.25 times BIST, VDD
-     - 1.099
-     - 0.649
-     - 1.749
-     - r9 (``make ir-bist``)
+     - 0.724
+     - 0.674
+     - 1.398
+     - r11 (``make ir-bist``)
    * - 1.25 times BIST, VSS
-     - 0.843
-     - 0.693
-     - 1.536
-     - r9 (``make ir-bist``)
+     - 0.618
+     - 0.698
+     - 1.316
+     - r11 (``make ir-bist``)
    * - workload, VDD
-     - 0.814
-     - 0.637
-     - 1.451
-     - r9 (run ir-w-est, ``make ir-workload``)
+     - 0.499
+     - 0.683
+     - 1.182
+     - r11 (``make ir-workload``)
    * - workload, VSS
-     - 0.809
-     - 0.590
-     - 1.400
-     - r9 (run ir-w-est, ``make ir-workload``)
+     - 0.397
+     - 0.595
+     - 0.992
+     - r11 (``make ir-workload``)
    * - workload, VDD, sign-off's check
-     - 0.746
+     - 0.636
      - 
      - 
-     - q-signoff-r8
+     - q-signoff-1.1
    * - workload, VSS, sign-off's check
-     - 0.762
+     - 0.543
      - 
      - 
-     - q-signoff-r8
+     - q-signoff-1.1
 
-At the BIST load both sums stand well inside 3%, and the top keeps most of its share, but the partition misses its 0.75% share on VDD.
-Its peak lies at a memory clock buffer at (171.1, 70.5) um, in the short rows between its record banks.
-M5 straps every 2.16 um over the whole partition bring the drop to about 0.62% on each rail (runs/power_integrity.rst), but the partition then ended 21 ps short of setup (run r7c), so the partition keeps straps every 4.32 um with midpoint straps only between the record bank pairs.
-The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partitions' pins at 1.25 times the heavier load (doc/plan.rst, Power), and r9 stays within it on both rails at the BIST load.
-At the workload ``make ir-workload`` puts the partition's peaks at a memory clock buffer (VDD) and a clock leaf buffer (VSS), over the 0.6% share and within the 0.96% that the layers support, and both sums stand inside 2.4%.
-The sign-off's own check of the partition adds each memory's estimate to its Liberty power and reads 0.746% VDD and 0.762% VSS.
+Every share and both sums are met at both loads in the project's analysis.
+At 1.25 times the BIST load the partition's peaks lie at a memory clock buffer (VDD) and at a repair buffer beside a stack bank's halo (VSS), since the clock stage moves every clock buffer to within about 1.1 um of a via stack of each rail (doc/plan.rst, Power).
+The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and reads 0.636% VDD at a record bank's supply pin against the 0.6% share, and 0.543% VSS; the layers support 0.96% in the partition at the workload (doc/plan.rst, Power).
 
 Timing views and constraints
 ----------------------------
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r10, with setup at 0.0 ps where lockup latches borrow and hold at +26.4 ps SS, +17.0 ps TT and +9.1 ps FF (``make flat-timing``).
+Flat timing of both levels passes every mode at all three corners on r11, with setup at 0.0 ps where lockup latches borrow and hold at +26.4 ps SS, +17.0 ps TT and +9.2 ps FF (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +430,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r10 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r11 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -460,7 +457,7 @@ The budgets that these ports leave at the partition's pins are derived in doc/pl
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r10 and t-r10
+.. list-table:: ``scan_en`` trees of runs q-r10 and t-r11
    :header-rows: 1
 
    * - Level
@@ -487,7 +484,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r10 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r11 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
@@ -542,12 +539,10 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The partition's static drop at 1.25 times the BIST load is 1.099% VDD (7.70 mV) and 0.843% VSS against its 0.75% share (r9). The sum with the top stays at 1.75% VDD and 1.54% VSS against 3%, within the 1.2% and 1.8% split that the layers support (doc/plan.rst, Power).
-- The sign-off's ir check of the partition reads 0.746% VDD (5.22 mV) and 0.762% VSS at the workload against its 0.6% share (q-signoff-r8). The layers support 0.96% in the partition at the workload, and straps dense enough for 0.6% cost the partition 21 ps of setup (runs/power_integrity.rst).
-- ``make ir-workload`` reads 0.814% VDD (5.70 mV) and 0.809% VSS in the partition at the workload against 0.6%, with the memories at their estimates (run ir-w-est on r9). The sums with the top, 1.451% VDD and 1.400% VSS, stand inside 2.4%.
-- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. The same figures came again with sign-off version 1.6d (run t-ir-16d). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.637% VDD and 0.590% VSS at the top (run ir-w-est on r9), and 0.924% VDD and 1.094% VSS with each partition at the power check's 195.1 mW (r9).
+- The sign-off's ir check of the partition reads 0.636% VDD (4.45 mV) at the supply pin of a record bank against its 0.6% share at the workload, with each memory at its Liberty power and its estimate, and VSS passes at 0.543% (q-signoff-1.1). The layers support 0.96% in the partition at the workload (doc/plan.rst, Power), and ``make ir-bist`` and ``make ir-workload``, which take each memory at its estimate, meet every share.
+- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0, and again in t-signoff-1.1 on r11). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. The same figures came again with sign-off version 1.6d (run t-ir-16d). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.683% VDD and 0.595% VSS at the top (r11), and read 0.924% VDD and 1.094% VSS on r9 with each partition at the power check's 195.1 mW.
 - The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
-- The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's drop and mutant items are open.
+- The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's ir and mutant items are open.
 
 Two items of t-signoff-r8 are closed on t-r9 (run t9b-check, runs/top_reset_and_ports.rst).
 The raw ``rst_n`` and ``aresetn`` no longer reach the registers past their synchronizers in func and mbist, because the bypass of ``cgp_reset_sync`` is now built from two kept products, and ``test_mode`` at 0 cuts the one that carries the pin.

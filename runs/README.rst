@@ -385,10 +385,21 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - +28.1 SS, +6.7 FF
      - none
      - 0
-     - five delay cells on the register branch; top flops 351.9 to 369.5 ps at SS
+     - five delay cells on the register branch; top flops 351.9 to 369.5 ps at SS; trace3_data[111] meets logic without a buffer
      - power_integrity.rst
+   * - t-r11
+     - ac44595
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +24.2 SS, +9.3 FF
+     - none
+     - 0
+     - every input's lone buffer kept through repair
+     - release_1.1.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r10 and q-r10 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r11 and q-r10 (``make pictures-final``).
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.0, written by ``signoff run --record`` (runs q-signoff-1.0 and t-signoff-1.0 on the layouts of q-r8 and t-r9, release_1.0.rst).
+signoff.csv holds the figures of the whole sign-off runs of release 1.1, written by ``signoff run --record`` (runs q-signoff-1.1 and t-signoff-1.1 on the layouts of q-r10 and t-r11, release_1.1.rst); release_1.0.rst gives those of release 1.0.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

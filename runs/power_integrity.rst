@@ -495,8 +495,8 @@ A trial on q-r8's placed tree (4_cts.odb, 378 buffers moved, at most 1.2 um of l
 All figures are at 1.25 times the BIST load (``make ir-bist``); limits are 0.75% in the partition and 3% summed.
 In q-r10 the worst VDD node is still memory_clock_buffer_722825, which timing repair resized and moved one row up after the clock stage, and the worst VSS node is a repair buffer beside a stack bank's halo.
 Setup after the ECO stage fell from +13.9 ps to +3.9 ps at SS in the flow's own report, on a port path of ``rst_n``, and hold stayed at +10.4 ps at FF.
-The top was rebuilt on the new partition views (t-r10, with one delay cell fewer on its register branch, runs/README.rst), and its own drop reads 0.674% VDD and 0.698% VSS.
-The maps of r10 (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r10.png, ir_quadrant_vss_r10.png, ir_top_vdd_r10.png and ir_top_vss_r10.png; the spots at the record banks' corners of r8 remain, fainter, since the map's red stands at the 0.75% share and the worst pin at 0.724%.
+The top was rebuilt on the new partition views (t-r10, with one delay cell fewer on its register branch, and t-r11, which also keeps every port buffer, runs/README.rst), and its own drop reads 0.674% VDD and 0.698% VSS on both.
+The maps of r11, q-r10 with t-r11 (``make ir-maps``, red at each level's share), are ir_quadrant_vdd_r11.png, ir_quadrant_vss_r11.png, ir_top_vdd_r11.png and ir_top_vss_r11.png; the spots at the record banks' corners of r8 remain, fainter, since the map's red stands at the 0.75% share and the worst pin at 0.724%.
 
 Memory power at the workload
 ----------------------------
@@ -537,6 +537,15 @@ Both rows below use the layouts of q-r8 and t-r9 and the power tables of q-signo
      - 0.590%
      - 1.451%
      - 1.400%
+   * - estimate
+     - r11 (q-r10, t-r11)
+     - 62.8 mW
+     - 0.499%
+     - 0.397%
+     - 0.683%
+     - 0.595%
+     - 1.182%
+     - 0.992%
 
 .. code-block:: text
 
@@ -548,6 +557,7 @@ Both rows below use the layouts of q-r8 and t-r9 and the power tables of q-signo
    PASS sum VSS 1.400% (cgp_quadrant 0.809% + cgp_top 0.590%), limit 2.40%
 
 The partition's peak moves from a record bank's supply pin to the memory clock buffers and clock leaf buffers, as at the BIST load, and stays over the 0.6% share, within the 0.96% that the layers support (doc/plan.rst, Power).
+With the clock buffers beside the rails' via stacks (r11, the power tables of q-signoff-1.1 and t-signoff-1.1), the partition meets its 0.6% share at the workload on both rails.
 With memories at their estimates, concurrent BIST at 109.2 mW a partition (times 1.25) is the heavier load inside a partition, and ``make ir-bist`` judges it.
 The sign-off's ir check is unchanged and still adds each estimate to the Liberty power: runs q-ir-16d and t-ir-16d, with sign-off version 1.6d, read the same 0.746% VDD and 0.762% VSS in the partition and 3.99% VDD and 3.94% VSS at the top as the release run.
 
