@@ -58,21 +58,48 @@
     return image;
   endfunction
 
-  // one call and one return per core and round, so no frame ever waits for a fill
-  task automatic add_shallow_rounds(input int q, input int events, input logic [47:0] functions [4],
-                                    input logic [47:0] sites [4]);
+  // in each round every core nests 8, 10 or 12 frames deep, loops over leaf
+  // calls one frame further down and unwinds, so each push beyond the fourth
+  // frame spills and each pop above it refills; the cores take turns, one
+  // event each, so that every refill lands before the next return of its core
+  task automatic add_nested_rounds(input int q, input int events, input logic [47:0] functions [4],
+                                   input logic [47:0] sites [4]);
+    // events of one core a round
+    localparam int STEPS = 30;
+    logic exception [CORES][DEPTH];
     int count;
     int round;
-    logic exception;
+    int nest;
     count = 0;
     round = 0;
     while (count < events) begin
-      exception = (round % 8 == 7);
-      for (int c = 0; c < CORES; c++)
-        traffic.add(q, exception ? KIND_EXC_ENTRY : KIND_CALL, c, functions[round % 4], sites[(round + c) % 4], 6);
-      for (int c = 0; c < CORES; c++)
-        traffic.add(q, exception ? KIND_EXC_RETURN : KIND_RETURN, c, 48'd0, 48'd0, 6);
-      count += 2 * CORES;
+      nest = 8 + 2 * (round % 3);
+
+      // calls down to the nest depth
+      for (int level = 0; level < nest; level++)
+        for (int c = 0; c < CORES; c++) begin
+          exception[c][level] = ((level + c + round) % 8 == 7);
+          traffic.add(q, exception[c][level] ? KIND_EXC_ENTRY : KIND_CALL, c, functions[(round + level) % 4],
+                      sites[(level + c) % 4], 6);
+        end
+
+      // leaf loop
+      for (int i = 0; i < STEPS / 2 - nest; i++) begin
+        for (int c = 0; c < CORES; c++) begin
+          exception[c][nest] = ((i + c + round) % 8 == 3);
+          traffic.add(q, exception[c][nest] ? KIND_EXC_ENTRY : KIND_CALL, c, functions[(round + nest + i) % 4],
+                      sites[(i + c + 1) % 4], 6);
+        end
+        for (int c = 0; c < CORES; c++)
+          traffic.add(q, exception[c][nest] ? KIND_EXC_RETURN : KIND_RETURN, c, 48'd0, 48'd0, 6);
+      end
+
+      // returns up to depth 0
+      for (int level = nest - 1; level >= 0; level--)
+        for (int c = 0; c < CORES; c++)
+          traffic.add(q, exception[c][level] ? KIND_EXC_RETURN : KIND_RETURN, c, 48'd0, 48'd0, 6);
+
+      count += STEPS * CORES;
       round++;
     end
   endtask
@@ -93,7 +120,7 @@
     window_length = longint'(events - 400);
     window_armed = 1'b1;
     for (int q = 0; q < LINKS; q++)
-      add_shallow_rounds(q, events, bank_functions[q], bank_sites[q]);
+      add_nested_rounds(q, events, bank_functions[q], bank_sites[q]);
     wait_links_drained();
 
     total = 0;
