@@ -111,7 +111,7 @@ check-placed-timing-bad:
 	python3 scripts/check_placed_timing.py --level cgp_quadrant=tests/cases/placed_timing_negative.rpt; test $$? -eq 1
 
 # scan chains stitched by location on the placed levels, the partition first
-.PHONY: stitch stitch-quadrant stitch-top scan-chains check-scan-chains-bad check-scan-shift check-scan-shift-bad
+.PHONY: stitch stitch-quadrant stitch-top scan-chains check-scan-chains-bad
 stitch: stitch-quadrant stitch-top
 stitch-quadrant: $(QUADRANT_PNR)/3b_stitch.odb
 stitch-top: $(TOP_PNR)/3b_stitch.odb
@@ -138,17 +138,6 @@ check-scan-chains-bad: $(QUADRANT_PNR)/3b_stitch.odb $(TOP_PNR)/3b_stitch.odb
 	sed 's/ ( scan_lockup_chain5_entry D )//' $(TOP_PNR)/3b_stitch.def > $(TOP_PNR)/scan_chains_bad.def
 	python3 scripts/scan_chains.py --quadrant-def $(QUADRANT_PNR)/3b_stitch.def --top-def $(TOP_PNR)/scan_chains_bad.def \
 	  --output $(TOP_PNR)/scan_chains_bad.json; test $$? -eq 1
-
-# shift through every chain of the stitched netlists of both levels
-SCAN_SHIFT_DIR ?= build/scan_shift
-check-scan-shift: $(TOP_PNR)/scan_chains.json
-	tests/scan/run.py --top $(TOP_PNR)/$(SCAN_STAGE).v --quadrant $(QUADRANT_PNR)/$(SCAN_STAGE).v --chains $< \
-	  --work $(SCAN_SHIFT_DIR)/good
-
-# the shift must fail with one chain cut in the top's netlist
-check-scan-shift-bad: $(TOP_PNR)/scan_chains.json
-	tests/scan/run.py --top $(TOP_PNR)/$(SCAN_STAGE).v --quadrant $(QUADRANT_PNR)/$(SCAN_STAGE).v --chains $< \
-	  --work $(SCAN_SHIFT_DIR)/bad --cut-chain 37; test $$? -eq 1
 
 # clock tree, then global and detailed routing, partition first; the tree starts from the stitched placement
 QUADRANT_CTS_INPUT ?= $(QUADRANT_PNR)/3b_stitch.odb

@@ -88,6 +88,20 @@ $(addprefix $(HANDOFF_QUADRANT)/cgp_quadrant_scan,.json .txt) $(addprefix $(HAND
 	python3 scripts/scan_definitions.py --quadrant-def $(QUADRANT_LAYOUT)/final.def --top-def $(TOP_LAYOUT)/final.def \
 	  --quadrant-dir $(HANDOFF_QUADRANT) --top-dir $(HANDOFF_TOP)
 
+# shift through every chain of the final netlists of both levels, with the definitions shipped beside them
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_SHIFT_INPUTS = $(HANDOFF_TOP)/cgp_top.v $(HANDOFF_QUADRANT)/cgp_quadrant.v $(HANDOFF_TOP)/cgp_top_scan_flat.json
+.PHONY: scan-shift-inputs check-scan-shift check-scan-shift-bad
+scan-shift-inputs: $(SCAN_SHIFT_INPUTS)
+check-scan-shift: $(SCAN_SHIFT_INPUTS)
+	tests/scan/run.py --top $(HANDOFF_TOP)/cgp_top.v --quadrant $(HANDOFF_QUADRANT)/cgp_quadrant.v \
+	  --chains $(HANDOFF_TOP)/cgp_top_scan_flat.json --work $(SCAN_SHIFT_DIR)/good
+
+# the shift must fail with one chain cut in the top's netlist
+check-scan-shift-bad: $(SCAN_SHIFT_INPUTS)
+	tests/scan/run.py --top $(HANDOFF_TOP)/cgp_top.v --quadrant $(HANDOFF_QUADRANT)/cgp_quadrant.v \
+	  --chains $(HANDOFF_TOP)/cgp_top_scan_flat.json --work $(SCAN_SHIFT_DIR)/bad --cut-chain 37; test $$? -eq 1
+
 # the definitions must fail where a partition's chain is cut short of its scan_out
 check-scan-definitions-bad: $(QUADRANT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	mkdir -p $(HANDOFF_DIR)/bad

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shift random data through every scan chain of the stitched top and partition netlists in Verilator."""
+"""Shift random data through every scan chain of the top and partition netlists in Verilator."""
 
 import argparse
+import gzip
 import json
 import os
 import re
@@ -46,10 +47,49 @@ def cell_models(work):
     return output
 
 
+CLOCK_GATE_MODEL = """module %s (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
+"""
+
+
+def clock_gate_models(work):
+    """The Liberty views describe the clock gates by a state table, which yields no model, so one is written
+    for every size and threshold of the cell."""
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    library_dir = os.path.join(platform, "lib", "NLDM")
+    names = set()
+    for threshold in THRESHOLDS:
+        library = os.path.join(library_dir, "asap7sc7p5t_SEQ_%s_SS_nldm_220123.lib" % threshold)
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as stream:
+            names.update(re.findall(r"^\s*cell\s*\(\s*(ICG\w+)\s*\)", stream.read(), re.MULTILINE))
+    if not names:
+        print("scan shift: no clock gate cell in the Liberty files")
+        return None
+    output = os.path.join(work, "clock_gates.v")
+    with open(output, "w") as stream:
+        stream.write("\n".join(CLOCK_GATE_MODEL % name for name in sorted(names)))
+    return output
+
+
 def cut_chain(netlist, output, definition, chain_number):
     """Ties the scan input of one flop in the middle of a chain's top segment low."""
     chain = definition["chains"][chain_number]
-    top_flops = [cell for cell in chain["cells"] if cell["kind"] == "flop" and "/" not in cell["instance"]]
+    cells = chain["elements"] if "elements" in chain else chain["cells"]
+    top_flops = [cell for cell in cells if cell["kind"] == "flop" and "/" not in cell["instance"]]
     if not top_flops:
         print("scan shift: chain %d has no flop at the top to cut" % chain_number)
         return False
@@ -75,9 +115,9 @@ def cut_chain(netlist, output, definition, chain_number):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="stitched netlist of cgp_top")
-    parser.add_argument("--quadrant", required=True, help="stitched netlist of cgp_quadrant")
-    parser.add_argument("--chains", required=True, help="chain definitions from scripts/scan_chains.py")
+    parser.add_argument("--top", required=True, help="netlist of cgp_top")
+    parser.add_argument("--quadrant", required=True, help="netlist of cgp_quadrant")
+    parser.add_argument("--chains", required=True, help="chain definitions of the whole design, from scripts/scan_chains.py or scripts/scan_definitions.py")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-chain", type=int, help="tie one scan input of this chain low, so that the run fails")
@@ -108,10 +148,11 @@ def main():
             return 1
 
     cells = cell_models(work)
-    if cells is None:
+    clock_gates = clock_gate_models(work)
+    if cells is None or clock_gates is None:
         return 1
     sources = [os.path.join(HERE, "scan_shift.vlt"), os.path.join(HERE, "scan_shift_tb.sv"), top, os.path.abspath(arguments.quadrant), cells,
-               os.path.join(HERE, "ICGx1_ASAP7_75t_L.v")]
+               clock_gates]
     sources += [os.path.join(ROOT, "tb", "macros", macro + ".sv") for macro in MACROS]
     build = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--hierarchical", "--top-module", "scan_shift_tb",
