@@ -131,8 +131,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memories take their supply from the M5 straps that cross their M4 rails
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo $macro_halo
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128} -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# A record bank is 8.36 um wide, so the core's straps cross it once or twice for each rail and its whole
+# current climbs one M5 strap. Each bank gets straps of its own at half the core's pitch, which
+# stop at its outline and so take no tracks from the rows.
+define_pdn_grid -name record_banks -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo 0
+add_pdn_stripe -grid record_banks -layer M5 -width $m5_strap_width -pitch $record_strap_pitch -offset $record_strap_offset
+add_pdn_connect -grid record_banks -layers {M4 M5}
+add_pdn_connect -grid record_banks -layers {M5 M6}
 
 pdngen
 

@@ -40,6 +40,8 @@ set m5_strap_width 0.12
 set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
+set record_strap_pitch 2.16
+set record_strap_offset 0.4
 
 # taps and placement
 set tap_distance 25
