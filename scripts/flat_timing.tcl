@@ -126,6 +126,31 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# lockup latches borrow and close at zero slack, so the worst flip-flop endpoint of the top is given apart
+set top_flop_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  if {[string first / $name] == [string last / $name]} {
+    lappend top_flop_pins $pin
+  }
+}
+if {[llength $top_flop_pins] > 0} {
+  set top_flop_path ""
+  foreach path [find_timing_paths -path_delay max -to $top_flop_pins -group_path_count 1] {
+    if {$top_flop_path eq "" || [get_property $path slack] < [get_property $top_flop_path slack]} {
+      set top_flop_path $path
+    }
+  }
+  if {$top_flop_path eq ""} {
+    error "no setup path to the top's flip-flops"
+  }
+  set report [open $report_file a]
+  puts $report [format "top flip-flop setup slack %.3f at %s" [get_property $top_flop_path slack] \
+    [get_full_name [get_property $top_flop_path endpoint]]]
+  close $report
+  report_checks -path_delay max -to $top_flop_pins -digits 3 >> $report_file
+}
+
 # clock arrival at every flop, early and late, for the tree check.
 # Memories and clock gates are no sinks of the tree and are left out.
 set latencies [open $latency_file w]
