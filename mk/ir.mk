@@ -10,6 +10,7 @@ IR_DIR ?= build/ir
 IR_CORNER ?= typical
 IR_INSTANCE ?= u_quadrant2
 IR_LAYER_SHARES ?= 0
+IR_MACRO_POWER ?= estimate
 
 # cell power of the workload, as the sign-off's power check of each routed level gives it
 IR_QUADRANT_POWER ?= build/signoff/cgp_quadrant/power/instances.tsv
@@ -21,7 +22,8 @@ IR_TOP_POWER ?= build/signoff/cgp_top/power/instances.tsv
 define ir_run
 mkdir -p $(3)
 IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(3) IR_FEEDS=$(or $(9),$(IR_DIR)/feeds/$(1)) IR_LOAD=$(4) IR_LOAD_SCALE=$(5) \
-  IR_LAYER_SHARES=$(6) IR_POWER_FILE=$(7) IR_BLOCK_SUMMARY=$(8) IR_CORNER=$(IR_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) \
+  IR_LAYER_SHARES=$(6) IR_POWER_FILE=$(7) IR_BLOCK_SUMMARY=$(8) IR_CORNER=$(IR_CORNER) IR_MACRO_POWER=$(IR_MACRO_POWER) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_CMD) scripts/ir_bist.tcl > $(3)/ir_bist.log 2>&1 || { tail -30 $(3)/ir_bist.log; exit 1; }
 endef
 

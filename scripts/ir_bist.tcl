@@ -75,12 +75,27 @@ if {$load eq "workload"} {
 }
 
 # every memory draws its estimate at either load, in place of the kit's memory Liberty, which gives
-# one fixed energy for each edge of every pin
+# one fixed energy for each edge of every pin. With IR_MACRO_POWER at table, a memory at the workload
+# draws its power in the table and its estimate, as the sign-off's check has it.
+set macro_model [setting IR_MACRO_POWER estimate]
+if {$macro_model ni {estimate table} || ($macro_model eq "table" && $load ne "workload")} {
+  error "IR_MACRO_POWER $macro_model: estimate, or table at the workload"
+}
+set scene [sta::cmd_scene]
 set macro_power 0.0
+set macro_liberty_power 0.0
 set macro_count 0
 dict for {macro milliwatts} $macro_estimate_mw {
   foreach inst [get_cells -quiet -filter "ref_name == $macro"] {
+    set macro_liberty_power [expr {$macro_liberty_power + [lindex [sta::instance_power $inst $scene] 3]}]
     set power [expr {$milliwatts * 1e-3 * $load_scale}]
+    if {$macro_model eq "table"} {
+      set plain_name [string map {\\ {}} [get_full_name $inst]]
+      if {![dict exists $workload_power $plain_name]} {
+        error "no power for $plain_name in the power table"
+      }
+      set power [expr {$power + [dict get $workload_power $plain_name] * $load_scale}]
+    }
     set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
     set macro_power [expr {$macro_power + $power}]
     incr macro_count
@@ -110,7 +125,6 @@ if {[llength $blocks] > 0} {
 set logic_power 0.0
 set estimated_power 0.0
 set estimated_count 0
-set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   if {[dict exists $macro_estimate_mw $master] || $master eq "cgp_quadrant"} {
@@ -138,10 +152,13 @@ puts $summary "corner $corner"
 puts $summary "load $load"
 puts $summary "supply_v $supply"
 puts $summary "load_scale $load_scale"
+puts $summary "macro_model $macro_model"
 puts $summary "activity $activity"
 puts $summary "macros $macro_count"
 puts $summary "blocks $block_count"
 puts $summary "power_w macros $macro_power"
+# for comparison with the sign-off's power check, which adds the estimate to the memories' Liberty power
+puts $summary "power_w macros_liberty_unscaled $macro_liberty_power"
 puts $summary "power_w blocks $block_power"
 puts $summary "power_w logic $logic_power"
 puts $summary "power_w estimated $estimated_power"
