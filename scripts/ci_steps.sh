@@ -1,7 +1,7 @@
 #!/bin/bash
-# landing checks in lanes that run side by side: the sign-off tool's bench checks, and the flow with
-# its own checks, from which the placed sign-off checks and the scan shift branch off; every step of a
-# lane runs, and the last line counts them
+# landing checks in lanes that run side by side: the sign-off tool's bench checks of each level, and the
+# flow with its own checks, from which the placed sign-off checks and the checks of the final netlists
+# branch off; every step of a lane runs, and the last line counts them
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,21 +24,21 @@ step() {
 }
 
 bench_lane() {
-  # model, loader and macro march tests
+  # specification checks of the sign-off tool, one level a lane: lock, design, bench, coverage and mutants
+  step bench signoff_quadrant_function signoff run signoff/cgp_quadrant.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$out/signoff_quadrant_function" &
+  local quadrant_pid=$!
+  step bench signoff_top_function signoff run signoff/cgp_top.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$out/signoff_top_function" &
+  local top_pid=$!
+
+  # model, loader and macro march tests, and the four-state reset check of the RTL
   step bench model_tests python3 -m pytest -q tests
   step bench march_tests tests/march/run.sh
   step bench stack_unit_tests tests/stack_unit/run.sh
-
-  # specification checks of the sign-off tool: lock, design, bench, coverage and mutants
-  step bench signoff_top_bench signoff run signoff/cgp_top.toml --only lock,design,bench --out "$out/signoff_top_bench"
-  step bench signoff_quadrant_bench signoff run signoff/cgp_quadrant.toml --only lock,design,bench --out "$out/signoff_quadrant_bench"
-  step bench signoff_quadrant_coverage_mutants signoff run signoff/cgp_quadrant.toml -j 4 --only coverage,mutants --out "$out/signoff_quadrant_coverage_mutants" &
-  step bench signoff_top_coverage_mutants signoff run signoff/cgp_top.toml -j 4 --only coverage,mutants --out "$out/signoff_top_coverage_mutants"
-  wait
-
-  # four-state reset check of the RTL
   step bench xcheck make xcheck
   step bench xcheck_fails_on_bad_input make xcheck-bad
+  wait "$quadrant_pid" "$top_pid"
 }
 
 flow_lane() {
@@ -52,7 +52,7 @@ flow_lane() {
   step flow placed_timing make check-placed-timing
   step flow placed_timing_fails_on_bad_input make check-placed-timing-bad
 
-  # scan chains stitched on the placed levels, traced and shifted
+  # scan chains stitched on the placed levels and traced
   step flow scan_stitch make stitch scan-chains THREADS=8
 
   # constraints and taps on the stitched databases, beside the rest of the flow; before the stitch the
@@ -60,8 +60,6 @@ flow_lane() {
   placed_lane &
   local placed_pid=$!
   step flow scan_chains_fail_on_bad_input make check-scan-chains-bad
-  step scan scan_shift make check-scan-shift &
-  local shift_pid=$!
 
   # clock trees, detailed routing and the final layouts of both levels
   step flow cts make cts THREADS=8
@@ -70,10 +68,11 @@ flow_lane() {
   step flow route_drc make check-route-drc
   step flow route_drc_fails_on_bad_input make check-route-drc-bad
   step flow route_timing make check-route-timing
-  step flow tip_spacing make check-tip-spacing
-  step flow tip_spacing_fails_on_bad_input make check-tip-spacing-bad
 
-  # checks of the final layouts, in lanes beside the flat timing
+  # the final netlists and chain definitions, then checks of the final layouts in lanes beside the flat timing
+  step flow scan_shift_inputs make scan-shift-inputs
+  step scan scan_shift make check-scan-shift &
+  local shift_pid=$!
   equivalence_lane &
   local equivalence_pid=$!
   final_lane &
@@ -109,6 +108,10 @@ final_lane() {
   # static drop at the BIST load, each level and their sum
   step final ir_bist make ir-bist
   step final ir_bist_fails_on_bad_input make ir-bist-bad
+
+  # M4 line-end spacing in the merged GDS
+  step final tip_spacing make check-tip-spacing
+  step final tip_spacing_fails_on_bad_input make check-tip-spacing-bad
 }
 
 placed_lane() {
