@@ -75,11 +75,12 @@ if {$load eq "workload"} {
 }
 
 # every memory draws its estimate at either load, in place of the kit's memory Liberty, which gives
-# one fixed energy for each edge of every pin. With IR_MACRO_POWER at table, a memory at the workload
-# draws its power in the table and its estimate, as the sign-off's check has it.
+# one fixed energy for each edge of every pin. For comparison with the sign-off's model, IR_MACRO_POWER
+# adds the estimate to the power in the workload's table (table) or to the Liberty power at this
+# load's activity (liberty).
 set macro_model [setting IR_MACRO_POWER estimate]
-if {$macro_model ni {estimate table} || ($macro_model eq "table" && $load ne "workload")} {
-  error "IR_MACRO_POWER $macro_model: estimate, or table at the workload"
+if {$macro_model ni {estimate table liberty} || ($macro_model eq "table" && $load ne "workload")} {
+  error "IR_MACRO_POWER $macro_model: estimate, liberty, or table at the workload"
 }
 set scene [sta::cmd_scene]
 set macro_power 0.0
@@ -87,8 +88,12 @@ set macro_liberty_power 0.0
 set macro_count 0
 dict for {macro milliwatts} $macro_estimate_mw {
   foreach inst [get_cells -quiet -filter "ref_name == $macro"] {
-    set macro_liberty_power [expr {$macro_liberty_power + [lindex [sta::instance_power $inst $scene] 3]}]
+    set liberty_power [lindex [sta::instance_power $inst $scene] 3]
+    set macro_liberty_power [expr {$macro_liberty_power + $liberty_power}]
     set power [expr {$milliwatts * 1e-3 * $load_scale}]
+    if {$macro_model eq "liberty"} {
+      set power [expr {$power + $liberty_power * $load_scale}]
+    }
     if {$macro_model eq "table"} {
       set plain_name [string map {\\ {}} [get_full_name $inst]]
       if {![dict exists $workload_power $plain_name]} {
