@@ -26,6 +26,7 @@ include mk/checks.mk
 include mk/verify.mk
 include mk/ir.mk
 include mk/handoff.mk
+include mk/formal.mk
 
 # model, loader and macro tests
 test:
