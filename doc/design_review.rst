@@ -124,3 +124,28 @@ The changes made during the first full pass (the 70.4 um spine, one clock tree a
      - medium
      - Every minimum budget is derived at FF and every maximum at SS; ``scan_in`` is held back by delay cells at the top's pins to meet -115 ps; the blanket false path is gone, and the ``clk`` to ``aclk`` links keep a lockup latch and a one-period bound (doc/plan.rst, Timing exceptions).
      - sign-off constrained and exceptions checks of both levels, and ``make flat-timing``
+
+Findings of the release 1.1 runs
+--------------------------------
+
+The whole sign-off runs of release 1.1 (q-signoff-1.1 and t-signoff-1.1) left two items of the partition open. Each is listed with the change or the check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-5
+     - A record bank is 8.36 um wide, so the core's M5 straps every 4.32 um crossed it once or twice a rail, and a bank's whole current (8.4 mW in the sign-off's model of Liberty energy plus estimate) climbed one M5 strap and its eight vias to M6. The sign-off's ir check of the partition read 0.636% VDD at a record bank's supply pin against the 0.6% share.
+     - medium
+     - Each record bank has M5 straps of both rails every 2.16 um of its own, within its outline, joined to its M4 rails and to the M6 straps (doc/plan.rst, Power).
+     - the sign-off's ir check of the partition (0.390% VDD, 0.347% VSS in run q-grid-m); ``make ir-workload`` and ``make ir-bist``
+   * - CR-6
+     - Five mutants of the stack unit survive the partition's bench (25 of 30 against a bar of 26), and the argument that none can act with ``CACHED_FRAMES`` at 4 rested on reasoning and a random unit run. A bounded search found that one of them, a bypass of bank 2 that reads bank 3's valid bit, does act 20 cycles after reset.
+     - low
+     - None to the design: properties of the stack unit, proven unbounded, hold every survivor; survivor 30 takes its fill from bank 2's empty spill buffer, which holds the frame of the bank's row. The workload now nests every core past the frame cache, so every stack bank spills and fills.
+     - ``make prove-stack`` (tb/README.rst, Stack unit proofs); sign-off mutants check, listed in signoff/pending
