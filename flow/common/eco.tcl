@@ -14,6 +14,39 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock sinks that see more than clock_sink_slew_limit at the flow's corner get a buffer of their own, of the
+# net's driver, placed among them, since such sinks lie far from the rest of their leaf. The sign-off judges
+# clock pins at TT against 60 ps, and two flops 10 um from their leaf buffer in q-r11 read 70.0 ps at SS and
+# 60.2 ps at TT.
+if {[info exists clock_sink_slew_limit]} {
+  set far_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_sink_slew_limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] ref_name] in $clock_buffers} {
+      dict lappend far_sinks [get_full_name $driver] $pin
+    }
+  }
+  set repeaters 0
+  dict for {driver pins} $far_sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [microns [lindex $location 0]] / [llength $pins]}]
+      set y [expr {$y + [microns [lindex $location 1]] / [llength $pins]}]
+    }
+    set master [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
+    insert_buffer -buffer_cell $master -load_pins [lmap pin $pins {get_full_name $pin}] -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater
+    incr repeaters
+    puts "clock repeater for [llength $pins] sinks of $driver at $x $y"
+  }
+  puts "clock repeaters for far sinks: $repeaters"
+}
+
 # the last setup and hold misses are repaired by sizing, so the routes around them stay as they are
 global_route -start_incremental
 repair_timing -setup -sequence "sizeup,swap" -max_passes 50
