@@ -7,8 +7,8 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-The release layouts are run q-r10 of the partition, from the flow of commit 3807aee, and run t-r11 of the top, from the flow of commit ac44595 (runs/README.rst), and r11 names figures that both levels give together, such as flat timing.
-A clean checkout of ac44595 rebuilds both levels to the same DEF, netlist, SPEF and views.
+The release layouts are run q-r12 of the partition and run t-r13 of the top, both from the flow of commit 3077cf7 (runs/README.rst), and r13 names figures that both levels give together, such as flat timing.
+A clean checkout of 3077cf7 rebuilds both levels to the same DEF, netlist, SPEF and views.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -16,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r11 were built this way from the layouts of q-r10 and t-r11, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r13 were built this way from the layouts of q-r12 and t-r13, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r11, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r13, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read 
      - M9
      - 
 
-The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r10).
+The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r12).
 
 Clocks
 ------
@@ -140,12 +140,12 @@ The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input, the clock pin
 
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three ``BUFx16f_ASAP7_75t_L`` cells up the spine to the die's middle, where one more such cell drives each of a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition clock pin sees the same wire and the same cells.
-The register branch is a tree of its own over the top's flops and memories, and its root is held back by a chain of five ``BUFx12f_ASAP7_75t_L`` cells, so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes).
+The register branch is a tree of its own over the top's flops and memories, and its root is held back by a chain of four ``BUFx12f_ASAP7_75t_L`` cells, so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes).
 ``aclk`` is held back in the same way by ten ``BUFx12f_ASAP7_75t_L`` cells at its root, to keep its flops near the register branch of ``clk``.
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r11 (flat timing in func)
+.. list-table:: Insertion and skew, run r13 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -153,48 +153,49 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 350.5 to 372.1 ps
-     - 216.6 to 237.6 ps
+     - 344.6 to 366.6 ps
+     - 217.9 to 235.4 ps
      - 380 ps
    * - partition flops
-     - 393.2 to 448.2 ps
-     - 252.2 to 296.7 ps
+     - 396.5 to 462.8 ps
+     - 255.3 to 300.5 ps
      - 640 ps
    * - ``aclk`` flops
-     - 243.2 to 246.2 ps
-     - 147.9 to 152.5 ps
+     - 253.1 to 256.0 ps
+     - 154.4 to 157.8 ps
      - 380 ps
    * - ``tck`` flops
-     - 104.4 to 107.6 ps
-     - 60.8 to 62.9 ps
+     - 112.0 to 117.2 ps
+     - 68.4 to 71.8 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 21.6 ps
-     - 21.0 ps
+     - 22.0 ps
+     - 17.4 ps
      - 60 ps
    * - skew within a partition
-     - 35.4 ps
-     - 27.3 ps
+     - 54.1 ps
+     - 34.7 ps
      - 60 ps
    * - skew across levels
-     - 97.7 ps
-     - 80.1 ps
+     - 118.3 ps
+     - 82.5 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +50.5 to +70.2 ps
-     - +36.9 to +54.1 ps
+     - +58.6 to +70.8 ps
+     - +37.8 to +48.3 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r11.
-The south pair of partitions sees the clock about 17 ps after the north pair (means of 426.5 and 429.3 ps against 409.7 and 411.8 ps at SS), which the order window absorbs.
-``aclk`` reaches its flops about 114 ps at SS and 75 ps at FF before ``clk`` reaches the top's flops (means of 244.8 and 359.1 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r13.
+The latest partition flops are the two of ``g_core[7].slot[2]`` (bits 6 and 11) that the ECO stage gave a clock repeater of their own, since they lie about 40 um from their leaf buffer; they set the partition's skew of 54.1 ps and the skew across levels of 118.3 ps, 1.7 ps inside its limit at SS.
+The south pair of partitions sees the clock about 10 ps after the north pair (means of 424.8 and 422.2 ps against 414.6 and 412.6 ps at SS), which the order window absorbs.
+``aclk`` reaches its flops about 99 ps at SS and 72 ps at FF before ``clk`` reaches the top's flops (means of 254.6 and 354.0 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r11)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r13)
    :header-rows: 1
 
    * - Link
@@ -205,33 +206,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 352.1, 358.0, 365.3
-     - 357.1, 361.7, 365.2
-     - 412.8, 418.1, 441.9
-     - 217.4, 225.2, 232.8
-     - 224.8, 229.8, 233.5
-     - 270.4, 274.4, 288.9
+     - 351.2, 354.9, 363.9
+     - 350.2, 352.9, 355.9
+     - 411.6, 414.8, 434.2
+     - 220.7, 226.2, 232.9
+     - 226.3, 229.4, 232.4
+     - 270.1, 273.4, 279.5
    * - 1
-     - 351.4, 353.4, 360.4
-     - 350.7, 354.9, 362.9
-     - 409.9, 415.3, 439.0
-     - 218.7, 220.9, 226.0
-     - 218.8, 221.9, 229.2
-     - 267.9, 271.8, 286.3
+     - 347.0, 350.4, 360.8
+     - 348.0, 351.6, 355.9
+     - 409.0, 412.2, 431.6
+     - 221.2, 224.9, 232.3
+     - 223.3, 226.9, 232.1
+     - 267.7, 271.0, 277.1
    * - 2
-     - 352.8, 354.8, 366.6
-     - 353.3, 356.1, 363.7
-     - 395.3, 400.6, 424.4
-     - 218.8, 221.0, 233.4
-     - 219.7, 223.0, 229.8
-     - 255.3, 259.2, 273.8
+     - 344.6, 351.6, 359.6
+     - 351.3, 353.2, 359.7
+     - 401.4, 404.6, 424.0
+     - 220.2, 225.5, 229.1
+     - 221.0, 224.7, 230.0
+     - 261.6, 264.9, 271.0
    * - 3
-     - 352.5, 359.0, 365.9
-     - 356.0, 357.8, 359.1
-     - 393.2, 398.5, 422.3
-     - 218.4, 225.4, 232.7
-     - 222.5, 224.6, 225.9
-     - 253.3, 257.2, 271.7
+     - 347.9, 354.8, 362.3
+     - 347.8, 351.1, 354.7
+     - 399.4, 402.6, 422.0
+     - 225.7, 229.7, 232.9
+     - 225.8, 228.0, 231.5
+     - 259.7, 262.9, 269.0
 
 Resets
 ------
@@ -282,19 +283,21 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Whole macro
      - Run
    * - workload, all links at full rate
-     - 278.8 (195.13 mW)
-     - 102.0 (71.39 mW)
-     - 1,216.8 (851.8 mW)
-     - q-signoff-1.1, t-signoff-1.1 (power check)
+     - 279.4 (195.61 mW)
+     - 101.5 (71.04 mW)
+     - 1,219.2 (853.5 mW)
+     - q-signoff-1.2, t-signoff-1.2 (power check)
    * - concurrent BIST
-     - 125.1 (87.6 mW)
-     - 69.8 (48.9 mW)
-     - 570.2 (399.1 mW)
-     - r11 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 125.0 (87.5 mW)
+     - 69.1 (48.4 mW)
+     - 569.0 (398.3 mW)
+     - r13 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
 The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
-Of each partition's 195.13 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
-``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 62.8 mW and the top's own cells and lookup banks at 44.4 mW (r11).
+Of each partition's 195.61 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
+The workload nests every core past the frame cache, so every stack bank spills and fills, but the kit's memory Liberty charges every clock edge whether or not the memory is accessed, so the memories' power is the same as with the shallow workload of release 1.1.
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.3 mW and the top's own cells and lookup banks at 44.1 mW (r13).
+In both models concurrent BIST is the heavier load, and doc/plan.rst (Power) gives both loads in both.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
 ``make ir-bist`` and ``make ir-workload`` feed the partition only where the top's M7 straps cross its M6 pins, as in the chip.
@@ -308,46 +311,46 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Sum
      - Run
    * - 1.25 times BIST, VDD
-     - 0.724
-     - 0.674
-     - 1.398
-     - r11 (``make ir-bist``)
+     - 0.629
+     - 0.856
+     - 1.486
+     - r13 (``make ir-bist``)
    * - 1.25 times BIST, VSS
-     - 0.618
-     - 0.698
-     - 1.316
-     - r11 (``make ir-bist``)
+     - 0.563
+     - 0.729
+     - 1.292
+     - r13 (``make ir-bist``)
    * - workload, VDD
-     - 0.499
-     - 0.683
-     - 1.182
-     - r11 (``make ir-workload``)
+     - 0.459
+     - 0.721
+     - 1.179
+     - r13 (``make ir-workload``)
    * - workload, VSS
-     - 0.397
-     - 0.595
-     - 0.992
-     - r11 (``make ir-workload``)
-   * - workload, VDD, sign-off's check
+     - 0.404
      - 0.636
+     - 1.040
+     - r13 (``make ir-workload``)
+   * - workload, VDD, sign-off's check
+     - 0.390
      - 
      - 
-     - q-signoff-1.1
+     - q-signoff-1.2
    * - workload, VSS, sign-off's check
-     - 0.543
+     - 0.347
      - 
      - 
-     - q-signoff-1.1
+     - q-signoff-1.2
 
 Every share and both sums are met at both loads in the project's analysis.
-At 1.25 times the BIST load the partition's peaks lie at a memory clock buffer (VDD) and at a repair buffer beside a stack bank's halo (VSS), since the clock stage moves every clock buffer to within about 1.1 um of a via stack of each rail (doc/plan.rst, Power).
-The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and reads 0.636% VDD at a record bank's supply pin against the 0.6% share, and 0.543% VSS; the layers support 0.96% in the partition at the workload (doc/plan.rst, Power).
+At 1.25 times the BIST load the partition's peaks lie at memory clock buffers on both rails, since the clock stage moves every clock buffer to within about 1.1 um of a via stack of each rail (doc/plan.rst, Power).
+The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and passes at 0.390% VDD and 0.347% VSS, since every record bank has M5 straps of its own every 2.16 um (doc/plan.rst, Power).
 
 Timing views and constraints
 ----------------------------
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r11, with setup at 0.0 ps where lockup latches borrow and hold at +26.4 ps SS, +17.0 ps TT and +9.2 ps FF (``make flat-timing``).
+Flat timing of both levels passes every mode at all three corners on r13, with setup at 0.0 ps where lockup latches borrow and hold at +22.8 ps SS, +12.0 ps TT and +6.6 ps FF (``make flat-timing``). The top's flip-flops alone have +23.9 ps of setup slack at SS and +186.7 ps at FF in func.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r11 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r13 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -442,12 +445,12 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - scan flops
      - 55,101, which are 10,796 in each partition and 11,917 at the top (11,824 on ``clk`` and 93 on ``aclk``)
    * - lockup latches
-     - 130, which are 64 partition exit latches, 64 top entry latches and two where chains 43 and 52 return from ``aclk`` flops to ``clk`` flops
+     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 47 returns from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 41 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 43 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chains 43 and 52 pass from their entry latch into the ``aclk`` flops (90 and 3 of them) and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chain 47 passes from its entry latch into all 93 ``aclk`` flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
 The ten cells add 836 ps at SS and 418 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r10).
@@ -457,7 +460,7 @@ The budgets that these ports leave at the partition's pins are derived in doc/pl
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r10 and t-r11
+.. list-table:: ``scan_en`` trees of runs q-r12 and t-r13
    :header-rows: 1
 
    * - Level
@@ -484,7 +487,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r11 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r13 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
@@ -539,10 +542,9 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The sign-off's ir check of the partition reads 0.636% VDD (4.45 mV) at the supply pin of a record bank against its 0.6% share at the workload, with each memory at its Liberty power and its estimate, and VSS passes at 0.543% (q-signoff-1.1). The layers support 0.96% in the partition at the workload (doc/plan.rst, Power), and ``make ir-bist`` and ``make ir-workload``, which take each memory at its estimate, meet every share.
-- The sign-off's ir check of the top reads 3.99% VDD (27.9 mV) at ``u_quadrant3`` and 3.94% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.1 mW (t-signoff-1.0, and again in t-signoff-1.1 on r11). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. The same figures came again with sign-off version 1.6d (run t-ir-16d). ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.683% VDD and 0.595% VSS at the top (r11), and read 0.924% VDD and 1.094% VSS on r9 with each partition at the power check's 195.1 mW.
-- The partition's mutant bar is open at 25 of 30 against 26 (q-bench-b1), and the five survivors cannot act with ``CACHED_FRAMES`` at 4 (tb/README.rst). This changes no view.
-- The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's ir and mutant items are open.
+- The sign-off's ir check of the top reads 3.85% VDD (26.9 mV) at ``u_quadrant3`` and 3.95% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.6 mW (t-signoff-1.2; 3.99% and 3.94% in t-signoff-1.0, t-ir-16d and t-signoff-1.1). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.721% VDD and 0.636% VSS at the top (r13).
+- The partition's mutant bar is open at 25 of 30 against 26 (q-signoff-1.2), and properties of the stack unit proven unbounded with ``CACHED_FRAMES`` at 4 hold all five survivors (tb/README.rst, Stack unit proofs). This changes no view.
+- The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's mutant item is open.
 
 Two items of t-signoff-r8 are closed on t-r9 (run t9b-check, runs/top_reset_and_ports.rst).
 The raw ``rst_n`` and ``aresetn`` no longer reach the registers past their synchronizers in func and mbist, because the bypass of ``cgp_reset_sync`` is now built from two kept products, and ``test_mode`` at 0 cuts the one that carries the pin.

@@ -108,8 +108,45 @@ A tree that balances the top's flops to the partitions' therefore puts them over
 
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), each behind a buffer of its own, so that every partition pin sees the same wire and the same cells.
-The register branch is a tree of its own over the top's flops, whose root is held back by a chain of five buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
-The chain's length follows the routed tree: six cells put the top's flops at up to 385 ps at SS on the partition views of q-r10, and five put them at 352 to 370 ps with the partitions' means 52 to 69 ps after (runs t-r10a and t-r10).
+The register branch is a tree of its own over the top's flops, whose root is held back by a chain of four buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
+The chain's length follows the routed tree, which moves by up to 24 ps at SS between builds on partition views that differ only slightly, so it is set again whenever the partition's views change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition views
+     - Delay cells (run)
+     - Top flops at SS
+     - Partitions' means after the top's
+   * - q-r10
+     - 6 (t-r10a)
+     - up to 385.1 ps
+     - 
+   * - q-r10
+     - 5 (t-r10, t-r11)
+     - 350.5 to 372.1 ps
+     - +50.5 to +70.2 ps
+   * - q-r11
+     - 5 (t-r12a)
+     - 331.7 to 353.9 ps
+     - +73.8 to +84.0 ps
+   * - q-r11
+     - 6 (t-r12)
+     - 351.5 to 378.6 ps
+     - +51.7 to +63.4 ps
+   * - q-r12
+     - 6 (t-r13a)
+     - up to 398.1 ps
+     - +29.5 to +43.4 ps
+   * - q-r12
+     - 5 (t-r13b)
+     - 365.2 to 387.6 ps
+     - +39.8 to +49.4 ps
+   * - q-r12
+     - 4 (t-r13)
+     - 344.6 to 366.6 ps
+     - +58.6 to +70.8 ps
+
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
 The order, insertion and skew are checked on both routed levels together, in every mode at SS and FF (``make check-clock-tree``), and the order window is judged at SS.
@@ -467,31 +504,51 @@ It is shared as 0.6% inside a partition and 1.8% from the bumps to the partition
 At 1.25 times a load the shares are 0.75% and 2.25%, and the sum is 3%.
 The SRAM power estimates for the analysis are 3.0 mW for ``fakeram_256x128``, 1.8 mW for ``fakeregfile_128x64`` and 2.0 mW for ``fakeram_256x64``.
 ``make ir-bist`` and ``make ir-workload`` draw each memory at its estimate alone, at either load.
-The sign-off's power and ir checks add the estimate to the power of the kit's memory Liberty, which gives one fixed energy for each pin edge, so their workload figures stand well above the project's analysis.
+The sign-off's power and ir checks add the estimate to the power of the kit's memory Liberty, which charges 1.345 pJ on every edge of a clock pin whether or not the memory is accessed, so a memory draws nearly the same power at both loads in that model (132.3 mW of Liberty power in a partition at the workload, 132.7 mW at the BIST activity).
+The workload runs every link at full rate with every core's stack nesting past the frame cache, so that every stack bank spills and fills (tb/README.rst).
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Partition
-     - Top with four partitions
-     - Current at 0.7 V
-   * - workload, as simulated for sign-off
-     - 195.2 mW
-     - 851 mW (71.1 mW of the top's own)
-     - 1.22 A
-   * - workload, memories at their estimates
-     - 62.8 mW
-     - 296 mW (44.3 mW of the top's own)
-     - 0.42 A
-   * - concurrent BIST, times 1.25
-     - 109.4 mW
-     - 498 mW
-     - 0.71 A
+   * - Load, at its own power
+     - Sign-off's model, partition
+     - Sign-off's model, top with four partitions
+     - Estimates alone, partition
+     - Estimates alone, top with four partitions
+   * - workload
+     - 195.6 mW
+     - 853.5 mW
+     - 63.3 mW
+     - 297.3 mW
+   * - concurrent BIST
+     - 220.2 mW
+     - 956.2 mW
+     - 87.5 mW
+     - 398.3 mW
 
-The first workload row is the sign-off's power checks of runs q-ir-power-1 and t-signoff-r6, the second is ``make ir-workload`` on r9 (run ir-w-est), and the BIST figures come from ``make ir-bist`` on runs q-power-1 and t-power-2 (runs/power_integrity.rst).
-With the memories at their estimates, concurrent BIST is the heavier load at both levels, and inside a partition every memory's clock buffer then runs at the full rate.
-Both loads are therefore judged at both levels: the sign-off's ir check and ``make ir-workload`` at the workload's own power against 0.6%, 1.8% and 2.4%, and ``make ir-bist`` at 1.25 times the BIST load against 0.75%, 2.25% and 3%.
+The workload figures of the sign-off's model are the sign-off's power checks of release 1.2 (q-signoff-1.2 and t-signoff-1.2), and those of the estimates are ``make ir-workload`` on the same layouts.
+The BIST figures are ``make ir-bist`` on q-r12 and t-r13, divided by 1.25, with ``IR_MACRO_POWER=liberty`` for the sign-off's model; every net toggles at 0.1 a cycle and every clock runs at its full rate, against the 0.07 and 0.03 of the partition's and the top's signal bits that the RTL BIST run toggles.
+Concurrent BIST is the heavier load in both models, by 13% in the sign-off's and by 38% in the estimates, because the memories draw the same power in the sign-off's model and the logic toggles more in BIST than in the workload (34.7 mW against 10.5 mW in a partition).
+The workload's shares, 0.6% and 1.8% at its own power, therefore stand for 3% at 1.25 times the workload and not at 1.25 times BIST, in either model.
+Both loads are judged: the sign-off's ir check and ``make ir-workload`` at the workload's own power against 0.6%, 1.8% and 2.4%, and ``make ir-bist`` at 1.25 times the BIST load against 0.75%, 2.25% and 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 1.25 times BIST (q-r12 and t-r13)
+     - Partition, VDD and VSS
+     - Top, VDD and VSS
+     - Sum, VDD and VSS
+   * - estimates alone (``make ir-bist``)
+     - 0.629%, 0.563%
+     - 0.856%, 0.729%
+     - 1.486%, 1.292%
+   * - sign-off's model (``IR_MACRO_POWER=liberty``)
+     - 0.871%, 0.977%
+     - 1.301%, 1.543%
+     - 2.172%, 2.519%
+
+In the sign-off's model the sum of both levels stays inside 3% at 1.25 times the heavier load, while the partition's own drop exceeds its 0.75% share there, at record bank supply pins, within the 1.2% that the layers support (below).
 
 Bumps
 ~~~~~
@@ -522,7 +579,7 @@ Top grid
    * - M5
      - vertical
      - 0.12
-     - 4.32, and 2.16 in the record bank pair channel
+     - 4.32, and 2.16 in the record bank pair channel and over each record bank
      - straps over the whole core, to the memories' M4 rails too
    * - M6
      - horizontal
@@ -561,12 +618,16 @@ The clock buffers are moved to the supply instead: after the tree is built, each
    * - q-grid-j with the clock buffers moved to the via stacks (q-r10)
      - +3.9 ps
      - 0.724%, 0.618%
+   * - q-r10 with M5 straps every 2.16 um over each record bank (q-r11, and q-r12 with one clock repeater)
+     - +9.8 ps
+     - 0.629%, 0.563%
 
-The partition's share of 0.75% at 1.25 times the BIST load is then missed on VDD by 0.35%, while the sum of both levels stays well inside 3% (1.82% on VDD and 1.53% on VSS with the top's mesh, run q-grid-j).
-The layers support this split at 1.25 times the heavier load: 1.2% in the partition and 1.8% from the bumps to the partition's pins, which is 0.96% and 1.44% at the workload.
-The top's own drop of 0.73% leaves the top most of its 1.8%.
-The project's checks keep the 0.75% and 2.25% shares and list the partition's miss in signoff/pending with this derivation, and the sign-off's ir check of the partition at the workload is listed there too.
-The sign-off's ir check of the top draws each partition's current at the middle of its M6 pins and reads far more there, which signoff/pending also lists.
+A record bank is 8.36 um wide, so the core's straps cross it once or twice a rail, and in the sign-off's model, where a bank draws 8.4 mW, its whole current climbed one M5 strap to M6.
+Each record bank therefore has M5 straps of both rails every 2.16 um of its own, 0.4 um in from its edges and within its outline, joined to its M4 rails below and the M6 straps above.
+They take no tracks from the rows, and the gcell edges over the adjusted capacity above the banks stayed at four.
+The sign-off's ir check of the partition at the workload fell from 0.636% to 0.390% VDD and from 0.543% to 0.347% VSS (runs q-signoff-1.1 and q-grid-m), and the partition now meets its shares at both loads with the estimates.
+The layers support a split of 1.2% in the partition and 1.8% from the bumps to the partition's pins at 1.25 times the heavier load, which is 0.96% and 1.44% at the workload, and the top's own drop leaves the top most of its share.
+The sign-off's ir check of the top draws each partition's current at the middle of its M6 pins and reads far more there, which signoff/pending lists.
 
 Partition interface
 -------------------
@@ -862,7 +923,7 @@ Neither level has a false path to the scan flops' SI pins: the chain links are t
      - ``set_max_delay -ignore_clock_latency`` from ``rst_n``, ``aresetn`` and ``trst_n`` (833.3 ps in func and mbist, 2000 ps in shift and capture) and ``set_false_path -hold`` from them
      - the reset synchronizers' asynchronous clears and, with ``test_mode`` at 1, the registers behind the bypass
      - the resets are asserted asynchronously and released through ``cgp_reset_sync``; in shift and capture the tester moves them only while the clocks are stopped
-     - sign-off's crossings check, reset scheme in func and mbist (open, see signoff/pending)
+     - sign-off's crossings check, reset scheme in func and mbist (passes since t-r9, and in run t-signoff-1.2)
    * - top, every mode
      - ``set_max_delay -ignore_clock_latency`` of one ``aclk`` period from ``aresetn`` to the ``s_axil_*`` outputs
      - the ready and valid outputs gated by the bridge's ``aclk`` reset

@@ -398,8 +398,85 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - every input's lone buffer kept through repair
      - release_1.1.rst
+   * - q-grid-m
+     - e365658
+     - cgp_quadrant
+     - GDS and views
+     - +9.8 SS, +104.9 FF
+     - 0
+     - +28.0 SS, +8.4 FF
+     - none
+     - 0
+     - M5 straps every 2.16 um over each record bank
+     - power_integrity.rst
+   * - t-r12a
+     - e365658
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +6.6 FF
+     - none
+     - 0
+     - five delay cells on the views of q-grid-m; partitions' means up to 84.0 ps after the top's at SS, over the 80 ps window
+     - power_integrity.rst
+   * - q-r11
+     - 8d43f09
+     - cgp_quadrant
+     - GDS and views
+     - +9.8 SS, +104.9 FF
+     - 0
+     - +28.0 SS, +8.4 FF
+     - none
+     - 0
+     - the flow of q-grid-m; its whole run q-signoff-1.2a failed clock-pin slew at TT (60.24 ps on two flops)
+     - release_1.2.rst
+   * - t-r12
+     - 8d43f09
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +27.1 SS, +8.4 FF
+     - none
+     - 0
+     - six delay cells on the register branch; top flops 351.5 to 378.6 ps at SS
+     - release_1.2.rst
+   * - q-r12
+     - 3077cf7
+     - cgp_quadrant
+     - GDS and views
+     - +9.8 SS
+     - 0
+     - +8.4 FF
+     - none
+     - 0
+     - one clock repeater among two far sinks of a leaf in the ECO stage; worst clock-pin slew 52.3 ps at TT
+     - release_1.2.rst
+   * - t-r13a, t-r13b
+     - 3077cf7 with six and five delay cells
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +5.7 FF, +8.2 FF
+     - none
+     - 0
+     - top flops up to 398.1 and 387.6 ps at SS, over the 380 ps limit
+     - plan.rst (Clocks and modes)
+   * - t-r13
+     - 3077cf7
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +8.2 FF
+     - none
+     - 0
+     - four delay cells on the register branch; top flops 344.6 to 366.6 ps at SS
+     - release_1.2.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r11 and q-r10 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r13 and q-r12 (``make pictures-final``).
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.1, written by ``signoff run --record`` (runs q-signoff-1.1 and t-signoff-1.1 on the layouts of q-r10 and t-r11, release_1.1.rst); release_1.0.rst gives those of release 1.0.
+signoff.csv holds the figures of the whole sign-off runs of release 1.2, written by ``signoff run --record`` (runs q-signoff-1.2 and t-signoff-1.2 on the layouts of q-r12 and t-r13, release_1.2.rst); release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

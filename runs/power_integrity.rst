@@ -561,6 +561,89 @@ With the clock buffers beside the rails' via stacks (r11, the power tables of q-
 With memories at their estimates, concurrent BIST at 109.2 mW a partition (times 1.25) is the heavier load inside a partition, and ``make ir-bist`` judges it.
 The sign-off's ir check is unchanged and still adds each estimate to the Liberty power: runs q-ir-16d and t-ir-16d, with sign-off version 1.6d, read the same 0.746% VDD and 0.762% VSS in the partition and 3.99% VDD and 3.94% VSS at the top as the release run.
 
+Record bank supply
+------------------
+
+After r10 the sign-off's ir check of the partition read 0.636% VDD (4.45 mV) at the supply pin of the record bank ``g_function_group[0].g_bank[1]`` against the 0.6% share, with each memory at its Liberty power and its estimate (run q-signoff-1.1).
+That model charges a record bank 8.4 mW at the workload.
+A record bank is 8.36 um wide, and the core's M5 straps, every 4.32 um for each rail, crossed that bank once for VDD (x = 139.32 um, 44 vias to its M4 rails and 8 up to M6) and twice for VSS, so the whole VDD current of the bank climbed one strap.
+The floorplan now gives every record bank a grid of its own: M5 straps of both rails every 2.16 um within its outline, 0.4 um in from its edges, with vias down to its M4 rails and up to the M6 straps (flow/cgp_quadrant/floorplan.tcl).
+The bank above has four VDD straps and three VSS straps, with 176 and 132 vias to its rails and 32 and 24 to M6.
+The core's straps stop at the bank's outline, so the straps take no tracks from the rows.
+
+Run q-grid-m took the change from the floorplan through routing and the ECO stage on the netlist of q-r10; q-r11 is the same flow at the commit that adopts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, SS
+     - q-r10
+     - q-grid-m
+   * - setup after the clock tree
+     - +7.6 ps
+     - +3.1 ps
+   * - setup after repair on the global routes
+     - -7.1 ps
+     - +1.7 ps
+   * - gcell edges over the adjusted capacity (above record banks)
+     - 32 (4)
+     - 25 (4)
+   * - setup after detailed routing, extracted
+     - +4.0 ps
+     - +9.6 ps
+   * - setup and hold after the ECO stage
+     - +3.9 ps, +10.4 ps
+     - +9.8 ps, +8.4 ps
+   * - router violations
+     - 0
+     - 0
+   * - sign-off ir, VDD (``--only power,ir``)
+     - 0.636% at a record bank
+     - 0.390% at a memory clock buffer
+   * - sign-off ir, VSS
+     - 0.543%
+     - 0.347% at a record bank
+   * - ``make ir-bist``, VDD and VSS
+     - 0.724%, 0.618%
+     - 0.629%, 0.563%
+
+The sign-off figures of q-grid-m are run q-grid-m with the workload of release 1.1 and run q-r11-wl with the workload that nests past the frame cache, which read the same drop (195.2 and 195.6 mW).
+The layer breakdown below is the project's analysis at the workload with each memory at its power in the sign-off's table plus its estimate (``IR_MACRO_POWER=table``, ``IR_LAYER_SHARES=1``), fed where the top's M7 straps cross the partition's M6 pins rather than over the whole of each pin as in the sign-off's check, so its drops stand higher than the sign-off's.
+The shares leave out the banks' own M4 rails, so they add up to less than the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst pin (layout)
+     - Drop
+     - M5
+     - M6
+     - Vias
+   * - VDD, ``g_function_group[1].g_bank[0]`` (q-r10)
+     - 12.67 mV
+     - 7.00 mV
+     - 1.20 mV
+     - 2.97 mV
+   * - VDD, ``g_function_group[0].g_bank[0]`` (q-grid-m)
+     - 4.86 mV
+     - 2.33 mV
+     - 0.74 mV
+     - 1.00 mV
+   * - VSS, ``g_function_group[0].g_bank[0]`` (q-r10)
+     - 4.63 mV
+     - 1.63 mV
+     - 1.17 mV
+     - 1.37 mV
+   * - VSS, ``g_site_bank[1]`` (q-grid-m)
+     - 5.47 mV
+     - 2.92 mV
+     - 0.70 mV
+     - 1.03 mV
+
+With that feed the VSS drop rose at the site banks, where a mirrored bank has three VSS straps of its own and the core's VSS straps, which ran through the bank to M6 straps beyond it, now stop at its outline.
+The sign-off's check, fed over the whole of each M6 pin, reads the worst VSS drop lower than before (0.347% against 0.543%).
+The release layouts q-r12 and t-r13 add one clock repeater in the partition's ECO stage, which leaves these figures unchanged, and their maps at 1.25 times the BIST load (``make ir-maps``, red at each level's share) are ir_quadrant_vdd_r13.png, ir_quadrant_vss_r13.png, ir_top_vdd_r13.png and ir_top_vss_r13.png.
+
 Open and unchecked
 ------------------
 
