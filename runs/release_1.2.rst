@@ -57,7 +57,7 @@ How the release run was made
      - every share and both sums pass, 33 s
 
 ``make signoff`` runs the same steps one after another; they were run side by side here to fit the session, so the top's levels check ran before the partition's report existed and reads "no run of its own has judged this GDS" instead of the partition's OPEN verdict. Either way the item is the one that signoff/pending lists.
-The landing checks (``make ci``) passed 42 of 42 in 29 minutes on a clean checkout of aee7805, which differs from 3077cf7 in the ECO stage and the top's delay chain only.
+The landing checks (``make ci``) passed 42 of 42 in 29 minutes on a clean checkout of aee7805, beside the first partition run, and again in 22 minutes on a clean checkout of 04c2609, the release commit with its documents.
 ``make prove-stack`` passed on 99ae409 (4 min 49 s); the RTL and the stack unit have not changed since.
 
 
