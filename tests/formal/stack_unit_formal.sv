@@ -106,6 +106,7 @@ module stack_unit_formal #(
   logic       buffer_drain;
   logic       spill_wait;
   logic       buffer_write;
+  logic       drain_frame;
   logic       buffer_name;
   logic       buffer_row;
   logic       named_fill_spill;
@@ -133,6 +134,15 @@ module stack_unit_formal #(
     assign count_after[c] = dut.g_core[c].count_after;
   end
 
+  // the frame that the last spill into each bank took from its core
+  logic [7:0][114:0] spilled_frame;
+
+  for (genvar b = 0; b < 8; b++) begin : g_spilled
+    always_ff @(posedge clk)
+      if (spill[b])
+        spilled_frame[b] <= dut.bottom_frame[dut.event_core];
+  end
+
   // one row of every bank, at the same free address throughout, kept as the bank port writes it
   logic [7:0]   kept_address_before;
   logic [127:0] kept_data [8];
@@ -153,6 +163,7 @@ module stack_unit_formal #(
   always_comb begin
     buffer_drain = 1'b1;
     buffer_write = 1'b1;
+    drain_frame = 1'b1;
     buffer_name = 1'b1;
     buffer_row = 1'b1;
     named_fill_spill = 1'b1;
@@ -168,6 +179,12 @@ module stack_unit_formal #(
       // no child total is written into a spill buffer
       if (write_hit[b])
         buffer_write = 1'b0;
+
+      // a drain writes the frame that its spill took, apart from the child total, which is left out because
+      // buffer_write covers the writes into it
+      if (dut.drain[b] && {dut.buffer_view[b][114], dut.buffer_view[b][65:0]}
+          != {spilled_frame[b][114], spilled_frame[b][65:0]})
+        drain_frame = 1'b0;
 
       // the top frame below the cache of the core that a buffer names is no higher than the buffer's row
       if ({1'b0, dut.depth[core]} - {6'd0, dut.count[core]} > {2'd0, dut.buffer_index[b]} + 9'd1)
@@ -221,6 +238,9 @@ module stack_unit_formal #(
 `endif
 `ifdef CHECK_BUFFER_WRITE
       assert (buffer_write);
+`endif
+`ifdef CHECK_DRAIN_FRAME
+      assert (drain_frame);
 `endif
 `ifdef CHECK_BUFFER_NAME
       assert (buffer_name);

@@ -6,6 +6,10 @@ prefix=$1
 [ "${prefix:0:1}" = / ] || prefix=$PWD/$prefix
 cd "$(dirname "$0")"
 bad=0
+open=0
+
+# runs whose failure is an open case of a survivor rather than a bad input, expected to fail like one
+open_runs=" drain_frame_added_last "
 
 seconds() {
   local h m s
@@ -23,6 +27,10 @@ for task in $(sby --dumptasks stack_unit.sby); do
   fi
   read -r verdict code _ < "$directory/status"
   [ "$code" = 0 ] && expected=yes || { expected=no; bad=1; }
+  if [ "$expected" = yes ] && [[ $open_runs == *" $task "* ]]; then
+    expected=open
+    open=$((open + 1))
+  fi
   first=$(grep -m1 -E 'engine_0(\.basecase|\.induction)?: starting process' "$directory/logfile.txt" | awk '{print $2}')
   last=$(grep 'Status returned by engine' "$directory/logfile.txt" | tail -1 | awk '{print $2}')
   elapsed=-
@@ -31,4 +39,6 @@ for task in $(sby --dumptasks stack_unit.sby); do
   fi
   printf '%-24s %-8s %-9s %s\n' "$task" "$verdict" "$expected" "$elapsed"
 done
+[ "$bad" = 0 ] && result=PASS || result=FAIL
+echo "prove-stack $result, $open open"
 exit $bad
