@@ -32,3 +32,13 @@ equiv-quadrant: $(QUADRANT_SYNTH)/cgp_quadrant.v
 
 equiv-top: $(TOP_SYNTH)/cgp_top.v
 	$(call equivalence_final,cgp_top,$(TOP_SYNTH)/files.f,$<,$(TOP_SYNTH),build/cgp_top/equiv,fakeram_256x64,clk aclk tck,rst_n aresetn trst_n,free,cgp_quadrant)
+
+# cells of both levels by unit and kind, and their growth through the layout stages
+CELL_BREAKDOWN = build/cell_breakdown
+.PHONY: cell-breakdown
+cell-breakdown: $(QUADRANT_SYNTH)/cgp_quadrant.v $(TOP_SYNTH)/cgp_top.v
+	mkdir -p $(CELL_BREAKDOWN)
+	python3 scripts/cell_breakdown.py $(QUADRANT_SYNTH)/cgp_quadrant.v --libraries $(ASAP7_LIBS) \
+	  --layout build/cgp_quadrant > $(CELL_BREAKDOWN)/cgp_quadrant.rst
+	python3 scripts/cell_breakdown.py $(TOP_SYNTH)/cgp_top.v --libraries $(ASAP7_LIBS) \
+	  --liberty $(QUADRANT_LIB_SLOW) --layout build/cgp_top > $(CELL_BREAKDOWN)/cgp_top.rst
