@@ -5,6 +5,7 @@ module cgp_axil_bridge (
   input  logic        rst_n,
   input  logic        clk_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [19:0] s_axil_awaddr,
   input  logic [2:0]  s_axil_awprot,
   input  logic        s_axil_awvalid,
@@ -154,11 +155,18 @@ module cgp_axil_bridge (
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (axi_state == AXI_ADDRESS) begin
-      request_address <= request_write ? s_axil_awaddr : s_axil_araddr;
-      request_write_data <= s_axil_wdata;
-    end
+  logic address_clk;
+
+  cgp_clock_gate u_address_gate (
+    .clk         (aclk),
+    .enable      (axi_state == AXI_ADDRESS),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    request_address <= request_write ? s_axil_awaddr : s_axil_araddr;
+    request_write_data <= s_axil_wdata;
   end
 
   // command to clk
@@ -187,12 +195,17 @@ module cgp_axil_bridge (
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (cut_off) begin
-      response_rdata <= 32'h0000_0000;
-    end else if (answered) begin
-      response_rdata <= held_read_data;
-    end
+  logic rdata_clk;
+
+  cgp_clock_gate u_rdata_gate (
+    .clk         (aclk),
+    .enable      (cut_off | answered),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    response_rdata <= cut_off ? 32'h0000_0000 : held_read_data;
   end
 
   always_ff @(posedge aclk) begin
@@ -257,11 +270,18 @@ module cgp_axil_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_valid) begin
-      held_status <= response_status;
-      held_read_data <= response_read_data;
-    end
+  logic held_clk;
+
+  cgp_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_status <= response_status;
+    held_read_data <= response_read_data;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module cgp_control (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           request_valid,
   input  logic           request_write,
@@ -209,12 +210,19 @@ module cgp_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+  logic cycles_clk;
+
+  cgp_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (!rst_n || bist_grant || (bist_running && bist_cycles != '1)),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk) begin
+    if (!rst_n || bist_grant)
       bist_cycles <= '0;
-    else if (bist_grant)
-      bist_cycles <= '0;
-    else if (bist_running && bist_cycles != '1)
+    else
       bist_cycles <= bist_cycles + 1'b1;
   end
 
@@ -295,6 +303,7 @@ module cgp_control (
     cgp_control_counter u_reserved (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (record_clear_grant),
       .increment (reserved_pulse[n]),
       .count     (reserved_count[n])
@@ -303,6 +312,7 @@ module cgp_control (
     cgp_control_counter u_underflow (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (record_clear_grant),
       .increment (underflow_pulse[n]),
       .count     (underflow_count[n])
@@ -311,6 +321,7 @@ module cgp_control (
     cgp_control_counter u_overflow (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (record_clear_grant),
       .increment (overflow_pulse[n]),
       .count     (overflow_count[n])
@@ -319,6 +330,7 @@ module cgp_control (
     cgp_control_counter u_mismatch (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (record_clear_grant),
       .increment (mismatch_pulse[n]),
       .count     (mismatch_count[n])
@@ -352,11 +364,17 @@ module cgp_control (
   logic        access_high;
   logic        access_record;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      staged_low <= '0;
-    else if (staging_write)
-      staged_low <= request_write_data;
+  logic staged_clk;
+
+  cgp_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (!rst_n || staging_write),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_low <= rst_n ? request_write_data : 32'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -375,24 +393,37 @@ module cgp_control (
     end
   end
 
+  logic table_clk;
+  logic record_clk;
+
+  cgp_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_start),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
   // bits 63:59 of a table entry are always written as zero
-  always_ff @(posedge clk) begin
-    if (table_start) begin
-      table_access_group <= group_space;
-      table_access_write <= request_write;
-      table_access_index <= group_space ? {4'd0, request_address[8:2]} : request_address[13:3];
-      table_access_write_data <= group_space ? {51'd0, request_write_data[12:0]}
-                                             : {5'd0, request_write_data[26:0], staged_low};
-      access_high <= request_address[2] & !group_space;
-    end
+  always_ff @(posedge table_clk) begin
+    table_access_group <= group_space;
+    table_access_write <= request_write;
+    table_access_index <= group_space ? {4'd0, request_address[8:2]} : request_address[13:3];
+    table_access_write_data <= group_space ? {51'd0, request_write_data[12:0]}
+                                           : {5'd0, request_write_data[26:0], staged_low};
+    access_high <= request_address[2] & !group_space;
   end
 
-  always_ff @(posedge clk) begin
-    if (record_start) begin
-      access_site <= site_space;
-      access_id <= site_space ? request_address[11:3] : request_address[13:5];
-      access_word <= site_space ? {2'd0, request_address[2]} : request_address[4:2];
-    end
+  cgp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_start),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    access_site <= site_space;
+    access_id <= site_space ? request_address[11:3] : request_address[13:5];
+    access_word <= site_space ? {2'd0, request_address[2]} : request_address[4:2];
   end
 
   always_ff @(posedge clk) begin
@@ -417,16 +448,23 @@ module cgp_control (
       immediate_pending <= immediate_response;
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      if (axi_decerr)
-        immediate_status <= DECERR;
-      else if (axi_refused)
-        immediate_status <= SLVERR;
-      else
-        immediate_status <= OKAY;
-      immediate_data <= (base_space && !request_write) ? register_data : 32'd0;
-    end
+  logic immediate_clk;
+
+  cgp_clock_gate u_immediate_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (immediate_clk)
+  );
+
+  always_ff @(posedge immediate_clk) begin
+    if (axi_decerr)
+      immediate_status <= DECERR;
+    else if (axi_refused)
+      immediate_status <= SLVERR;
+    else
+      immediate_status <= OKAY;
+    immediate_data <= (base_space && !request_write) ? register_data : 32'd0;
   end
 
   always_comb begin
@@ -435,25 +473,40 @@ module cgp_control (
       record_data = record_data | (access_done[n] ? access_data[n*32 +: 32] : 32'd0);
   end
 
+  logic response_ready;
+  logic response_clk;
+
+  assign response_ready = immediate_pending
+                        | (access_busy & !access_record & table_access_done)
+                        | (access_busy & access_record & access_done != '0);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       response_valid <= 1'b0;
+    else
+      response_valid <= response_ready;
+  end
+
+  cgp_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n || response_ready),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
       response_status <= OKAY;
       response_read_data <= '0;
+    end else if (immediate_pending) begin
+      response_status <= immediate_status;
+      response_read_data <= immediate_data;
+    end else if (access_record) begin
+      response_status <= OKAY;
+      response_read_data <= record_data;
     end else begin
-      response_valid <= immediate_pending
-                      | (access_busy & !access_record & table_access_done)
-                      | (access_busy & access_record & access_done != '0);
-      if (immediate_pending) begin
-        response_status <= immediate_status;
-        response_read_data <= immediate_data;
-      end else if (access_busy && access_record && access_done != '0) begin
-        response_status <= OKAY;
-        response_read_data <= record_data;
-      end else if (access_busy && !access_record && table_access_done) begin
-        response_status <= OKAY;
-        response_read_data <= access_high ? table_access_read_data[63:32] : table_access_read_data[31:0];
-      end
+      response_status <= OKAY;
+      response_read_data <= access_high ? table_access_read_data[63:32] : table_access_read_data[31:0];
     end
   end
 

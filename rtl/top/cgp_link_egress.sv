@@ -1,6 +1,7 @@
 module cgp_link_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   output logic        head_take,
@@ -40,14 +41,21 @@ module cgp_link_egress (
       event_valid <= head_take;
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      event_kind <= head_kind;
-      event_core <= head_core;
-      event_stamp <= head_stamp;
-      event_function <= head_function;
-      event_site <= head_site;
-    end
+  logic event_clk;
+
+  cgp_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_kind <= head_kind;
+    event_core <= head_core;
+    event_stamp <= head_stamp;
+    event_function <= head_function;
+    event_site <= head_site;
   end
 
   assign empty = !event_valid;

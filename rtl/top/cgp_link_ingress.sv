@@ -3,6 +3,7 @@ module cgp_link_ingress
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           trace_valid,
   output logic           trace_ready,
@@ -61,16 +62,23 @@ module cgp_link_ingress
       port_valid <= trace_valid & trace_ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (trace_valid && trace_ready) begin
-      port_kind <= trace_data[2:0];
-      port_core <= trace_data[6:3];
-      port_stamp <= trace_data[63:16];
-      port_target <= trace_data[111:64];
-      port_return <= trace_data[159:112];
-      port_function_group <= group_hash({1'b0, trace_data[111:64]});
-      port_site_group <= group_hash({1'b1, trace_data[159:112]});
-    end
+  logic port_clk;
+
+  cgp_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (trace_valid & trace_ready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_kind <= trace_data[2:0];
+    port_core <= trace_data[6:3];
+    port_stamp <= trace_data[63:16];
+    port_target <= trace_data[111:64];
+    port_return <= trace_data[159:112];
+    port_function_group <= group_hash({1'b0, trace_data[111:64]});
+    port_site_group <= group_hash({1'b1, trace_data[159:112]});
   end
 
   // reserved kinds leave here
@@ -111,24 +119,31 @@ module cgp_link_ingress
       hash_valid <= port_event;
   end
 
-  always_ff @(posedge clk) begin
-    if (port_event) begin
-      hash_kind <= port_kind[1:0];
-      hash_core <= port_core;
-      hash_stamp <= port_stamp;
-      hash_target <= port_target;
-      hash_return <= port_return;
-      function_entry <= function_groups[port_function_group*13 +: 13];
-      site_entry <= site_groups[port_site_group*13 +: 13];
-      function_base[0] <= base_hash(port_function_key, BASE0_MASKS);
-      function_base[1] <= base_hash(port_function_key, BASE1_MASKS);
-      function_base[2] <= base_hash(port_function_key, BASE2_MASKS);
-      function_base[3] <= base_hash(port_function_key, BASE3_MASKS);
-      site_base[0] <= base_hash(port_site_key, BASE0_MASKS);
-      site_base[1] <= base_hash(port_site_key, BASE1_MASKS);
-      site_base[2] <= base_hash(port_site_key, BASE2_MASKS);
-      site_base[3] <= base_hash(port_site_key, BASE3_MASKS);
-    end
+  logic hash_clk;
+
+  cgp_clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (port_event),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    hash_kind <= port_kind[1:0];
+    hash_core <= port_core;
+    hash_stamp <= port_stamp;
+    hash_target <= port_target;
+    hash_return <= port_return;
+    function_entry <= function_groups[port_function_group*13 +: 13];
+    site_entry <= site_groups[port_site_group*13 +: 13];
+    function_base[0] <= base_hash(port_function_key, BASE0_MASKS);
+    function_base[1] <= base_hash(port_function_key, BASE1_MASKS);
+    function_base[2] <= base_hash(port_function_key, BASE2_MASKS);
+    function_base[3] <= base_hash(port_function_key, BASE3_MASKS);
+    site_base[0] <= base_hash(port_site_key, BASE0_MASKS);
+    site_base[1] <= base_hash(port_site_key, BASE1_MASKS);
+    site_base[2] <= base_hash(port_site_key, BASE2_MASKS);
+    site_base[3] <= base_hash(port_site_key, BASE3_MASKS);
   end
 
   // slot: selected base hash XOR displacement
@@ -155,17 +170,49 @@ module cgp_link_ingress
   logic [INDEX_BITS-1:0] head_index;
   logic [COUNT_BITS-1:0] queue_count;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (hash_valid && write_index == INDEX_BITS'(i)) begin
-        queue_kind[i] <= hash_kind;
-        queue_core[i] <= hash_core;
-        queue_stamp[i] <= hash_stamp;
-        queue_target[i] <= hash_target;
-        queue_return[i] <= hash_return;
-        queue_function_slot[i] <= function_hash_slot;
-        queue_site_slot[i] <= site_hash_slot;
-      end
+  // one clock gate for each entry, and one for each of its two result fields
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic function_clk;
+    logic site_clk;
+
+    cgp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (hash_valid && write_index == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_kind[i] <= hash_kind;
+      queue_core[i] <= hash_core;
+      queue_stamp[i] <= hash_stamp;
+      queue_target[i] <= hash_target;
+      queue_return[i] <= hash_return;
+      queue_function_slot[i] <= function_hash_slot;
+      queue_site_slot[i] <= site_hash_slot;
+    end
+
+    cgp_clock_gate u_function_gate (
+      .clk         (clk),
+      .enable      (function_result_valid && result_index == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (function_clk)
+    );
+
+    always_ff @(posedge function_clk) begin
+      queue_function[i] <= function_result_id;
+    end
+
+    cgp_clock_gate u_site_gate (
+      .clk         (clk),
+      .enable      (site_result_valid && result_index == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (site_clk)
+    );
+
+    always_ff @(posedge site_clk) begin
+      queue_site[i] <= site_result_id;
     end
   end
 
@@ -227,20 +274,27 @@ module cgp_link_ingress
   logic [47:0] request_target;
   logic [47:0] request_return;
 
-  always_ff @(posedge clk) begin
-    if (request_advance) begin
-      request_index <= issue_index;
-      if (issue_pending) begin
-        function_slot <= queue_function_slot[issue_index];
-        site_slot <= queue_site_slot[issue_index];
-        request_target <= queue_target[issue_index];
-        request_return <= queue_return[issue_index];
-      end else begin
-        function_slot <= function_hash_slot;
-        site_slot <= site_hash_slot;
-        request_target <= hash_target;
-        request_return <= hash_return;
-      end
+  logic request_clk;
+
+  cgp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_advance),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_index <= issue_index;
+    if (issue_pending) begin
+      function_slot <= queue_function_slot[issue_index];
+      site_slot <= queue_site_slot[issue_index];
+      request_target <= queue_target[issue_index];
+      request_return <= queue_return[issue_index];
+    end else begin
+      function_slot <= function_hash_slot;
+      site_slot <= site_hash_slot;
+      request_target <= hash_target;
+      request_return <= hash_return;
     end
   end
 
@@ -259,15 +313,6 @@ module cgp_link_ingress
     result_index <= request_index;
     function_tag <= request_target;
     site_tag <= request_return;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (function_result_valid && result_index == INDEX_BITS'(i))
-        queue_function[i] <= function_result_id;
-      if (site_result_valid && result_index == INDEX_BITS'(i))
-        queue_site[i] <= site_result_id;
-    end
   end
 
   always_ff @(posedge clk) begin

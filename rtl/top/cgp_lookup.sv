@@ -1,6 +1,7 @@
 module cgp_lookup (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // requester 2l is the function lookup of link l, 2l+1 its call-site lookup
   input  logic [7:0]     request,
@@ -40,15 +41,26 @@ module cgp_lookup (
   logic        access_group_return;
   logic [12:0] access_group_data;
 
-  // group entries
+  // group entries, each behind a clock gate that reset opens too
   logic [12:0] groups [128];
+  logic        group_write;
+  logic [12:0] group_write_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 128; i++)
-        groups[i] <= '0;
-    end else if (access_stage && access_stage_group && access_stage_write) begin
-      groups[access_stage_index[6:0]] <= access_stage_data[12:0];
+  assign group_write = access_stage && access_stage_group && access_stage_write;
+  assign group_write_data = rst_n ? access_stage_data[12:0] : 13'd0;
+
+  for (genvar i = 0; i < 128; i++) begin : g_group
+    logic group_clk;
+
+    cgp_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (group_write && access_stage_index[6:0] == 7'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      groups[i] <= group_write_data;
     end
   end
 
@@ -65,13 +77,20 @@ module cgp_lookup (
       access_stage <= access_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_stage_group <= access_group;
-      access_stage_write <= access_write;
-      access_stage_index <= access_index;
-      access_stage_data <= access_write_data;
-    end
+  logic stage_clk;
+
+  cgp_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    access_stage_group <= access_group;
+    access_stage_write <= access_write;
+    access_stage_index <= access_index;
+    access_stage_data <= access_write_data;
   end
 
   // table initialization, row r of every bank in cycle r
@@ -237,11 +256,18 @@ module cgp_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_stage) begin
-      access_bank <= access_stage_index[2:0];
-      access_group_data <= groups[access_stage_index[6:0]];
-    end
+  logic return_clk;
+
+  cgp_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (access_stage),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    access_bank <= access_stage_index[2:0];
+    access_group_data <= groups[access_stage_index[6:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -251,11 +277,17 @@ module cgp_lookup (
       access_done <= access_bank_return | access_group_return;
   end
 
-  always_ff @(posedge clk) begin
-    if (access_bank_return)
-      access_read_data <= bank_read_data[access_bank];
-    else if (access_group_return)
-      access_read_data <= {51'd0, access_group_data};
+  logic read_clk;
+
+  cgp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_bank_return | access_group_return),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    access_read_data <= access_bank_return ? bank_read_data[access_bank] : {51'd0, access_group_data};
   end
 
 endmodule

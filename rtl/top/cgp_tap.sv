@@ -7,6 +7,7 @@ module cgp_tap (
   output logic        tdo_en,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
   output logic        bist_start_request,
   input  logic [15:0] bist_status
 );
@@ -289,10 +290,17 @@ module cgp_tap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_request_clk && !status_acknowledge) begin
-      status_hold <= bist_status;
-    end
+  logic hold_clk;
+
+  cgp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (status_request_clk && !status_acknowledge),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    status_hold <= bist_status;
   end
 
   cgp_sync #(

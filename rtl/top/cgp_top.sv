@@ -105,6 +105,7 @@ module cgp_top (
     .rst_n              (rst_n),
     .clk_rst_n          (north_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awprot      (s_axil_awprot),
     .s_axil_awvalid     (s_axil_awvalid),
@@ -142,6 +143,7 @@ module cgp_top (
     .tdo_en             (tdo_en),
     .clk                (clk),
     .clk_rst_n          (north_rst_n),
+    .scan_en            (scan_en),
     .bist_start_request (bist_start_request),
     .bist_status        (bist_status)
   );
@@ -194,6 +196,7 @@ module cgp_top (
     cgp_link_ingress u_ingress (
       .clk                   (clk),
       .rst_n                 (link_rst_n[l]),
+      .scan_en               (scan_en),
       .trace_valid           (trace_valid[l]),
       .trace_ready           (trace_ready[l]),
       .trace_data            (trace_data[l]),
@@ -227,6 +230,7 @@ module cgp_top (
     cgp_link_egress u_egress (
       .clk            (clk),
       .rst_n          (link_rst_n[l]),
+      .scan_en        (scan_en),
       .head_valid     (head_valid),
       .head_take      (head_take),
       .head_kind      (head_kind),
@@ -267,6 +271,7 @@ module cgp_top (
   cgp_lookup u_lookup (
     .clk               (clk),
     .rst_n             (lookup_rst_n),
+    .scan_en           (scan_en),
     .request           (lookup_request),
     .request_slot      (lookup_slot),
     .grant             (lookup_grant),
@@ -312,6 +317,7 @@ module cgp_top (
   cgp_control u_control (
     .clk                     (clk),
     .rst_n                   (north_rst_n),
+    .scan_en                 (scan_en),
     .request_valid           (request_valid),
     .request_write           (request_write),
     .request_address         (request_address),
