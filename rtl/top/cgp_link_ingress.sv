@@ -62,23 +62,19 @@ module cgp_link_ingress
       port_valid <= trace_valid & trace_ready;
   end
 
-  logic port_clk;
-
-  cgp_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (trace_valid & trace_ready),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_kind <= trace_data[2:0];
-    port_core <= trace_data[6:3];
-    port_stamp <= trace_data[63:16];
-    port_target <= trace_data[111:64];
-    port_return <= trace_data[159:112];
-    port_function_group <= group_hash({1'b0, trace_data[111:64]});
-    port_site_group <= group_hash({1'b1, trace_data[159:112]});
+  // The port register keeps the multiplexer of its enable. Its data comes from the pins, which a
+  // testbench may change at the very clock edge, and a zero-delay simulation of the netlist would then
+  // clock a gated register a delta cycle after the new data.
+  always_ff @(posedge clk) begin
+    if (trace_valid && trace_ready) begin
+      port_kind <= trace_data[2:0];
+      port_core <= trace_data[6:3];
+      port_stamp <= trace_data[63:16];
+      port_target <= trace_data[111:64];
+      port_return <= trace_data[159:112];
+      port_function_group <= group_hash({1'b0, trace_data[111:64]});
+      port_site_group <= group_hash({1'b1, trace_data[159:112]});
+    end
   end
 
   // reserved kinds leave here
@@ -170,11 +166,18 @@ module cgp_link_ingress
   logic [INDEX_BITS-1:0] head_index;
   logic [COUNT_BITS-1:0] queue_count;
 
-  // one clock gate for each entry, and one for each of its two result fields
+  // one clock gate for each entry
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic entry_clk;
-    logic function_clk;
-    logic site_clk;
+    logic        entry_clk;
+    logic [1:0]  entry_kind;
+    logic [3:0]  entry_core;
+    logic [47:0] entry_stamp;
+    logic [47:0] entry_target;
+    logic [47:0] entry_return;
+    logic [10:0] entry_function_slot;
+    logic [10:0] entry_site_slot;
+    logic [8:0]  entry_function;
+    logic [8:0]  entry_site;
 
     cgp_clock_gate u_entry_gate (
       .clk         (clk),
@@ -184,36 +187,34 @@ module cgp_link_ingress
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_kind[i] <= hash_kind;
-      queue_core[i] <= hash_core;
-      queue_stamp[i] <= hash_stamp;
-      queue_target[i] <= hash_target;
-      queue_return[i] <= hash_return;
-      queue_function_slot[i] <= function_hash_slot;
-      queue_site_slot[i] <= site_hash_slot;
+      entry_kind <= hash_kind;
+      entry_core <= hash_core;
+      entry_stamp <= hash_stamp;
+      entry_target <= hash_target;
+      entry_return <= hash_return;
+      entry_function_slot <= function_hash_slot;
+      entry_site_slot <= site_hash_slot;
     end
 
-    cgp_clock_gate u_function_gate (
-      .clk         (clk),
-      .enable      (function_result_valid && result_index == INDEX_BITS'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (function_clk)
-    );
-
-    always_ff @(posedge function_clk) begin
-      queue_function[i] <= function_result_id;
+    // The result fields keep the multiplexers of their enables. Their data comes from the lookup banks'
+    // read ports in the same cycle, and a zero-delay simulation of the netlist would clock a gated
+    // register a delta cycle after the banks' next read data.
+    always_ff @(posedge clk) begin
+      if (function_result_valid && result_index == INDEX_BITS'(i))
+        entry_function <= function_result_id;
+      if (site_result_valid && result_index == INDEX_BITS'(i))
+        entry_site <= site_result_id;
     end
 
-    cgp_clock_gate u_site_gate (
-      .clk         (clk),
-      .enable      (site_result_valid && result_index == INDEX_BITS'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (site_clk)
-    );
-
-    always_ff @(posedge site_clk) begin
-      queue_site[i] <= site_result_id;
-    end
+    assign queue_kind[i] = entry_kind;
+    assign queue_core[i] = entry_core;
+    assign queue_stamp[i] = entry_stamp;
+    assign queue_target[i] = entry_target;
+    assign queue_return[i] = entry_return;
+    assign queue_function_slot[i] = entry_function_slot;
+    assign queue_site_slot[i] = entry_site_slot;
+    assign queue_function[i] = entry_function;
+    assign queue_site[i] = entry_site;
   end
 
   always_ff @(posedge clk) begin
@@ -269,11 +270,6 @@ module cgp_link_ingress
     end
   end
 
-  // the tags travel with the request, so that the compare after the read
-  // starts from registers
-  logic [47:0] request_target;
-  logic [47:0] request_return;
-
   logic request_clk;
 
   cgp_clock_gate u_request_gate (
@@ -288,13 +284,9 @@ module cgp_link_ingress
     if (issue_pending) begin
       function_slot <= queue_function_slot[issue_index];
       site_slot <= queue_site_slot[issue_index];
-      request_target <= queue_target[issue_index];
-      request_return <= queue_return[issue_index];
     end else begin
       function_slot <= function_hash_slot;
       site_slot <= site_hash_slot;
-      request_target <= hash_target;
-      request_return <= hash_return;
     end
   end
 
@@ -311,9 +303,12 @@ module cgp_link_ingress
 
   always_ff @(posedge clk) begin
     result_index <= request_index;
-    function_tag <= request_target;
-    site_tag <= request_return;
   end
+
+  // A request's entry holds its addresses until the entry leaves at the head, which is after the result,
+  // so the tags for the compare are read from the entry rather than carried along.
+  assign function_tag = queue_target[result_index];
+  assign site_tag = queue_return[result_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

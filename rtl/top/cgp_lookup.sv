@@ -50,7 +50,8 @@ module cgp_lookup (
   assign group_write_data = rst_n ? access_stage_data[12:0] : 13'd0;
 
   for (genvar i = 0; i < 128; i++) begin : g_group
-    logic group_clk;
+    logic        group_clk;
+    logic [12:0] entry;
 
     cgp_clock_gate u_group_gate (
       .clk         (clk),
@@ -60,8 +61,10 @@ module cgp_lookup (
     );
 
     always_ff @(posedge group_clk) begin
-      groups[i] <= group_write_data;
+      entry <= group_write_data;
     end
+
+    assign groups[i] = entry;
   end
 
   always_comb begin
