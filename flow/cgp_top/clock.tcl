@@ -14,7 +14,7 @@ set clock_estimate_layer M5
 # Balanced as one tree, the top's flops could not come before the partitions' (380 to 420 ps at SS).
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set register_branch_delay_cell BUFx12f_ASAP7_75t_L
-set register_branch_delay_cells 4
+set register_branch_delay_cells 2
 
 # aclk is timed with clk as one pair, and its small tree would otherwise reach its flops about 170 ps before
 # the register branch of clk, which the bridge's paths between the two pay for in hold cells

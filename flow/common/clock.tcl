@@ -34,20 +34,15 @@ unset_dont_use ICG*
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr $clock_ndr_levels]
 
-# Where the blocks' clock pins get a branch of their own, a buffer at the clock pin drives them and another
-# the registers, and each branch gets its own tree, so the register tree is not balanced to the blocks.
+# Where the blocks' clock pins get a branch of their own, a buffer at the clock pin drives them, and the
+# registers are left on the clock net for a tree of their own. The blocks' branch is taken off the net while
+# that tree is built, so that the builder neither balances the registers to the blocks nor buffers the
+# blocks' trunk again, and it still balances the branches behind the registers' clock gates.
 if {[info exists partition_branch_buffer]} {
   set block_pins {}
-  set register_pins {}
   foreach iterm [$clock_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      lappend block_pins $pin
-    } else {
-      lappend register_pins $pin
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      lappend block_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -58,37 +53,27 @@ if {[info exists partition_branch_buffer]} {
   set root_y [microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
   insert_buffer -buffer_cell $partition_branch_buffer -load_pins $block_pins -location [list $root_x $root_y] \
     -buffer_name partition_clock_root -net_name partition_clock
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins $register_pins -location [list $root_x $root_y] \
-    -buffer_name register_clock_root -net_name register_clock
-  set register_net [get_full_name [get_nets -of_objects [get_pins [lindex $register_pins 0]]]]
-  set tree_nets [list $register_net]
 
-  # a level may build its blocks' trunk itself, which the tree builder then leaves alone
+  # a level may build its blocks' trunk itself
   if {[llength [info procs partition_trunk]] > 0} {
     partition_trunk $block_pins $partition_branch_buffer $root_x $root_y
-  } else {
-    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [lindex $block_pins 0]]]]
   }
   detailed_placement
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
-      if {$name ne "clk"} {
-        lappend tree_nets [[[$block findBTerm $name] getNet] getName]
-      }
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] eq $partition_branch_buffer} {
+      set partition_root_input $iterm
     }
   }
-  lappend tree_options -clk_nets $tree_nets
+  $partition_root_input disconnect
 }
 clock_tree_synthesis {*}$tree_options
 
 # the register branch is held back by a chain of buffers at its root, so that the top's flops see the clock
 # ahead of the blocks' by the plan's margin rather than as early as their own tree allows
 if {[info exists register_branch_delay_cells]} {
-  set root_net [$block findNet $register_net]
   for {set index 0} {$index < $register_branch_delay_cells} {incr index} {
     set loads {}
-    foreach iterm [$root_net getITerms] {
+    foreach iterm [$clock_net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {
         lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
@@ -97,6 +82,9 @@ if {[info exists register_branch_delay_cells]} {
       -buffer_name register_clock_delay_$index -net_name register_clock_delay_$index
   }
   detailed_placement
+}
+if {[info exists partition_branch_buffer]} {
+  $partition_root_input connect $clock_net
 }
 
 # a clock timed together with clk gets its own chain at its root, so that its flops stay in phase with
@@ -124,9 +112,11 @@ foreach {related_clock count} [expr {[info exists related_clock_delay_cells] ? $
 # lower layers. Each is made a clock net, and those that reach no block get the builder's wide rule.
 if {[info exists partition_branch_buffer]} {
   set trunk_rule ""
-  set register_root_rule [[$block findNet $register_net] getNonDefaultRule]
-  if {$register_root_rule ne "NULL"} {
-    set trunk_rule $register_root_rule
+  foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      set trunk_rule [$net getNonDefaultRule]
+      break
+    }
   }
   set pending [list $clock_net]
   foreach {related_clock count} [expr {[info exists related_clock_delay_cells] ? $related_clock_delay_cells : {}}] {

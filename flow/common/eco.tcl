@@ -52,6 +52,14 @@ global_route -start_incremental
 repair_timing -setup -sequence "sizeup,swap" -max_passes 50
 unset_dont_use HB*
 repair_timing -hold -hold_margin $hold_margin
+
+# The level's constraints hold scan_en low, which leaves the scan links untimed. With the enable free
+# they are timed as well, and a link between two branches of the tree gets its hold repaired here.
+if {[info exists scan_link_hold] && $scan_link_hold} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_dont_use $dont_use_cells
 
 # hold repair can leave a few ends whose paths it will not lengthen; each gets a delay cell at its pin
