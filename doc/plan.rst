@@ -432,6 +432,202 @@ Call-site record s lies in bank s mod 4, row s / 4.
 Stack frame i of core c lies in bank c / 2, row 128 (c mod 2) + i.
 The project's own models of the three macros (tb/macros) replace the kit's, which OR each write into the old word.
 
+Size
+----
+
+A level's size follows from its registers, which the RTL's widths and depths fix, from the cells that synthesis builds around each register, and from the cells that the layout adds.
+The figures below are those of release 1.2 (commit 3077cf7, layouts q-r12 and t-r13), broken down in runs/cell_breakdown.rst, and the top's as changed for release 1.3 at the end.
+Cells are standard cells, without macros, taps, end caps and fill.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Made of
+   * - ``cgp_link_ingress`` (each of four)
+     - 2,196
+     - event queue of 8 entries of 190 bits (stamp, target and return 3 x 48, function and call-site slots 2 x 11, function and call-site IDs 2 x 9, core 4, kind 2) with its done flags and count, 1,532; port register 164; hash register with the base hashes of both keys (2 x 4 x 11), 239; lookup request with the two 48-bit tags, 246; queue indices and flags 15
+   * - ``cgp_lookup``
+     - 1,906
+     - group entries 128 x 13 = 1,664; table access 161; arbitration and results 48; initialization 9; bank wrappers 8 x 3 = 24
+   * - ``cgp_link_egress`` (each of four)
+     - 77
+     - T4 event register 73 and credit count 4
+   * - ``cgp_control``
+     - 781
+     - event counters 4 x 4 x 32 = 512; March engine 21; data of register reads, table writes and BIST 192; control 56
+   * - ``cgp_axil_bridge``
+     - 134
+     - read and write data 3 x 32; address 18; state 16; reset and running synchronizers 4
+   * - ``cgp_tap``
+     - 102
+     - data register and status word 64; instruction register and state 12; synchronizers 14; handshakes and ``tdo`` 12
+   * - top's own logic
+     - 10
+     - reset distribution
+   * - total
+     - 12,025
+     - 
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Made of
+   * - ``cgp_event_input``
+     - 587
+     - queue of 7 events of 72 bits, 504; head register 73; pointers and count 9; credit 1
+   * - ``cgp_stack_unit``
+     - 9,381
+     - frame cache 16 x ``CACHED_FRAMES`` x 115 = 7,360; spill buffers 8 x 124 = 992; fills 8 x 3 = 24; depth, overflow depth and cached count 16 x 27 = 432; Q2, Q3 and write registers 549; bank wrappers 8 x 3 = 24
+   * - ``cgp_record_unit``
+     - 772
+     - Q4 and Q5 registers with the records read (192-bit function, 64-bit call site), 393; forwarding copy of the last write 275; record access 48; clear walk 8; bank wrappers 16 x 3 = 48
+   * - ``cgp_march_engine``
+     - 21
+     - 
+   * - partition's own logic
+     - 35
+     - BIST fail map 24; status and clear 11
+   * - total
+     - 10,796
+     - 
+
+The ingress units' event queues hold half of the top's registers (6,128) and the frame cache two thirds of the partition's (7,360).
+Each level of ``CACHED_FRAMES`` adds 16 x 115 = 1,840 registers to a partition.
+
+Cells per register
+~~~~~~~~~~~~~~~~~~
+
+Synthesis builds 4.11 cells a register at the top and 5.31 in the partition.
+Most registers load under an enable and take an enable multiplexer.
+An array that is read at a run-time index takes a read multiplexer, which in this design has about as many cells as the array has bits: 1,614 to 1,749 in an ingress unit, whose queue holds 1,520 bits, and 9,212 in the stack unit, whose cache and spill buffers hold 8,280.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Top, cells a register
+     - Partition, cells a register
+   * - flip-flops
+     - 1.00
+     - 1.00
+   * - enable multiplexers
+     - 0.95
+     - 0.86
+   * - read multiplexers
+     - 0.81
+     - 0.88
+   * - hash logic
+     - 0.19
+     - 0.01
+   * - compare and arithmetic
+     - 0.17
+     - 0.05
+   * - buffers and inverters
+     - 0.33
+     - 0.57
+   * - other logic
+     - 0.66
+     - 1.94
+   * - total
+     - 4.11 (49,415 cells)
+     - 5.31 (57,362 cells)
+
+The partition's other logic is mainly the frame cache's data multiplexers, since every slot bit loads from the new frame, either neighbouring slot or the landing frame.
+One level of ``CACHED_FRAMES`` costs about 10,000 synthesized cells (runs/cached_frames.rst), 5.4 a register.
+The register rules of synthesis (registers kept under their names, with their equal and constant twins) add 4,328 cells to the partition, 8.2% of what it needs without them, and none to the top.
+
+Growth to the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Top
+     - Partition
+   * - synthesized
+     - 49,415
+     - 57,362
+   * - synthesized cells removed by repair and the scan stitch
+     - -97
+     - -1,311
+   * - repair buffers
+     - 6,189
+     - 12,612
+   * - hold buffers
+     - 2,563
+     - 7,746
+   * - scan (lockup latches, ``scan_en`` tree, delay cells)
+     - 1,063
+     - 621
+   * - port buffers
+     - 466
+     - 170
+   * - clock tree and delay chains
+     - 252
+     - 394
+   * - tie cells and ECO cells
+     - 13
+     - 1,026
+   * - routed
+     - 59,864 (1.21 times synthesized)
+     - 78,620 (1.37 times synthesized)
+
+The partition grows more because its repair and hold buffering are heavier (20,358 cells against 8,752) and its record banks take 1,023 tie cells on their constant pins.
+Taps and end caps add 6,256 cells at the top and 6,743 in the partition, and fill completes the rows.
+
+Estimate
+~~~~~~~~
+
+A level's routed size is its registers times its cells a register times its growth: 12,025 x 4.11 x 1.21 gives about 59,800 at the top (59,864 routed) and 10,796 x 5.31 x 1.37 about 78,500 in the partition (78,620).
+The sign-off's size check takes 60,000 and 130,000 as the planned sizes of the top and the partition, twice the estimates of 30,000 and 65,000, and allows 1.5 times these in the synthesized netlist without buffers and ties, where the two levels hold 49,317 and 57,069 cells.
+
+Top from release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The top's registers are now written through clock gates in groups of nine or more wherever their data does not change at the clock edge (RTL freeze, below), and the request and tag registers that copied a queue entry's addresses are gone.
+Its 11,257 registers take 201 clock gates and 1,979 enable multiplexers, most of them in the port registers, the entries' result fields and the counters' increments, and the synthesized top holds 38,339 cells, 3.41 a register.
+The rest is fixed by the architecture: the read multiplexers (10,100 cells) serve the eight 64-entry reads of the group entries in every cycle, the two reads of each event queue and the lookup's reads of the banks and group entries, and the hash trees and compares (4,127) are one set for each link.
+
+.. list-table:: Top, synthesized cells of release 1.3 by unit
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Cells
+   * - ``cgp_link_ingress`` (each of four)
+     - 2,004
+     - 6,495 to 6,538
+   * - ``cgp_lookup``
+     - 1,906
+     - 5,884
+   * - ``cgp_link_egress`` (each of four)
+     - 77
+     - 548 to 550
+   * - ``cgp_control``
+     - 781
+     - 3,441
+   * - ``cgp_axil_bridge``
+     - 134
+     - 358
+   * - ``cgp_tap``
+     - 102
+     - 318
+   * - top's own logic
+     - 10
+     - 84
+   * - total
+     - 11,257
+     - 38,339
+
+
 Floorplan
 ---------
 
@@ -488,6 +684,12 @@ RTL changes after the freeze:
    * - ``cgp_reset_sync``: the test-mode bypass of the reset written as two kept products, ``test_mode & async_rst_n`` and ``~test_mode & stage2``, joined by an OR
      - The sign-off crossings check of the top (run t-signoff-r8) found ``rst_n`` and ``aresetn`` reaching 670 registers past their synchronizers in func and mbist: synthesis builds a choice before asynchronous reset pins with a cover against pulses, a third product of the pin and ``stage2``, which ``test_mode`` at 0 does not cut in the netlist.
      - Same function (the equivalence runs compare the netlists with this RTL); only the top uses the module, so the partition's netlist and layout are unchanged. ``test_mode`` moves only while the reset pins are low (doc/interface.rst, Scan).
+   * - Clock gates at the top: each link's hash and request registers and each queue entry, the egress event register, the 128 group entries and the lookup's three access registers, the control's access, response, BIST cycle and sixteen counter registers, the bridge's address, read data and held response registers and the TAP's held status, each group behind a ``cgp_clock_gate`` with ``scan_en`` as its test enable (201 gates); the group entries, counters, staged word and response open their gate in reset too
+     - The top synthesized to 49,415 cells against the estimate of 30,000, and 11,466 of them were enable multiplexers, about one for each of its 12,025 flip-flops, since no register at the top was clock-gated (runs/cell_breakdown.rst).
+     - Same function (equivalence and the bench). The port register and the queue entries' result fields keep their multiplexers: their data changes at the clock edge (the link pins, the lookup banks' read data), and in a zero-delay simulation of the netlist, as the mutant check runs it, a gated register there took the next cycle's data (20 of 24 clean bench runs failed, run of commit f500987).
+   * - The function and call-site tags for the lookup's compare are read from the request's queue entry at the result, instead of being carried in the request register and again in a tag register
+     - The breakdown showed 192 registers a link (768) that only copied addresses the queue entry still holds: an entry keeps its target and return address until it leaves at the head, which is after its lookup's result.
+     - Same function and the same 12-cycle latency; the compare's tag now comes through the entry's 8-to-1 read beside the bank's read data. The top synthesizes to 38,339 cells with 11,257 registers (runs/release_1.3.rst).
 
 Power
 -----
