@@ -9,6 +9,9 @@ set clock_slew_target 60
 set clock_ndr_levels half
 set clock_estimate_layer M5
 
+# widest span of a leaf's sinks (um)
+set clock_leaf_diameter 36
+
 # the memories' clock pins come off the net while the tree is built and are hung on the register
 # tree after it, because the tree builder would otherwise give them a macro tree of their own
 set clock_macro_masters {fakeram_256x128 fakeregfile_128x64}

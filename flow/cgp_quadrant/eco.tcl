@@ -1,6 +1,3 @@
 # changes of the partition's own on the routed database, sourced by flow/common/eco.tcl after the database and
 # the routed parasitics are read and before the common round of sizing for the last setup and hold misses.
 # A netlist patch from eco/ would be applied here; the partition has none.
-
-# clock sink slew at SS above which a clock net gets a larger driver (ps)
-set clock_sink_slew_limit 65

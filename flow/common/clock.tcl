@@ -34,6 +34,11 @@ unset_dont_use ICG*
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_skew_target -max_slew $clock_slew_target -apply_ndr $clock_ndr_levels]
 
+# a level may bound the span of a leaf's sinks
+if {[info exists clock_leaf_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $clock_leaf_diameter
+}
+
 # Where the blocks' clock pins get a branch of their own, a buffer at the clock pin drives them and another
 # the registers, and each branch gets its own tree, so the register tree is not balanced to the blocks.
 if {[info exists partition_branch_buffer]} {
