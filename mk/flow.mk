@@ -14,6 +14,7 @@ TOP_LAYOUT = build/cgp_top/layout
 QUADRANT_ABSTRACT ?= $(QUADRANT_VIEWS)/cgp_quadrant.lef
 QUADRANT_LIB_SLOW ?= $(QUADRANT_VIEWS)/cgp_quadrant_slow.lib
 QUADRANT_LIB_FAST ?= $(QUADRANT_VIEWS)/cgp_quadrant_fast.lib
+QUADRANT_CLOCK_FIGURES ?= $(QUADRANT_VIEWS)/cgp_quadrant_clock.txt
 
 FLOW_COMMON = $(addprefix flow/common/,init.tcl procs.tcl platform.tcl floorplan.tcl)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -165,9 +166,11 @@ $(QUADRANT_PNR)/5_route.odb: $(QUADRANT_PNR)/4_cts.odb $(call content,flow/commo
 	$(call layout_stage,cgp_quadrant,route,$(QUADRANT_NETLIST),$(@D))
 	cat $(@D)/reports/route_summary.rpt
 
+# the register branch's delay chain is set against the partition's own insertion
 $(TOP_PNR)/4_cts.odb: private export FLOW_INPUT_DB = $(abspath $(TOP_CTS_INPUT))
+$(TOP_PNR)/4_cts.odb: private export FLOW_BLOCK_CLOCK_FIGURES = $(abspath $(QUADRANT_CLOCK_FIGURES))
 $(TOP_PNR)/4_cts.odb: $(TOP_CTS_INPUT) $(call content,flow/common/clock.tcl) \
-  $(call content,flow/cgp_top/clock.tcl) \
+  $(call content,flow/cgp_top/clock.tcl) $(call content,$(QUADRANT_CLOCK_FIGURES)) \
   $(call content,$(PNR_HOOK_FILES))
 	$(call layout_stage,cgp_top,clock,$(TOP_NETLIST),$(@D),$(abspath $(QUADRANT_ABSTRACT)))
 	grep -h "^worst slack\|^tns\|^Design area" $(@D)/reports/clock_timing.rpt
@@ -188,7 +191,8 @@ check-cts-timing: $(QUADRANT_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
 final: final-quadrant final-top
 final-quadrant: $(QUADRANT_LAYOUT)/final.gds views-quadrant
 final-top: $(TOP_LAYOUT)/final.gds
-views-quadrant: $(QUADRANT_ABSTRACT) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUADRANT_VIEWS)/cgp_quadrant_typical.lib
+views-quadrant: $(QUADRANT_ABSTRACT) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) $(QUADRANT_VIEWS)/cgp_quadrant_typical.lib \
+  $(QUADRANT_CLOCK_FIGURES)
 
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # the kit ships no layout of its memories, so they stay LEF abstracts in the GDS
@@ -216,7 +220,7 @@ $(QUADRANT_LAYOUT)/final.gds: $(QUADRANT_LAYOUT)/final.def $(call content,script
 	python3 scripts/gds_merge.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(addprefix --gds ,$(CELL_GDS)) $(addprefix --abstract ,$(GDS_ABSTRACTS)) --output $@
 
-# timing views, one corner a session; the slow one also writes the abstract
+# timing views, one corner a session; the slow one also writes the abstract and the clock insertion
 $(QUADRANT_VIEWS)/cgp_quadrant_%.lib: $(QUADRANT_LAYOUT)/final.def $(call content,flow/common/views.tcl) \
   $(call content,$(wildcard constraints/cgp_quadrant/*.sdc))
 	mkdir -p $(@D)
@@ -225,7 +229,7 @@ $(QUADRANT_VIEWS)/cgp_quadrant_%.lib: $(QUADRANT_LAYOUT)/final.def $(call conten
 	  FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_CMD) flow/common/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 
-$(QUADRANT_ABSTRACT): $(QUADRANT_LIB_SLOW)
+$(QUADRANT_ABSTRACT) $(QUADRANT_CLOCK_FIGURES): $(QUADRANT_LIB_SLOW)
 	test -f $@
 
 $(TOP_LAYOUT)/final.def: private export FLOW_LAYOUT = $(abspath $(TOP_LAYOUT))

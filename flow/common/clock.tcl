@@ -82,20 +82,9 @@ if {[info exists partition_branch_buffer]} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# the register branch is held back by a chain of buffers at its root, so that the top's flops see the clock
-# ahead of the blocks' by the plan's margin rather than as early as their own tree allows
-if {[info exists register_branch_delay_cells]} {
-  set root_net [$block findNet $register_net]
-  for {set index 0} {$index < $register_branch_delay_cells} {incr index} {
-    set loads {}
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    insert_buffer -buffer_cell $register_branch_delay_cell -load_pins $loads -location [list $root_x $root_y] \
-      -buffer_name register_clock_delay_$index -net_name register_clock_delay_$index
-  }
+# a level may hold back its register branch by a chain of delay cells at the root, sized by a rule of its own
+if {[llength [info procs register_branch_chain]] > 0} {
+  register_branch_chain $clock_net $register_net $block_pins $root_x $root_y
   detailed_placement
 }
 
