@@ -104,6 +104,42 @@ foreach macro $::macro_masters {
   }
 }
 
+# scan_en's delay chain while shifting: the latest path's time from the pin to the last delay cell's output.
+# Every path through the chain shares it, so one path of each edge serves.
+set chain_line ""
+if {$mode eq "shift"} {
+  set chain_delay ""
+  foreach edge {rise fall} {
+    set path [lindex [find_timing_paths -path_delay max -${edge}_from [get_ports scan_en] -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set start ""
+    set end ""
+    set cells 0
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$name eq "scan_en"} {
+        set start [get_property $point arrival]
+      } elseif {[string match scan_enable_delay*/Y $name]} {
+        set end [get_property $point arrival]
+        set end_pin $name
+        incr cells
+      }
+    }
+    if {$start ne "" && $end ne "" && ($chain_delay eq "" || $end > $chain_end)} {
+      set chain_end $end
+      set chain_delay [expr {$end - $start}]
+      set chain_line [format "scan_en delay chain %.1f ps at %s, %d cells from scan_en to %s (%s)" $chain_delay \
+        $corner $cells $end_pin $edge]
+    }
+  }
+  if {$chain_line eq ""} {
+    error "no timed path from scan_en through a scan_enable_delay cell"
+  }
+  puts $chain_line
+}
+
 # summary first, for the slack check
 set report [open $report_file w]
 puts $report "mode $mode"
@@ -111,6 +147,9 @@ puts $report "corner $corner"
 puts $report "partitions $partitions"
 puts $report "parasitics top $top_spef"
 puts $report "parasitics partition $quadrant_spef"
+if {$chain_line ne ""} {
+  puts $report $chain_line
+}
 close $report
 report_worst_slack -max -digits 3 >> $report_file
 report_tns -max -digits 3 >> $report_file
