@@ -73,23 +73,25 @@ if {[info exists partition_branch_buffer]} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# the register branch is held back by a chain of buffers at its root, so that the top's flops see the clock
-# ahead of the blocks' by the plan's margin rather than as early as their own tree allows
-if {[info exists register_branch_delay_cells]} {
-  for {set index 0} {$index < $register_branch_delay_cells} {incr index} {
-    set loads {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
+# the register tree then hangs from a buffer of its own at the clock pin, and the blocks' branch goes back
+if {[info exists partition_branch_buffer]} {
+  set register_loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend register_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    insert_buffer -buffer_cell $register_branch_delay_cell -load_pins $loads -location [list $root_x $root_y] \
-      -buffer_name register_clock_delay_$index -net_name register_clock_delay_$index
   }
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $register_loads -location [list $root_x $root_y] \
+    -buffer_name register_clock_root -net_name register_clock
+  set register_net [get_full_name [get_nets -of_objects [get_pins [lindex $register_loads 0]]]]
+  $partition_root_input connect $clock_net
   detailed_placement
 }
-if {[info exists partition_branch_buffer]} {
-  $partition_root_input connect $clock_net
+
+# a level may hold back its register branch by a chain of delay cells at the root, sized by a rule of its own
+if {[llength [info procs register_branch_chain]] > 0} {
+  register_branch_chain $clock_net $register_net $block_pins $root_x $root_y
+  detailed_placement
 }
 
 # a clock timed together with clk gets its own chain at its root, so that its flops stay in phase with
