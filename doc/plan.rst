@@ -88,6 +88,7 @@ Every mode closes at the slow (SS, 0.63 V, 100 C) and the fast corner, with 25 p
 
 Clock insertion is at most 380 ps to the top's flops and 640 ps to the partitions' flops, with at most 60 ps of skew within a level and 120 ps across levels.
 A partition's own tree takes 230 to 300 ps at SS from its clock pin to its flops, and its pin lies up to 360 um of wire from the ``clk`` pin, so a partition's flops cannot see the clock much before 400 ps.
+The partition's tree builder holds the sinks of each leaf within 36 um of one another, since a leaf that reached 60 um left two flops 40 um from their buffer at 60.24 ps of clock slew at TT (q-r11), over the sign-off's 60 ps.
 A tree that balances the top's flops to the partitions' therefore puts them over the 380 ps cap, so the tree is skewed on purpose, with the top's flops first:
 
 .. list-table::
@@ -108,8 +109,19 @@ A tree that balances the top's flops to the partitions' therefore puts them over
 
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), each behind a buffer of its own, so that every partition pin sees the same wire and the same cells.
-The register branch is a tree of its own over the top's flops, whose root is held back by a chain of four buffers so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than 170 ps ahead, as their own tree would put them.
-The chain's length follows the routed tree, which moves by up to 24 ps at SS between builds on partition views that differ only slightly, so it is set again whenever the partition's views change.
+The trunk's midway repeater stands 12 um beside the spine's middle column, which the branch from the centre back down to the south pair takes, because sharing those tracks left the south pair 24 ps behind the north pair (run t-i4, 13 ps in t-i7).
+The register branch is a tree of its own over the top's flops and the branches behind their clock gates, which the tree builder balances while the partitions' branch is off the clock net.
+Its root is held back by a chain of delay cells so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than as early as their own tree allows.
+
+The chain's length is set by the top's clock stage from the estimate at SS once the tree is built, with no hand setting.
+The partition's slow views session writes its own insertion from the clock pin to its flops (earliest, mean and latest) at pin slews of 0 to 60 ps (``cgp_quadrant_clock.txt``), and each partition's flops are placed at the estimated arrival on its clock pin plus that insertion at the pin's slew.
+``BUFx12f`` cells are added one at a time while the nearest partition's mean lies more than 62 ps after the top flops' mean or the skew across levels exceeds 115 ps, and a cell that takes the latest top flop past 366 ps is taken out again.
+One cell moves the top's flops by about 16 ps, which is wider than the room that the window and the caps leave, so the last cell's size and threshold voltage are chosen as well: each buffer from ``BUFx2`` to ``BUFx24``, LVT and SLVT, is tried in its place and after it, and of the choices that meet every limit the one with the most room to the nearest limit is kept.
+The stage fails unless every partition's mean then lies 40 to 78 ps after the top flops' mean, the latest top flop at or below 366 ps and the skew across levels at or below 115 ps.
+These limits stand inside the plan's 30 to 80 ps, 380 ps and 120 ps by the estimate's error against the routed levels: over the gated tree (runs t-i4, t-i7 and t-i8, runs/top_clock_gates.rst) the routed latest top flop came 13 to 16 ps after the estimate, the nearest partition's gap 8 to 13 ps short of it, the farthest within 1 ps of it once the trunk's repeater stood aside (t-i7, t-i8), and the skew across levels 3 to 4 ps over it.
+The register tree's own root buffer at the pin is an SLVT ``BUFx16f``, and its leaves span at most 36 um, as in the partition.
+The stage's choice and every trial are in ``reports/register_branch.rpt`` of the top's layout.
+The table gives the hand-set chains of the earlier releases.
 
 .. list-table::
    :header-rows: 1

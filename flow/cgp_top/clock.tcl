@@ -9,23 +9,37 @@ set clock_slew_target 60
 set clock_ndr_levels half
 set clock_estimate_layer M5
 
+# widest span of a leaf's sinks (um); unbounded, the leaves behind the clock gates spread the top's flops
+# over 46.8 ps at SS (t-i3), and at 36 um over 24 to 25 ps
+set clock_leaf_diameter 36
+
 # The partitions' clock pins get a branch of their own, and the register tree's root is held back by a chain
 # of buffers, so that the top's flops see the clock first and the partitions' 30 to 80 ps after them.
 # Balanced as one tree, the top's flops could not come before the partitions' (380 to 420 ps at SS).
 set partition_branch_buffer BUFx16f_ASAP7_75t_L
 set register_branch_delay_cell BUFx12f_ASAP7_75t_L
 
+# the register tree's own root buffer at the clock pin, in SLVT to spare the chain a few picoseconds
+set register_root_buffer BUFx16f_ASAP7_75t_SL
+
 # The chain is sized after the tree from the estimate at SS. Cells are added one at a time while the nearest
 # partition's mean lies more than the gap target after the top flops' mean, or the skew across levels is
-# over its cap, and a cell that takes the latest top flop past its cap is taken out again. The stage fails
-# if the count then misses the window or a cap. A cell moves the top's flops by about 16 ps, so the nearest
-# partition lands 44 to 60 ps after them and the farthest about 7 ps later (12 ps once routed).
-# The caps and the window stand inside the plan's limits by the estimate's error against the routed levels
-# on the views of q-r12, which reached 7 ps on the gap, 11 ps on the latest top flop and 2 ps on the skew.
-set register_branch_gap 60
-set register_branch_window {37 75}
-set register_branch_latest_cap 368
-set register_branch_skew_cap 117
+# over its cap, and a cell that takes the latest top flop past its cap is taken out again. A cell moves the
+# top's flops by about 16 ps, so the last cell's size and threshold voltage are chosen as well, and the stage
+# fails if no choice meets the window and the caps.
+# The caps and the window stand inside the plan's 380 ps, 30 to 80 ps and 120 ps by the estimate's error
+# against the routed levels. Over the gated tree of runs t-i4, t-i7 and t-i8 the routed latest top flop came
+# 13 to 16 ps after the estimate, and the farthest partition's gap within 1 ps of it.
+set register_branch_gap 62
+set register_branch_window {40 78}
+set register_branch_latest_cap 366
+set register_branch_skew_cap 115
+set register_branch_trim_cells {}
+foreach vt {L SL} {
+  foreach size {2 3 4f 6f 8 10 12f 16f 24} {
+    lappend register_branch_trim_cells BUFx${size}_ASAP7_75t_$vt
+  }
+}
 
 proc register_branch_chain {clock_net register_net block_pins root_x root_y} {
   # The trunk to the partitions is made a clock net only after the chain, and as a signal net it would be
@@ -118,27 +132,74 @@ proc register_branch_chain {clock_net register_net block_pins root_x root_y} {
     puts $report $line
     puts $line
 
-    # the new cell is the root net's one load
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        set cell [$iterm getInst]
-      }
-    }
-    set cell_net [[$cell findITerm Y] getNet]
-    foreach iterm [$cell_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $root_net
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $cell_net
+    register_branch_remove_root_load $root_net
     estimate_parasitics -placement
     break
   }
 
-  # the count is held to every limit by the estimate
+  # A cell moves the top's flops by about 16 ps, and with the clock gates' deeper tree that step is wider
+  # than the room the window and the caps leave. The last cell's size is therefore chosen too: each
+  # buffer size in turn stands in for the last cell and is put after it as one more cell, and of the choices
+  # that meet every limit the one with the most room to the nearest limit is kept.
   lassign $::register_branch_window window_low window_high
+  set choices {}
+  foreach master_name $::register_branch_trim_cells {
+    set master [$::db findMaster $master_name]
+    if {$count > 0} {
+      set last [register_branch_root_load $root_net]
+      set kept [[$last getMaster] getName]
+      $last swapMaster $master
+      estimate_parasitics -placement
+      lappend choices [list swap $master_name [register_branch_figures $flop_pins $partitions]]
+      $last swapMaster [$::db findMaster $kept]
+    }
+    set loads [lmap iterm [$root_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $master_name -load_pins $loads -location [list $root_x $root_y] \
+      -buffer_name register_clock_trim -net_name register_clock_trim
+    estimate_parasitics -placement
+    lappend choices [list add $master_name [register_branch_figures $flop_pins $partitions]]
+    register_branch_remove_root_load $root_net
+  }
+  set best ""
+  foreach choice $choices {
+    lassign $choice how master_name trial
+    set line [format "%5s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  last cell %s %s" [expr {$how eq "add" ? $count + 1 : $count}] \
+      {*}[dict values $trial] $how $master_name]
+    puts $report $line
+    puts $line
+    if {[dict get $trial near_gap] < $window_low || [dict get $trial far_gap] > $window_high
+        || [dict get $trial top_latest] > $::register_branch_latest_cap || [dict get $trial skew] > $::register_branch_skew_cap} {
+      continue
+    }
+    set room [expr {min($::register_branch_latest_cap - [dict get $trial top_latest], \
+      $window_high - [dict get $trial far_gap], [dict get $trial near_gap] - $window_low, \
+      $::register_branch_skew_cap - [dict get $trial skew])}]
+    if {$best eq "" || $room > [lindex $best 0]} {
+      set best [list $room $how $master_name $trial]
+    }
+  }
+  if {$best ne ""} {
+    lassign $best distance how master_name figures
+    if {$how eq "swap"} {
+      [register_branch_root_load $root_net] swapMaster [$::db findMaster $master_name]
+    } else {
+      set loads [lmap iterm [$root_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $master_name -load_pins $loads -location [list $root_x $root_y] \
+        -buffer_name register_clock_delay_$count -net_name register_clock_delay_$count
+      incr count
+    }
+    estimate_parasitics -placement
+    set figures [register_branch_figures $flop_pins $partitions]
+    puts $report "last cell: $how $master_name"
+  }
+
+  # the count is held to every limit by the estimate
   set misses {}
   if {[dict get $figures near_gap] < $window_low || [dict get $figures far_gap] > $window_high} {
     lappend misses [format "partition means %.1f to %.1f ps after the top's, window %.0f to %.0f ps" \
@@ -161,6 +222,30 @@ proc register_branch_chain {clock_net register_net block_pins root_x root_y} {
   if {[llength $misses] > 0} {
     error "no count of register branch delay cells meets the limits at SS"
   }
+}
+
+# the cell nearest the root, which is the root net's one load
+proc register_branch_root_load {root_net} {
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  error "the register branch's root net has no load"
+}
+
+# that cell taken out again, its loads back on the root net
+proc register_branch_remove_root_load {root_net} {
+  set cell [register_branch_root_load $root_net]
+  set cell_net [[$cell findITerm Y] getNet]
+  foreach iterm [$cell_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $cell_net
 }
 
 # top flops' earliest, mean and latest arrival at SS, and their gaps to the partitions' flops
@@ -208,6 +293,10 @@ set related_clock_delay_cells {aclk 10}
 # The partitions' clock pins face the spine at a quarter and three quarters of the die's height. Their trunk
 # runs up the spine to the middle and splits there into a south and a north pair, so that every pin sees the
 # same wire and the same buffers; the tree builder's own balancing of the four left the pairs 18 ps apart.
+# The repeater stands off the spine's middle column, which the branch from the centre down to the south pair
+# takes, so that the two don't share tracks (um).
+set partition_repeater_offset 12
+
 proc partition_trunk {pins cell root_x root_y} {
   set placed {}
   foreach pin $pins {
@@ -231,7 +320,7 @@ proc partition_trunk {pins cell root_x root_y} {
     -buffer_name partition_clock_centre -net_name partition_clock_centre
   set centre_input [driver_pin [lindex $taps 0 0]]
   insert_buffer -buffer_cell $cell -load_pins [list $centre_input] \
-    -location [list [expr {($root_x + $centre_x) / 2}] [expr {($root_y + $centre_y) / 2}]] \
+    -location [list [expr {($root_x + $centre_x) / 2 + $::partition_repeater_offset}] [expr {($root_y + $centre_y) / 2}]] \
     -buffer_name partition_clock_repeater -net_name partition_clock_repeater
 }
 

@@ -81,8 +81,8 @@ if {[info exists partition_branch_buffer]} {
       lappend register_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins $register_loads -location [list $root_x $root_y] \
-    -buffer_name register_clock_root -net_name register_clock
+  insert_buffer -buffer_cell [expr {[info exists register_root_buffer] ? $register_root_buffer : $clock_root_buffer}] \
+    -load_pins $register_loads -location [list $root_x $root_y] -buffer_name register_clock_root -net_name register_clock
   set register_net [get_full_name [get_nets -of_objects [get_pins [lindex $register_loads 0]]]]
   $partition_root_input connect $clock_net
   detailed_placement

@@ -53,17 +53,34 @@ repair_timing -setup -sequence "sizeup,swap" -max_passes 50
 unset_dont_use HB*
 repair_timing -hold -hold_margin $hold_margin
 
-# The level's constraints hold scan_en low, which leaves the scan links untimed. With the enable free
-# they are timed as well, and a link between two branches of the tree gets its hold repaired here.
-if {[info exists scan_link_hold] && $scan_link_hold} {
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-}
 set_dont_use $dont_use_cells
 
-# hold repair can leave a few ends whose paths it will not lengthen; each gets a delay cell at its pin
+# The level's constraints hold scan_en low, which leaves the scan links untimed. With the enable free they
+# are timed as well, and a link between two branches of the tree whose hold is short gets a delay cell at
+# its scan input or lockup latch. Repair over every end with the enable free would also pad the functional
+# paths against budgets that the level's own mode never sets.
 set hold_fix_master HB1xp67_ASAP7_75t_L
+if {[info exists scan_link_hold] && $scan_link_hold} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_link_ends [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup*/D]]
+  set scan_link_fixes 0
+  for {set round 0} {$round < 4} {incr round} {
+    with_output_to_variable text {report_checks -path_delay min -to $scan_link_ends -format end \
+      -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1}
+    set ends [regexp -all -inline -line {^(\S+/(?:SI|D)) \(} $text]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach {line pin} $ends {
+      insert_buffer -buffer_cell $hold_fix_master -load_pins [list $pin] -buffer_name scan_link_hold -net_name scan_link_hold
+      incr scan_link_fixes
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "delay cells put at scan link ends: $scan_link_fixes"
+}
+
+# hold repair can leave a few ends whose paths it will not lengthen; each gets a delay cell at its pin
 set hold_fixes 0
 for {set round 0} {$round < 4} {incr round} {
   with_output_to_variable text {report_checks -path_delay min -format end -slack_max 0 -group_path_count 100 -endpoint_path_count 1}

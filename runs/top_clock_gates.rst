@@ -1,0 +1,110 @@
+Clock gates at the top
+======================
+
+Release 1.2 synthesized the top to 49,415 cells, of which 11,466 were enable multiplexers in front of its 12,025 flip-flops (cell_breakdown.rst).
+Release 1.3 writes the top's registers through ``cgp_clock_gate`` instances in groups of nine or more, reads the lookup's compare tags from the request's queue entry instead of two copies of them, and builds the top's register tree over the gated branches.
+The top now synthesizes to 38,339 cells with 11,257 registers and 201 clock gates.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL (commit)
+     - Standard cells
+     - Registers
+     - Clock gates
+     - Bench, equivalence, the mutant check's clean runs
+   * - release 1.2 (3077cf7)
+     - 49,415
+     - 12,025
+     - 0
+     - pass
+   * - every group of nine or more gated (f500987)
+     - 37,981
+     - 12,025
+     - 269
+     - bench 17 of 17; equivalence undecided after 20 minutes; 20 of 24 clean runs fail
+   * - tags read from the queue entry, port register and result fields back on multiplexers (b4aa203)
+     - 38,339
+     - 11,257
+     - 201
+     - bench 17 of 17; equivalent in 22 s; 24 of 24 clean runs pass, and the top's mutant check passes (28 of 30, control 18 of 20)
+
+The mutant check simulates the RTL as Yosys reads it, with no delays.
+Four variants of the RTL, each with one unit's gates, located the failures: the lookup's, the control's, the egress's, the hash registers' and the queue entries' gates passed the clean runs, and the run with the result fields' and the request register's gates failed them.
+The result fields take the lookup banks' read data, which the bank model changes at the clock edge, and the port register takes the link pins, which the testbench drives at the clock edge.
+A register behind a gate is clocked one delta cycle after ``clk`` in that simulation, so it took the next cycle's data.
+Both keep the multiplexers of their enables; the equivalence run of the same netlist then decided in 22 s.
+
+The mutant check's new survivor at the top is mutant 8, which inverts the clock of the gate of group entry 17.
+The entry then loads half a cycle late, which no run can see, since group entries are written only while the engine is frozen and read only while it runs.
+It is listed in signoff/pending as a project row, since the mutants item itself passes.
+
+Layout
+------
+
+A tree built on a list of nets leaves the nets behind clock gates unbuilt and unbalanced.
+The clock stage therefore takes the partitions' branch off the clock net while the tree builder builds the register tree from the ``clk`` pin with every gated branch, and puts it back afterwards, with the register tree hanging from a buffer of its own at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Top flops at SS
+     - Result
+   * - t-g2
+     - f500987, two delay cells by hand
+     - 353.6 to 381.1 ps
+     - shift hold -12.0 ps at FF on scan links between gated branches
+   * - t-g2b
+     - t-g2 with the scan links' hold repaired in the ECO stage
+     - 353.6 to 381.1 ps
+     - every mode passes in flat timing; top flops 1.1 ps over 380 ps
+   * - t-l1
+     - b4aa203, two delay cells by hand
+     - 360.4 to 385.5 ps
+     - top flops 5.5 ps over 380 ps; top flip-flop setup +4.7 ps
+   * - t-i3
+     - chain set by the rule, partition of q-r13
+     - 355.3 to 402.2 ps
+     - tree spread 46.8 ps; top flip-flop setup -5.5 ps
+   * - t-i4
+     - t-i3 with leaves of at most 36 um
+     - 356.6 to 380.8 ps
+     - every mode passes; top flops 0.8 ps over 380 ps; the south pair of partitions 24 ps behind the north pair
+   * - t-i5, t-i6
+     - t-i4 with leaves of at most 24 and 30 um
+     - 
+     - t-i5's tree alone reaches 372 ps at the estimate and its stage fails; t-i6 needs no delay cell and its trace inputs miss setup by 17.1 ps
+   * - t-i7
+     - t-i4 with the trunk's repeater 12 um beside the spine's middle
+     - 356.3 to 381.4 ps
+     - pairs 13 ps apart; top flip-flop setup +26.0 ps; top flops 1.4 ps over 380 ps
+   * - t-i8
+     - t-i7 with an SLVT root buffer and SLVT choices for the last chain cell
+     - 356.3 to 381.3 ps
+     - the estimate's latest top flop 365.6 ps, routed 15.7 ps later
+   * - t-i9
+     - t-i8 with the choice that leaves the most room to the nearest limit
+     - 352.5 to 384.1 ps
+     - estimate 362.1 ps, routed 22 ps later; pairs 18 ps apart
+   * - t-i10
+     - t-i9's routed database, with the cells of the clock tree on the way to every top register later than 376 ps (midway between early and late, as the flow reads it) swapped to SLVT in the ECO stage
+     - 352.5 to 384.0 ps
+     - 57 cells swapped, which flat timing does not see: it reads those registers 18 ps later than the flow does; not kept
+
+The flow's constraints hold ``scan_en`` low, so scan links are untimed in the flow, and between two gated branches they missed hold by up to 12.0 ps at FF in shift (t-g2).
+The ECO stage of the top now frees ``scan_en``, puts a delay cell at every scan input or lockup latch whose hold is short, and holds it low again.
+A repair over every end with ``scan_en`` free padded functional paths as well, 3,281 hold buffers in one run, so the repair is limited to the scan links.
+
+Without the multiplexers, most of the top's register-to-register paths are direct wires from one gated branch to another, and the branches spread by up to 40 ps at FF.
+Hold repair pads them: the top's layout holds about 17,000 delay cells against 2,815 in release 1.2, and the routed top has more cells than before although its synthesized logic is smaller.
+The trace input paths carry some of that padding, which costs them setup in flat timing, where the port budgets count from the mean clock arrival of both levels.
+
+The top's tree builder left leaves up to 60 um wide, which spread the top's flops over 46.8 ps at SS (t-i3); with leaves of at most 36 um, as in the partition, the spread is 24.2 ps (t-i4).
+
+The tree's estimate at the clock stage missed the routed latest top flop by 13 to 22 ps over these runs, and the distance between the two pairs of partitions moved between 13 and 24 ps with the routing of the trunk, so the clock stage alone could not hold the top's flops inside 380 ps with the partitions' means inside their window.
+Between t-i7 and t-i9 the room for the top flops' mean went from 10.8 ps to none: with the top's latest flop 20.7 ps after its mean and the farther pair's mean at 439.5 ps, no chain puts the latest flop inside 380 ps and that pair inside 80 ps of the top's mean at once.
