@@ -7,7 +7,7 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-The release layouts are run q-r12 of the partition and run t-r13 of the top, both from the flow of commit 3077cf7 (runs/README.rst), and r13 names figures that both levels give together, such as flat timing.
+The release layouts are run q-r13 of the partition and run t-r14 of the top, both from the flow of commit f8861b1 (runs/README.rst), and r14 names figures that both levels give together, such as flat timing.
 A clean checkout of 3077cf7 rebuilds both levels to the same DEF, netlist, SPEF and views.
 The design is not signed off, and the items still open are listed at the end.
 
@@ -16,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r13 were built this way from the layouts of q-r12 and t-r13, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r14 were built this way from the layouts of q-r13 and t-r14, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r13, and the pins are placed at the floorplan.
+The table is taken from ``cgp_top_pins.txt``, which scripts/pin_summary.py read from the final DEF of run t-r14, and the pins are placed at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The register branch is a tree of its own over the top's flops and memories, and 
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r13 (flat timing in func)
+.. list-table:: Insertion and skew, run r14 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -153,49 +153,49 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 344.6 to 366.6 ps
-     - 217.9 to 235.4 ps
+     - 352.5 to 384.1 ps (open)
+     - 219.5 to 245.2 ps
      - 380 ps
    * - partition flops
-     - 396.5 to 462.8 ps
-     - 255.3 to 300.5 ps
+     - 402.5 to 451.1 ps
+     - 262.1 to 298.7 ps
      - 640 ps
    * - ``aclk`` flops
-     - 253.1 to 256.0 ps
-     - 154.4 to 157.8 ps
+     - 298.0 to 302.5 ps
+     - 182.7 to 185.4 ps
      - 380 ps
    * - ``tck`` flops
-     - 112.0 to 117.2 ps
-     - 68.4 to 71.8 ps
+     - 128.3 to 131.1 ps
+     - 74.6 to 77.1 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 22.0 ps
-     - 17.4 ps
+     - 31.6 ps
+     - 25.7 ps
      - 60 ps
    * - skew within a partition
-     - 54.1 ps
-     - 34.7 ps
+     - 28.5 ps
+     - 18.6 ps
      - 60 ps
    * - skew across levels
-     - 118.3 ps
-     - 82.5 ps
+     - 98.7 ps
+     - 79.1 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +58.6 to +70.8 ps
-     - +37.8 to +48.3 ps
+     - +55.8 to +76.0 ps
+     - +40.7 to +58.7 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r13.
-The latest partition flops are the two of ``g_core[7].slot[2]`` (bits 6 and 11) that the ECO stage gave a clock repeater of their own, since they lie about 40 um from their leaf buffer; they set the partition's skew of 54.1 ps and the skew across levels of 118.3 ps, 1.7 ps inside its limit at SS.
-The south pair of partitions sees the clock about 10 ps after the north pair (means of 424.8 and 422.2 ps against 414.6 and 412.6 ps at SS), which the order window absorbs.
-``aclk`` reaches its flops about 99 ps at SS and 72 ps at FF before ``clk`` reaches the top's flops (means of 254.6 and 354.0 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r14 but the insertion of the top's flops at SS, whose latest flop (``g_link[1].u_ingress.site_slot[1]``) lies at 384.1 ps, 4.1 ps over the limit; it is an open item in signoff/pending.
+The top's flops now sit behind 201 clock gates, and the register tree spreads them over 31.6 ps at SS.
+The south pair of partitions sees the clock about 18 ps after the north pair (means of 439.7 and 437.1 ps against 421.6 and 419.5 ps at SS), which leaves no length of the register branch's chain that keeps both the top's latest flop inside 380 ps and the south pair inside 80 ps of the top's mean (runs/top_clock_gates.rst).
+``aclk`` reaches its flops about 64 ps at SS and 45 ps at FF before ``clk`` reaches the top's flops (means of 299.3 and 363.7 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r13)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r14)
    :header-rows: 1
 
    * - Link
@@ -206,33 +206,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 351.2, 354.9, 363.9
-     - 350.2, 352.9, 355.9
-     - 411.6, 414.8, 434.2
-     - 220.7, 226.2, 232.9
-     - 226.3, 229.4, 232.4
-     - 270.1, 273.4, 279.5
+     - 352.5, 358.2, 368.7
+     - 366.2, 370.4, 374.2
+     - 427.5, 431.7, 442.5
+     - 222.7, 226.5, 231.9
+     - 229.8, 233.4, 236.3
+     - 281.1, 284.4, 292.1
    * - 1
-     - 347.0, 350.4, 360.8
-     - 348.0, 351.6, 355.9
-     - 409.0, 412.2, 431.6
-     - 221.2, 224.9, 232.3
-     - 223.3, 226.9, 232.1
-     - 267.7, 271.0, 277.1
+     - 352.7, 355.1, 363.4
+     - 356.7, 359.8, 364.1
+     - 424.9, 429.2, 440.0
+     - 222.8, 224.8, 230.2
+     - 225.6, 228.4, 232.1
+     - 278.8, 282.1, 289.8
    * - 2
-     - 344.6, 351.6, 359.6
-     - 351.3, 353.2, 359.7
-     - 401.4, 404.6, 424.0
-     - 220.2, 225.5, 229.1
-     - 221.0, 224.7, 230.0
-     - 261.6, 264.9, 271.0
+     - 353.1, 356.1, 364.1
+     - 359.5, 360.4, 368.6
+     - 409.4, 413.6, 424.4
+     - 223.0, 225.6, 228.8
+     - 229.2, 230.1, 231.3
+     - 265.2, 268.5, 276.2
    * - 3
-     - 347.9, 354.8, 362.3
-     - 347.8, 351.1, 354.7
-     - 399.4, 402.6, 422.0
-     - 225.7, 229.7, 232.9
-     - 225.8, 228.0, 231.5
-     - 259.7, 262.9, 269.0
+     - 352.6, 355.4, 364.1
+     - 355.7, 358.7, 362.3
+     - 407.3, 411.5, 422.3
+     - 222.0, 224.3, 227.9
+     - 226.7, 229.4, 232.4
+     - 263.2, 266.5, 274.2
 
 Resets
 ------
@@ -296,7 +296,7 @@ The supply is 0.7 V at TT, at which the currents below are given.
 The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
 Of each partition's 195.61 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
 The workload nests every core past the frame cache, so every stack bank spills and fills, but the kit's memory Liberty charges every clock edge whether or not the memory is accessed, so the memories' power is the same as with the shallow workload of release 1.1.
-``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.3 mW and the top's own cells and lookup banks at 44.1 mW (r13).
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.3 mW and the top's own cells and lookup banks at 28.0 mW (r14; 44.1 mW on r13, before the top's clock gates).
 In both models concurrent BIST is the heavier load, and doc/plan.rst (Power) gives both loads in both.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
@@ -311,25 +311,25 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Sum
      - Run
    * - 1.25 times BIST, VDD
-     - 0.629
-     - 0.856
-     - 1.486
-     - r13 (``make ir-bist``)
+     - 0.667
+     - 0.846
+     - 1.513
+     - r14 (``make ir-bist``)
    * - 1.25 times BIST, VSS
-     - 0.563
-     - 0.729
-     - 1.292
-     - r13 (``make ir-bist``)
+     - 0.557
+     - 0.765
+     - 1.322
+     - r14 (``make ir-bist``)
    * - workload, VDD
-     - 0.459
-     - 0.721
-     - 1.179
-     - r13 (``make ir-workload``)
+     - 0.508
+     - 0.524
+     - 1.031
+     - r14 (``make ir-workload``)
    * - workload, VSS
-     - 0.404
-     - 0.636
-     - 1.040
-     - r13 (``make ir-workload``)
+     - 0.483
+     - 0.439
+     - 0.922
+     - r14 (``make ir-workload``)
    * - workload, VDD, sign-off's check
      - 0.390
      - 
@@ -350,7 +350,7 @@ Timing views and constraints
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r13, with setup at 0.0 ps where lockup latches borrow and hold at +22.8 ps SS, +12.0 ps TT and +6.6 ps FF (``make flat-timing``). The top's flip-flops alone have +23.9 ps of setup slack at SS and +186.7 ps at FF in func.
+Flat timing of both levels passes every mode at all three corners on r14, with setup at 0.0 ps where lockup latches borrow and hold at +24.5 ps SS, +16.5 ps TT and +9.9 ps FF (``make flat-timing``). The top's flip-flops alone have +14.8 ps of setup slack at SS and +173.3 ps at FF in func.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r13 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r14 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -441,26 +441,26 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - chains
      - 64, each from ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - 860 to 862 scan flops (674 or 675 in the partition and 186 or 187 at the top), the longest 0.12% over the mean
+     - 848 to 850 scan flops (674 or 675 in the partition and 174 or 175 at the top), the longest 0.12% over the mean
    * - scan flops
-     - 55,101, which are 10,796 in each partition and 11,917 at the top (11,824 on ``clk`` and 93 on ``aclk``)
+     - 54,333, which are 10,796 in each partition and 11,149 at the top (11,056 on ``clk`` and 93 on ``aclk``)
    * - lockup latches
-     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 47 returns from ``aclk`` flops to ``clk`` flops
+     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 62 returns from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 43 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 37 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chain 47 passes from its entry latch into all 93 ``aclk`` flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chain 62 passes from its entry latch into all 93 ``aclk`` flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
-The ten cells add 836 ps at SS and 418 ps at FF on the latest ``scan_en`` paths of flat timing in shift (r10).
+The ten cells add 838.5 ps at SS, 564.1 ps at TT and 419.8 ps at FF on the latest ``scan_en`` path of flat timing in shift (r14), which flat timing reports in each shift session.
 Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
 The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r12 and t-r13
+.. list-table:: ``scan_en`` trees of runs q-r13 and t-r14
    :header-rows: 1
 
    * - Level
@@ -474,10 +474,10 @@ The budgets that these ports leave at the partition's pins are derived in doc/pl
      - 153 ``BUFx12f_ASAP7_75t_L``
      - 451 ``BUFx6f_ASAP7_75t_L``
    * - ``cgp_top``, the partitions' ``scan_en`` pins among them
-     - 11,921
+     - 11,354
      - ``BUFx16f_ASAP7_75t_L`` and two repeaters
-     - 168 ``BUFx12f_ASAP7_75t_L``
-     - 497 ``BUFx6f_ASAP7_75t_L``
+     - 160 ``BUFx12f_ASAP7_75t_L``
+     - 474 ``BUFx6f_ASAP7_75t_L``
 
 The worst slew at the partition's SE pins is 133 ps at SS in the sign-off's extraction (run q-sec-2, the same tree).
 The TAP's flops are not on any chain.
@@ -487,7 +487,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r13 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r14 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 

@@ -121,7 +121,7 @@ The stage fails unless every partition's mean then lies 40 to 78 ps after the to
 These limits stand inside the plan's 30 to 80 ps, 380 ps and 120 ps by the estimate's error against the routed levels: over the gated tree (runs t-i4, t-i7 and t-i8, runs/top_clock_gates.rst) the routed latest top flop came 13 to 16 ps after the estimate, the nearest partition's gap 8 to 13 ps short of it, the farthest within 1 ps of it once the trunk's repeater stood aside (t-i7, t-i8), and the skew across levels 3 to 4 ps over it.
 The register tree's own root buffer at the pin is an SLVT ``BUFx16f``, and its leaves span at most 36 um, as in the partition.
 The stage's choice and every trial are in ``reports/register_branch.rpt`` of the top's layout.
-The table gives the hand-set chains of the earlier releases.
+The table gives the hand-set chains of the earlier releases and the rule's choices.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +158,14 @@ The table gives the hand-set chains of the earlier releases.
      - 4 (t-r13)
      - 344.6 to 366.6 ps
      - +58.6 to +70.8 ps
+   * - q-r12
+     - 4 by the rule (t-k2)
+     - 344.6 to 366.6 ps
+     - +58.6 to +70.8 ps
+   * - q-r13, gated top
+     - 1, an SLVT ``BUFx6f`` by the rule (t-r14)
+     - 352.5 to 384.1 ps
+     - +55.8 to +76.0 ps
 
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
@@ -607,6 +615,8 @@ Top from release 1.3
 The top's registers are now written through clock gates in groups of nine or more wherever their data does not change at the clock edge (RTL freeze, below), and the request and tag registers that copied a queue entry's addresses are gone.
 Its 11,257 registers take 201 clock gates and 1,979 enable multiplexers, most of them in the port registers, the entries' result fields and the counters' increments, and the synthesized top holds 38,339 cells, 3.41 a register.
 The rest is fixed by the architecture: the read multiplexers (10,100 cells) serve the eight 64-entry reads of the group entries in every cycle, the two reads of each event queue and the lookup's reads of the banks and group entries, and the hash trees and compares (4,127) are one set for each link.
+The layout grows the top by 64% to 62,706 cells (t-r14), against 21% in release 1.2: with the multiplexers gone, most register-to-register paths are direct wires from one gated branch of the tree to another, and hold repair adds 16,120 delay cells where it added 2,563.
+The routed top's cell area is therefore about that of release 1.2.
 
 .. list-table:: Top, synthesized cells of release 1.3 by unit
    :header-rows: 1

@@ -475,8 +475,63 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - four delay cells on the register branch; top flops 344.6 to 366.6 ps at SS
      - release_1.2.rst
+   * - q-c1, q-c2, q-c3
+     - 2c07d90 with leaves of at most 30 and 36 um
+     - cgp_quadrant
+     - clock tree (q-c1), GDS and views
+     - -2.6 SS after the tree (q-c1); +3.5 SS (q-c3)
+     - 0
+     - +10.3 FF
+     - none
+     - 0
+     - 36 um: partition skew 28.5 ps against 54.1 ps, latest flop 440.2 ps against 462.8 ps, no clock repeater in the ECO stage
+     - plan.rst (Clocks and modes)
+   * - t-k1 to t-k6
+     - 4c6b709 (the chain set by the flow's rule)
+     - cgp_top
+     - clock tree, and GDS for t-k1, t-k2 and t-k6
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +6.6 FF (t-k2)
+     - none
+     - 0
+     - on q-r12's views the rule picks four cells, as t-r13 did by hand; on q-c3's it picks five
+     - plan.rst (Clocks and modes)
+   * - t-g2, t-g2b, t-l1, t-i3 to t-i10
+     - f500987 to 84cd3f2 (the top's clock gates)
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +8.4 to +10.2 FF
+     - none
+     - 0
+     - the gated register tree, its chain, leaves and trunk; top flops 352 to 402 ps at SS
+     - top_clock_gates.rst
+   * - q-r13
+     - f8861b1
+     - cgp_quadrant
+     - GDS and views
+     - +3.5 SS
+     - 0
+     - +10.3 FF
+     - none
+     - 0
+     - leaves of at most 36 um, no ECO clock repeater; partition skew 28.5 ps, latest flop 451.1 ps at SS in flat timing
+     - release_1.3.rst
+   * - t-r14
+     - f8861b1
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +10.5 FF
+     - none
+     - 0
+     - 201 clock gates; one SLVT BUFx6f on the register branch by the rule; top flops 352.5 to 384.1 ps at SS (4.1 ps over, open)
+     - release_1.3.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r13 and q-r12 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r14 and q-r13 (``make pictures-final``).
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.2, written by ``signoff run --record`` (runs q-signoff-1.2 and t-signoff-1.2 on the layouts of q-r12 and t-r13, release_1.2.rst); release_1.1.rst and release_1.0.rst give those of the earlier releases.
+signoff.csv holds the figures of the whole sign-off runs of release 1.3, written by ``signoff run --record`` (runs q-signoff-1.3 and t-signoff-1.3 on the layouts of q-r13 and t-r14, release_1.3.rst); release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

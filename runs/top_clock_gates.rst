@@ -108,3 +108,5 @@ The top's tree builder left leaves up to 60 um wide, which spread the top's flop
 
 The tree's estimate at the clock stage missed the routed latest top flop by 13 to 22 ps over these runs, and the distance between the two pairs of partitions moved between 13 and 24 ps with the routing of the trunk, so the clock stage alone could not hold the top's flops inside 380 ps with the partitions' means inside their window.
 Between t-i7 and t-i9 the room for the top flops' mean went from 10.8 ps to none: with the top's latest flop 20.7 ps after its mean and the farther pair's mean at 439.5 ps, no chain puts the latest flop inside 380 ps and that pair inside 80 ps of the top's mean at once.
+
+The release layout t-r14, built from a clean checkout at 8 threads, takes the same chain as t-i9 and gives the same figures: top flops 352.5 to 384.1 ps at SS, partitions' means +55.8 to +76.0 ps after the top's, skew across levels 98.7 ps, and the top's flip-flops +14.8 ps of setup at SS (release_1.3.rst).
