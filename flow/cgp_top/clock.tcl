@@ -16,7 +16,9 @@ set clock_leaf_diameter 36
 # The partitions' clock pins get a branch of their own, and the register tree's root is held back by a chain
 # of buffers, so that the top's flops see the clock first and the partitions' 30 to 80 ps after them.
 # Balanced as one tree, the top's flops could not come before the partitions' (380 to 420 ps at SS).
-set partition_branch_buffer BUFx16f_ASAP7_75t_L
+# The trunk's buffers are SLVT, which brings the partitions about 24 ps earlier, so that the register branch
+# needs one delay cell or none and the top's latest flops keep their room under 380 ps (runs t-m2, t-m3).
+set partition_branch_buffer BUFx16f_ASAP7_75t_SL
 set register_branch_delay_cell BUFx12f_ASAP7_75t_L
 
 # the register tree's own root buffer at the clock pin, in SLVT to spare the chain a few picoseconds
