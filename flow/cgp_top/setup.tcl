@@ -48,8 +48,9 @@ set m8_m9_cut_pitch 0.114
 set tap_distance 25
 set place_density 0.65
 
-# scan: the TAP's own flops stay out of the chains
+# scan: the TAP's own flops stay out of the chains, and each chain walks the flops of one clock gate together
 set scan_chains 64
+set scan_gate_groups 1
 # flops with an asynchronous clear belong to the reset synchronizers, which stay off the chains
 set scan_exclude_masters {DFFASRHQN*}
 set scan_exclude {*u_tap*}

@@ -220,6 +220,29 @@ proc serpentine {items start end} {
   return $best
 }
 
+# The flops behind one clock gate are walked together, and the gates' groups in the order of a walk over
+# their centres, so that few scan links run from one gated branch of the tree to another. Such a link sees
+# the skew between the two branches and needs delay cells for hold.
+proc gate_walk {items start end} {
+  set groups [dict create]
+  foreach item $items {
+    dict lappend groups [lindex $item 4] $item
+  }
+  if {[dict size $groups] < 2} {
+    return [serpentine $items $start $end]
+  }
+  set centres [lmap {gate members} $groups {list $gate {*}[centroid $members]}]
+  set group_order [serpentine $centres $start $end]
+  set order {}
+  set here $start
+  foreach centre $group_order next [concat [lrange $group_order 1 end] [list [list "" {*}$end]]] {
+    set members [serpentine [dict get $groups [lindex $centre 0]] $here [lrange $next 1 2]]
+    set order [concat $order $members]
+    set here [lrange [lindex $members end] 1 2]
+  }
+  return $order
+}
+
 # region to chain, greedy on the cheapest pairs, then pairwise exchanges while they shorten the sum
 proc assign_regions {regions starts ends} {
   set count [llength $regions]
@@ -310,8 +333,13 @@ foreach inst [$block getInsts] {
   }
   set domain [expr {$inverted ? "$port/fall" : $port}]
   dict incr domain_counts $domain
+  set gate ""
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
+    set gate [[$clock_driver getInst] getName]
+  }
   lassign [$inst getLocation] x y
-  lappend flops [list $name [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] $domain]
+  lappend flops [list $name [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] $domain $gate]
 }
 
 # chain ends, at the partition's own ports or from each partition's scan_out to the top's scan_out
@@ -394,7 +422,11 @@ set region_of_chain [assign_regions $regions $region_starts $region_ends]
 set chain_orders {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set region [lindex $regions [lindex $region_of_chain $chain]]
-  set order [serpentine $region [lindex $region_starts $chain] [lindex $region_ends $chain]]
+  if {[info exists scan_gate_groups] && $scan_gate_groups} {
+    set order [gate_walk $region [lindex $region_starts $chain] [lindex $region_ends $chain]]
+  } else {
+    set order [serpentine $region [lindex $region_starts $chain] [lindex $region_ends $chain]]
+  }
   if {[llength $terminals] > 0} {
     set terminal [lindex $terminals $chain]
     set order [concat [group_domains $order [lindex $terminal 3]] [list $terminal]]
