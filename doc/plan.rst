@@ -110,6 +110,8 @@ A tree that balances the top's flops to the partitions' therefore puts them over
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three buffers up the spine to the die's middle, where it splits into a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), each behind a buffer of its own, so that every partition pin sees the same wire and the same cells.
 The trunk's midway repeater stands 12 um beside the spine's middle column, which the branch from the centre back down to the south pair takes, because sharing those tracks left the south pair 24 ps behind the north pair (run t-i4, 13 ps in t-i7).
+The router can still take part of that branch onto M3 beside the lookup banks (52 um in t-r14, 17 ps between the pairs), which the estimate does not see.
+The trunk's buffers are SLVT ``BUFx16f``, which brings the partitions about 24 ps earlier than LVT, so that the register branch needs one delay cell or none and the top's flops keep room under 380 ps.
 The register branch is a tree of its own over the top's flops and the branches behind their clock gates, which the tree builder balances while the partitions' branch is off the clock net.
 Its root is held back by a chain of delay cells so that the top's flops land 30 to 80 ps ahead of the partitions' mean rather than as early as their own tree allows.
 
@@ -120,6 +122,11 @@ One cell moves the top's flops by about 16 ps, which is wider than the room that
 The stage fails unless every partition's mean then lies 40 to 78 ps after the top flops' mean, the latest top flop at or below 366 ps and the skew across levels at or below 115 ps.
 These limits stand inside the plan's 30 to 80 ps, 380 ps and 120 ps by the estimate's error against the routed levels: over the gated tree (runs t-i4, t-i7 and t-i8, runs/top_clock_gates.rst) the routed latest top flop came 13 to 16 ps after the estimate, the nearest partition's gap 8 to 13 ps short of it, the farthest within 1 ps of it once the trunk's repeater stood aside (t-i7, t-i8), and the skew across levels 3 to 4 ps over it.
 The register tree's own root buffer at the pin is an SLVT ``BUFx16f``, and its leaves span at most 36 um, as in the partition.
+
+The estimate reads the latest top flops, two buffer levels below the gates of the widest groups, 13 to 22 ps early, so the top's ECO stage takes the routed tree in hand.
+Every top flop later than 372 ps at SS on the routed parasitics gets the SLVT twin of the cells of its gated branch, of its clock gate and of the buffer that feeds the gate, or of its leaf buffer where it has no gate, for up to three rounds.
+A twin has the same pins, so the routes stay as they are, and hold repair follows in the same stage.
+The tail's removal lowers the top's mean by up to 7 ps, which the farther pair's window must leave room for (t-m1b: +83.0 ps with the trunk in LVT).
 The stage's choice and every trial are in ``reports/register_branch.rpt`` of the top's layout.
 The table gives the hand-set chains of the earlier releases and the rule's choices.
 
@@ -166,6 +173,10 @@ The table gives the hand-set chains of the earlier releases and the rule's choic
      - 1, an SLVT ``BUFx6f`` by the rule (t-r14)
      - 352.5 to 384.1 ps
      - +55.8 to +76.0 ps
+   * - q-r13, gated top, SLVT trunk, ECO swap of late branches
+     - 0 by the rule (t-m3, t-r15)
+     - 338.5 to 371.8 ps
+     - +42.7 to +56.9 ps
 
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
@@ -615,8 +626,9 @@ Top from release 1.3
 The top's registers are now written through clock gates in groups of nine or more wherever their data does not change at the clock edge (RTL freeze, below), and the request and tag registers that copied a queue entry's addresses are gone.
 Its 11,257 registers take 201 clock gates and 1,979 enable multiplexers, most of them in the port registers, the entries' result fields and the counters' increments, and the synthesized top holds 38,339 cells, 3.41 a register.
 The rest is fixed by the architecture: the read multiplexers (10,100 cells) serve the eight 64-entry reads of the group entries in every cycle, the two reads of each event queue and the lookup's reads of the banks and group entries, and the hash trees and compares (4,127) are one set for each link.
-The layout grows the top by 64% to 62,706 cells (t-r14), against 21% in release 1.2: with the multiplexers gone, most register-to-register paths are direct wires from one gated branch of the tree to another, and hold repair adds 16,120 delay cells where it added 2,563.
-The routed top's cell area is therefore about that of release 1.2.
+The layout of release 1.3 grew the top by 64% to 62,706 cells (t-r14), against 21% in release 1.2, because hold repair added 16,120 buffers where it had added 2,563.
+Most of them stood on scan links between gated branches of the tree, which the stitch had ordered by place alone.
+With the chains walking each gate's flops together (Scan, below) hold repair adds 6,666 buffers, and the top holds 53,441 cells in all (t-m3 and the release layout t-r15), 39% over its synthesized count.
 
 .. list-table:: Top, synthesized cells of release 1.3 by unit
    :header-rows: 1
@@ -1067,6 +1079,8 @@ Scan
 ----
 
 Scan flops replace the plain flops after the floorplan (``flow/common/scan_swap.tcl``), and the chains are stitched by location after placement (``flow/common/scan_stitch.tcl``): 16 chains in each partition and 64 at the top, each top chain continuing one partition chain.
+At the top each chain walks the flops behind one clock gate together, and the gates' groups in the order of a walk over their centres, because a link from one gated branch to another sees the skew between them and needs delay cells for hold at its scan input, whose check is timed in every mode.
+Walked by place alone, 6,090 of the top's 7,681 chains of delay cells ended at a scan input (t-r14).
 Where a chain passes from a ``clk`` flop to an ``aclk`` flop or back, a lockup latch on the clock of the flop before it opens in that clock's low phase.
 In shift both clocks run in phase at 5 ns, and every link is timed as an ordinary path.
 At speed the ``aclk`` tree is about 250 ps shorter than the ``clk`` tree, so a link from ``clk`` into ``aclk`` cannot meet the half cycle that its latch leaves, and it carries nothing there with ``scan_en`` low. It is bounded to one ``clk`` period instead (``scan_link_bound``), and its hold check stays.

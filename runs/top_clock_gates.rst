@@ -110,3 +110,50 @@ The tree's estimate at the clock stage missed the routed latest top flop by 13 t
 Between t-i7 and t-i9 the room for the top flops' mean went from 10.8 ps to none: with the top's latest flop 20.7 ps after its mean and the farther pair's mean at 439.5 ps, no chain puts the latest flop inside 380 ps and that pair inside 80 ps of the top's mean at once.
 
 The release layout t-r14, built from a clean checkout at 8 threads, takes the same chain as t-i9 and gives the same figures: top flops 352.5 to 384.1 ps at SS, partitions' means +55.8 to +76.0 ps after the top's, skew across levels 98.7 ps, and the top's flip-flops +14.8 ps of setup at SS (release_1.3.rst).
+
+Insertion and hold cells after release 1.3
+------------------------------------------
+
+Two faults of t-r14 were traced on its routed database.
+The latest top flops (384.1 ps) sit behind the clock gates of the widest groups, the queue entries and the group entries, whose gated branches take 77 ps below the gate at SS, and the clock stage's estimate reads them 22 ps early.
+The south pair of partitions lags the north pair by 17 ps at their pins because the router took 52 um of the branch from the centre back down to the south pair onto M3 beside the lookup banks, off its global route on M5 to M7, while the north branch stayed on M6 and M7.
+Flow timing and flat timing read the same arrival on the routed database (384.07 and 384.1 ps), so the difference recorded for t-i10 was not a difference between the two timers.
+
+The 16,120 hold buffers of t-r14, 15,332 of them delay cells, stand mostly on scan links: 6,090 of its 7,681 chains of delay cells end at a scan input.
+The scan input's hold check is timed in every mode, and the stitch ordered the flops by place alone, so most links ran from one gated branch to another and saw the skew between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top flops at SS
+     - Partitions' means after the top's
+     - Result
+   * - t-m1
+     - t-r14's routed database; the ECO stage swaps to SLVT the gated branch and the gate of every top flop later than 375 ps (100 cells)
+     - 350.9 to 379.9 ps
+     - 
+     - the latest flops are now group entries, whose gates drive their 13 flops directly
+   * - t-m1b
+     - limit 372 ps, the buffer that feeds the gate included (191 cells)
+     - 342.3 to 371.9 ps
+     - +62.8 to +83.0 ps
+     - the top's mean falls 7 ps with its tail, and the farther pair leaves the window
+   * - t-m2
+     - t-m1b's ECO step, and the partitions' trunk in SLVT ``BUFx16f`` from the clock stage on; the rule adds one SLVT ``BUFx12f``
+     - 342.0 to 371.9 ps
+     - +38.3 to +59.6 ps
+     - every mode passes in flat timing, skew across levels 85.5 ps; 15,342 delay cells, 62,644 cells
+   * - t-m3
+     - t-m2 with each chain walking the flops of one clock gate together; the rule adds no cell, and the ECO step swaps 67 cells
+     - 338.5 to 371.8 ps
+     - +42.7 to +56.9 ps
+     - every mode passes in flat timing, skew across levels 85.2 ps, top flip-flop setup +21.3 ps; 5,582 delay cells (6,666 hold buffers), 53,441 cells; 902 chains of delay cells end at a scan input
+
+In t-m3 the stitch groups each chain's flops by the clock gate that drives them, orders the groups by a walk over their centres from the chain's entry to its exit, and walks each group in rows as before.
+A chain then crosses from one gated branch to another once per group rather than at most links, and the top's scan wire grows from 38,024 to 51,731 um.
+Hold repair puts 1,365 delay cells in at the clock stage (5,920 in t-r14) and 3,552 on the global routes (7,784).
+The setting is the top's alone (``scan_gate_groups``): the partition's chains are stitched as before, and the partition rebuilt from the new stitch script gives the same DEF as q-r13.
+
+The release layout t-r15, built from a clean checkout of abfacdb at 8 threads, has the same DEF as t-m3, and every project check passes on it (release_1.3.1.rst).
