@@ -530,8 +530,41 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - 201 clock gates; one SLVT BUFx6f on the register branch by the rule; top flops 352.5 to 384.1 ps at SS (4.1 ps over, open)
      - release_1.3.rst
+   * - t-m1, t-m1b
+     - 5f23dd4 with the ECO stage's SLVT swap of late gated branches, on t-r14's routed database
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +10.5 FF (t-m1b)
+     - none
+     - 0
+     - latest top flop 379.9 ps (t-m1) and 371.9 ps (t-m1b) at SS; the top's mean falls with its tail, partitions +83.0 ps after it (t-m1b)
+     - top_clock_gates.rst
+   * - t-m2
+     - f5e3641
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +10.3 FF
+     - none
+     - 0
+     - SLVT trunk to the partitions; top flops 342.0 to 371.9 ps at SS, partitions +38.3 to +59.6 ps after them; 15,342 delay cells
+     - top_clock_gates.rst
+   * - t-m3, t-r15
+     - fa25e5f (t-m3), abfacdb from a clean checkout (t-r15, the same DEF)
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +9.3 FF
+     - none
+     - 0
+     - scan chains walk each clock gate's flops together; 5,582 delay cells, 53,441 cells; top flops 338.5 to 371.8 ps at SS, partitions +42.7 to +56.9 ps after them
+     - top_clock_gates.rst, release_1.3.1.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r14 and q-r13 (``make pictures-final``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r15 and q-r13 (``make pictures-final``), and layout_top_place.png is t-r15's placement.
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.3, written by ``signoff run --record`` (runs q-signoff-1.3 and t-signoff-1.3 on the layouts of q-r13 and t-r14, release_1.3.rst); release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
+signoff.csv holds the figures of the whole sign-off runs of release 1.3.1, written by ``signoff run --record`` (runs q-signoff-1.3.1 and t-signoff-1.3.1 on the layouts of q-r13 and t-r15, release_1.3.1.rst); release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.
