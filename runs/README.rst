@@ -563,6 +563,17 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - scan chains walk each clock gate's flops together; 5,582 delay cells, 53,441 cells; top flops 338.5 to 371.8 ps at SS, partitions +42.7 to +56.9 ps after them
      - top_clock_gates.rst, release_1.3.1.rst
+   * - q-s1
+     - 1f39ce1 with the partition's chains walking each clock gate's flops together
+     - cgp_quadrant
+     - GDS and views
+     - +6.9 SS
+     - 0
+     - +9.8 FF
+     - none
+     - 0
+     - 1,779 delay cells against 6,798 and 72,415 cells against 77,420; not adopted, since it needs whole sign-off runs of both levels
+     - top_clock_gates.rst
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r15 and q-r13 (``make pictures-final``), and layout_top_place.png is t-r15's placement.
 

@@ -156,4 +156,8 @@ A chain then crosses from one gated branch to another once per group rather than
 Hold repair puts 1,365 delay cells in at the clock stage (5,920 in t-r14) and 3,552 on the global routes (7,784).
 The setting is the top's alone (``scan_gate_groups``): the partition's chains are stitched as before, and the partition rebuilt from the new stitch script gives the same DEF as q-r13.
 
+The same setting on the partition (run q-s1 from 1f39ce1, not adopted) takes its delay cells from 6,798 to 1,779 and its routed cells from 77,420 to 72,415, with the flow's setup at SS at +6.9 ps against +3.5 ps, hold at FF +9.8 ps against +10.3 ps, and scan wire from 21,865 to 29,610 um.
+Of q-r13's 4,201 chains of delay cells, 2,905 end at a scan input, and 405 of q-s1's 1,518.
+It changes the partition's layout, so it waits for a release with whole sign-off runs of both levels; flat timing, the clock checks and the drop were not run on it.
+
 The release layout t-r15, built from a clean checkout of abfacdb at 8 threads, has the same DEF as t-m3, and every project check passes on it (release_1.3.1.rst).
