@@ -33,6 +33,7 @@ test:
 	python3 -m pytest -q tests
 	tests/march/run.sh
 	tests/stack_unit/run.sh
+	tests/bridge_reset/run.sh
 
 # landing checks
 ci:

@@ -36,6 +36,7 @@ bench_lane() {
   step bench model_tests python3 -m pytest -q tests
   step bench march_tests tests/march/run.sh
   step bench stack_unit_tests tests/stack_unit/run.sh
+  step bench bridge_reset_tests tests/bridge_reset/run.sh
   step bench xcheck make xcheck
   step bench xcheck_fails_on_bad_input make xcheck-bad
   wait "$quadrant_pid" "$top_pid"
@@ -45,6 +46,7 @@ flow_lane() {
   # the partition from synthesis to its routed layout, GDS and views, then the top to placement
   step flow quadrant_layout make final-quadrant THREADS=8
   step flow place make place THREADS=8
+  step flow xcheck_synth make xcheck-synth
 
   # floorplan, scan and placed-timing targets
   step flow floorplan_check make check-floorplan

@@ -804,6 +804,14 @@ module cgp_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "axi_turns") begin
+      test_axi_turns();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "resets") begin
       test_resets();
       test_finished = 1'b1;
@@ -830,6 +838,14 @@ module cgp_tb;
     wait (test_started);
     if (test_name == "bist_tap") begin
       test_bist_tap();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bist_tap_parked") begin
+      test_bist_tap_parked();
       test_finished = 1'b1;
     end
   end
@@ -866,8 +882,9 @@ module cgp_tb;
     wait (reset_seen);
     $display("test %s seed %0d clk period %0d ps", test_name, seed, clk_period_ps);
     test_started = 1'b1;
-    if (!(test_name inside {"workload", "random", "stacks", "tables", "freeze", "interlock", "resets",
-                            "resets_random", "bist_axi", "bist_tap", "bist_fault", "pipeline", "latency"})) begin
+    if (!(test_name inside {"workload", "random", "stacks", "tables", "freeze", "interlock", "axi_turns", "resets",
+                            "resets_random", "bist_axi", "bist_tap", "bist_tap_parked", "bist_fault", "pipeline",
+                            "latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end

@@ -56,6 +56,7 @@ module cgp_tb_axi
   // handshakes are counted where the master sees them
   longint address_writes = 0;
   longint address_reads = 0;
+  longint data_writes = 0;
   longint write_responses = 0;
   longint read_responses = 0;
 
@@ -123,8 +124,10 @@ module cgp_tb_axi
         address_writes++;
         check_clk_reset();
       end
-      if (wvalid && wready)
+      if (wvalid && wready) begin
         data_done = 1'b1;
+        data_writes++;
+      end
       #(SKEW);
       if (address_done)
         awvalid = 1'b0;
@@ -244,6 +247,36 @@ module cgp_tb_axi
     wait (requests == served);
     data = result_data;
     response = result_response;
+  endtask
+
+  // a second process serves reads only, so that a test can keep the read
+  // channel busy while the first one holds a write
+  logic [19:0] side_address = 20'd0;
+  logic [31:0] side_data = 32'd0;
+  int          side_response = 0;
+  int          side_requests = 0;
+  int          side_served = 0;
+
+  initial begin
+    forever begin
+      wait (side_requests != side_served);
+      if (requests != served && !request_write) begin
+        $display("ERROR cycle %0d read beside another read", cycle);
+        protocol_errors++;
+        side_response = RESP_NONE;
+      end else
+        serve_read(side_address, side_data, side_response);
+      side_served++;
+    end
+  end
+
+  task automatic read_beside(input logic [19:0] address, output logic [31:0] data, output int response);
+    wait (side_requests == side_served);
+    side_address = address;
+    side_requests++;
+    wait (side_requests == side_served);
+    data = side_data;
+    response = side_response;
   endtask
 
   // handshake rules of the slave

@@ -18,6 +18,7 @@ module cgp_tb_tap
   int protocol_errors = 0;
   logic abort = 1'b0;
   logic at_reset = 1'b1;
+  logic parked = 1'b0;
 
   always @(negedge trst_n)
     at_reset = 1'b1;
@@ -37,8 +38,24 @@ module cgp_tb_tap
         #(stretch_ps * 1ps);
         stretch_ps = 0;
       end
+      if (parked) begin
+        wait (!parked);
+        #10;
+      end
     end
   end
+
+  // after park tck rises no more until resume, and then rises half a period
+  // after the release
+  task automatic park();
+    parked = 1'b1;
+    if (tck)
+      @(negedge tck);
+  endtask
+
+  task automatic resume();
+    parked = 1'b0;
+  endtask
 
   int edges = 0;
 

@@ -829,6 +829,66 @@
     end
   endtask
 
+  // a write presented beside back-to-back reads, one read outstanding at a
+  // time, each raised in the cycle after the last read's response
+  task automatic write_beside_reads(input logic [19:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    int write_response;
+    int response;
+    int reads;
+    int reads_ahead;
+    logic write_done;
+    longint address_writes;
+    longint data_writes;
+    address_writes = u_axi.address_writes;
+    data_writes = u_axi.data_writes;
+    reads = 0;
+    reads_ahead = 0;
+    write_done = 1'b0;
+    write_response = RESP_NONE;
+    @(posedge aclk);
+    fork
+      begin
+        u_axi.write(address, value, write_response);
+        write_done = 1'b1;
+      end
+
+      // the first read waits for the write's valids, so both are raised in
+      // the same aclk cycle and the master's noise steps keep one order
+      begin
+        wait (awvalid && wvalid);
+        while (reads < 200 && !write_done) begin
+          u_axi.read_beside(REG_IDENT, data, response);
+          reads++;
+          if (response != RESP_OKAY || data != IDENT_VALUE)
+            fail($sformatf("IDENT read %0d beside a write answered %0d with %08h", reads, response, data));
+          if (u_axi.address_writes == address_writes || u_axi.data_writes == data_writes)
+            reads_ahead = reads;
+        end
+      end
+    join
+
+    $display("write of %05h taken after %0d of %0d reads", address, reads_ahead, reads);
+    if (reads_ahead > 2)
+      fail($sformatf("write of %05h waited for %0d reads, but a waiting read and write must be taken in turn", address,
+                     reads_ahead));
+    if (write_response != RESP_OKAY)
+      fail($sformatf("write of %05h beside reads answered %0d", address, write_response));
+    else
+      model.write_register(address, value);
+    reg_expect(address, 32'h1fff, value);
+  endtask
+
+  // once after a read and once after a write, so that both turns are seen
+  task automatic test_axi_turns();
+    logic [31:0] status;
+    command(CMD_FREEZE, RESP_OKAY);
+    wait_frozen(status);
+    write_beside_reads(REG_GROUP, 32'(rng.below(1 << 13)));
+    reg_write(REG_GROUP + 20'd4, 32'(rng.below(1 << 13)), RESP_OKAY);
+    write_beside_reads(REG_GROUP, 32'(rng.below(1 << 13)));
+  endtask
+
   // rst_n rises just after clk edge release_cycle, and STATUS is read with
   // its address handshake at a chosen number of clk edges after it
   task automatic release_probe(input logic shifted, input int delay, output longint offset,
@@ -1313,6 +1373,62 @@
     bist_check_result();
     bist_check_zeros(image);
     bist_check_stacks(image);
+  endtask
+
+  // a tap bist start followed by exactly one rising edge of tck, which
+  // leaves Update-DR, with tck stopped low from then on
+  task automatic test_bist_tap_parked();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [63:0] data_out;
+    logic [15:0] tap;
+    longint parked_cycle;
+    longint seen;
+    command(CMD_FREEZE, RESP_OKAY);
+    wait_frozen(status);
+    expect_no_bist_result();
+
+    tap_load_ir(IR_BIST_START);
+    u_tap.shift_dr(1, 64'd1, data_out);
+    parked_cycle = cycle;
+    u_tap.park();
+    model.note_touched();
+    model.bist();
+
+    // running within 50 cycles of the parking edge
+    do begin
+      read_status(status);
+      seen = u_axi.read_address_cycle - parked_cycle;
+    end while (!status[STATUS_BUSY] && seen <= 50);
+    if (!status[STATUS_BUSY] || seen > 50)
+      fail($sformatf("no BIST running %0d cycles after a tap start with tck stopped in run-test/idle: STATUS %08h",
+                     seen, status));
+    else
+      $display("BIST running in a STATUS read %0d cycles after the last tck edge", seen);
+
+    // done within the run length and a margin
+    do begin
+      read_status(status);
+      seen = u_axi.read_address_cycle - parked_cycle;
+    end while (status[STATUS_BUSY] && seen <= BIST_RUN_CYCLES + 100);
+    if (status[STATUS_BUSY] || seen > BIST_RUN_CYCLES + 100 || !status[STATUS_BIST_DONE]
+        || status[STATUS_BIST_FAIL])
+      fail($sformatf("BIST not done %0d cycles after a tap start with tck stopped in run-test/idle: STATUS %08h",
+                     seen, status));
+    else begin
+      $display("BIST done in a STATUS read %0d cycles after the last tck edge", seen);
+      reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+      if (count != BIST_RUN_CYCLES)
+        fail($sformatf("BIST_CYCLES %0d after a tap start with tck stopped, expected %0d", count, BIST_RUN_CYCLES));
+    end
+
+    // the tap reports the start granted and done once tck runs again
+    u_tap.resume();
+    tap_status(tap);
+    if (!tap[0] || tap[1] || tap[2] || tap[3] || !tap[4])
+      fail($sformatf("tap bist status %04h after the start with tck stopped", tap));
+    wait_not_busy(status);
+    bist_check_result();
   endtask
 
   // the number that follows key in a plusarg's path text, or -1

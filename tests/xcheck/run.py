@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--quadrant", help="netlist of cgp_quadrant")
     parser.add_argument("--skip-reset", choices=["rst_n", "aresetn", "trst_n"],
                         help="leave this reset high, so that the check must fail")
+    parser.add_argument("--order", choices=["default", "tck-late"], default="default",
+                        help="reset release order: default, or tck-late (tck stopped low until rst_n has risen)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     arguments = parser.parse_args()
 
@@ -77,9 +79,11 @@ def main():
     command = shlex.split(arguments.simulator) + ["-f", file_list, "--top", "xcheck_tb"]
     if arguments.skip_reset:
         command.append("+skip_reset=" + arguments.skip_reset)
+    if arguments.order != "default":
+        command.append("+order=" + arguments.order.replace("-", "_"))
 
     log = os.path.join(work, "xcheck.log")
-    print("xcheck: %s, log %s" % (view, log))
+    print("xcheck: %s, %s reset order, log %s" % (view, arguments.order, log))
     start = time.time()
     with open(log, "w") as stream:
         stream.write(" ".join(command) + "\n")

@@ -11,6 +11,7 @@ module xcheck_tb;
   localparam int TRST_N_CYCLES = 2;
   localparam int IDLE_CYCLES = 400;
   localparam int TAIL_CYCLES = 100;
+  localparam realtime TCK_START = 300.5;
 
   // clocks
   logic clk = 1'b0;
@@ -32,8 +33,11 @@ module xcheck_tb;
     cycle <= cycle + 1;
 
   // tck has no fixed phase against clk
+  logic tck_running = 1'b1;
+
   initial begin
     #7.377;
+    wait (tck_running);
     forever begin
       tck = 1'b1;
       #10;
@@ -176,12 +180,24 @@ module xcheck_tb;
 
   // resets start unknown and are then held low for their minimum length with
   // the clocks running. +skip_reset=NAME leaves one of them high throughout.
+  // With +order=tck_late tck stays low until TCK_START after rst_n rises,
+  // so trst_n is released only after the clk domain has left reset.
   string skip_reset = "";
+  string order = "default";
 
   initial begin
     void'($value$plusargs("skip_reset=%s", skip_reset));
+    void'($value$plusargs("order=%s", order));
     if (skip_reset != "")
       $display("xcheck: %s is never asserted", skip_reset);
+    if (order == "tck_late") begin
+      tck_running = 1'b0;
+      $display("xcheck: tck starts %.1f ns after rst_n rises", TCK_START);
+    end else if (order != "default") begin
+      $display("xcheck: unknown reset order %s", order);
+      $display("XCHECK FAIL");
+      $finish;
+    end
     if (skip_reset == "rst_n")
       rst_n = 1'b1;
     if (skip_reset == "aresetn")
@@ -198,6 +214,10 @@ module xcheck_tb;
         #(SKEW);
         rst_n = 1'b1;
         armed[3:0] = '1;
+        if (!tck_running) begin
+          #(TCK_START);
+          tck_running = 1'b1;
+        end
       end
       begin
         if (skip_reset != "aresetn")
@@ -305,6 +325,10 @@ module xcheck_tb;
       @(posedge clk);
     axi_read(20'h00000);
     axi_write(20'h00000, 32'h0000_0000);
+    // an unknown BIST start left by the late tck shows only in busy, so
+    // this order adds an unfreeze, whose response and ready depend on busy
+    if (order == "tck_late")
+      axi_write(20'h00008, 32'h0000_0002);
     tap_step(1'b0, 1'bx);
     tap_scan(1'b1, 4, 32'h1, idcode);
     tap_scan(1'b0, 32, 32'h0, idcode);
