@@ -8,9 +8,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # reset pins
-# the resets are asserted asynchronously and reach only reset synchronizers,
-# except in shift and capture, where test_mode passes them on and the tester
-# moves them only while the clocks are stopped. Each is bounded, without hold.
+# the resets are asserted asynchronously and reach only synchronizers (rst_n
+# also the bridge's plain two-stage one), except in shift and capture, where
+# test_mode passes them on and the tester moves them only while the clocks are
+# stopped. Each is bounded, without hold.
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n aresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n aresetn trst_n}]
 

@@ -50,11 +50,8 @@ module cgp_axil_bridge (
     BRIDGE_DONE
   } bridge_state_t;
 
-  // aclk resets
-  // clk_running is rst_n synchronized to aclk and shows the slave when
-  // the clk domain is out of reset
+  // aclk reset
   logic aclk_rst_n;
-  logic clk_running;
 
   cgp_reset_sync u_aclk_reset_sync (
     .clk         (aclk),
@@ -63,11 +60,18 @@ module cgp_axil_bridge (
     .rst_n       (aclk_rst_n)
   );
 
-  cgp_reset_sync u_clk_running_sync (
-    .clk         (aclk),
-    .async_rst_n (rst_n),
-    .test_mode   (test_mode),
-    .rst_n       (clk_running)
+  // clk domain's reset state
+  // rst_n is taken into clk at edges only and without an asynchronous clear,
+  // so every aclk flop that reads clk_running sees one value of it at each edge
+  logic clk_running;
+
+  cgp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_clk_running_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (clk_running)
   );
 
   // slave state
@@ -75,6 +79,9 @@ module cgp_axil_bridge (
   bridge_state_t bridge_state;
   logic          bridge_idle;
   logic          bridge_done;
+  logic          slave_free;
+  logic          write_waiting;
+  logic          write_turn;
   logic          accept_read;
   logic          accept_write;
   logic          cut_off;
@@ -95,9 +102,21 @@ module cgp_axil_bridge (
   assign bridge_idle = bridge_state == BRIDGE_IDLE;
   assign bridge_done = bridge_state == BRIDGE_DONE;
 
-  // read before write
-  assign accept_read = (axi_state == AXI_IDLE) && clk_running && bridge_idle && s_axil_arvalid;
-  assign accept_write = (axi_state == AXI_IDLE) && clk_running && bridge_idle && !s_axil_arvalid && s_axil_awvalid && s_axil_wvalid;
+  // a read and a write that both wait are taken in turn
+  assign slave_free = (axi_state == AXI_IDLE) && clk_running && bridge_idle;
+  assign write_waiting = s_axil_awvalid && s_axil_wvalid;
+  assign accept_read = slave_free && s_axil_arvalid && !(write_turn && write_waiting);
+  assign accept_write = slave_free && write_waiting && !(s_axil_arvalid && !write_turn);
+
+  always_ff @(posedge aclk) begin
+    if (!aclk_rst_n) begin
+      write_turn <= 1'b0;
+    end else if (accept_read) begin
+      write_turn <= 1'b1;
+    end else if (accept_write) begin
+      write_turn <= 1'b0;
+    end
+  end
 
   always_ff @(posedge aclk) begin
     if (!aclk_rst_n) begin

@@ -159,19 +159,26 @@ module cgp_tap (
 
   // bist start, tck side
   // each start is passed to clk as a level request held until clk
-  // acknowledges it. One exchange takes six tck cycles and Update-DR can
-  // repeat every five, so starts alternate between two request channels.
+  // acknowledges it, raised at the edge that leaves Update-DR, since tck may
+  // stop after it. One exchange takes six tck cycles and Update-DR can repeat
+  // every five, so starts alternate between two request channels.
+  // The flops behind the requests clear asynchronously, because clk may
+  // read them before tck has run.
   logic       start_update;
   logic       start_channel;
+  logic [1:0] start_select;
+  logic [1:0] start_free;
   logic [1:0] start_pending;
   logic [1:0] start_request;
   logic [1:0] start_acknowledge_tck;
   logic [1:0] start_raise;
 
   assign start_update = (state == UPDATE_DR) && select_bist_start && dr_shift[0];
-  assign start_raise = start_pending & ~start_request & ~start_acknowledge_tck;
+  assign start_select = start_update ? (start_channel ? 2'b10 : 2'b01) : 2'b00;
+  assign start_free = ~start_request & ~start_acknowledge_tck;
+  assign start_raise = (start_select | start_pending) & start_free;
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
       start_channel <= 1'b0;
     end else if (start_update) begin
@@ -187,17 +194,17 @@ module cgp_tap (
   logic [1:0] start_new;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_start_channel
-    always_ff @(posedge tck) begin
+    always_ff @(posedge tck or negedge tck_rst_n) begin
       if (!tck_rst_n) begin
         start_pending[channel] <= 1'b0;
-      end else if (start_update && (start_channel == channel)) begin
-        start_pending[channel] <= 1'b1;
       end else if (start_raise[channel]) begin
         start_pending[channel] <= 1'b0;
+      end else if (start_select[channel]) begin
+        start_pending[channel] <= 1'b1;
       end
     end
 
-    always_ff @(posedge tck) begin
+    always_ff @(posedge tck or negedge tck_rst_n) begin
       if (!tck_rst_n) begin
         start_request[channel] <= 1'b0;
       end else if (start_raise[channel]) begin
@@ -249,7 +256,7 @@ module cgp_tap (
   logic status_request;
   logic status_acknowledge_tck;
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
       status_request <= 1'b0;
     end else if (!status_request && !status_acknowledge_tck) begin
