@@ -55,7 +55,10 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # took the partition from 24% to 8% SLVT at the same estimated slack.
 set_layout_estimate -figures {leak_price 0.1}
 
-synthesize -stages $out/stages
+# the partition's estimate misses its clock by 2% at medium effort once the
+# memories' setup checks are derated; high also builds at medium and keeps the better
+set effort [dict get {cgp_quadrant high cgp_top medium} $top]
+synthesize -effort $effort -stages $out/stages
 write_hints $out/hints
 
 write_netlist $out/$top.v
