@@ -101,6 +101,8 @@ foreach macro $::macro_masters {
   if {[llength $cells] > 0} {
     set_timing_derate -early -cell_delay [expr {1.0 - $::macro_derate}] $cells
     set_timing_derate -late -cell_delay [expr {1.0 + $::macro_derate}] $cells
+    set_timing_derate -early -cell_check [expr {1.0 + $::macro_derate}] $cells
+    set_timing_derate -late -cell_check [expr {1.0 + $::macro_derate}] $cells
   }
 }
 

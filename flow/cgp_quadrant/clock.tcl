@@ -16,6 +16,10 @@ set clock_leaf_diameter 36
 # tree after it, because the tree builder would otherwise give them a macro tree of their own
 set clock_macro_masters {fakeram_256x128 fakeregfile_128x64}
 
+# the stack banks' inputs bind at SS once their setup checks are derated, while the paths that they
+# launch have about 49 ps in hand after the tree, so their clock pins get one more buffer
+set clock_macro_delay_buffers {fakeram_256x128 1}
+
 # hold at both corners, with room for the few picoseconds that flat timing loses against the block alone
 set hold_margin 5
 

@@ -213,6 +213,16 @@ dict for {inst pins} $macro_clock_pins {
   }
   insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $load_pins \
     -location [list [microns $x] [microns $y]] -buffer_name memory_clock_buffer_$memory_index -net_name memory_clock_$memory_index
+
+  # useful skew: memories whose inputs bind hang further down
+  set master [[$inst getMaster] getName]
+  if {[info exists clock_macro_delay_buffers] && [dict exists $clock_macro_delay_buffers $master]} {
+    for {set level 1} {$level <= [dict get $clock_macro_delay_buffers $master]} {incr level} {
+      insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $load_pins \
+        -location [list [microns $x] [microns $y]] -buffer_name memory_clock_buffer_${memory_index}_delay$level \
+        -net_name memory_clock_${memory_index}_delay$level
+    }
+  }
   incr memory_index
 }
 puts "memories hung on the register tree: $memory_index"
