@@ -44,8 +44,9 @@ Reset of ``clk`` alone (``rst_n``)
    Group entries are reset to zero by ``rst_n`` directly.
    Stacks are empty, counters are zero, and records are undefined until a record clear.
    The AXI4-Lite slave accepts no new address while the ``clk`` domain is in reset.
+   An address handshake at the first or second ``aclk`` edge after ``rst_n`` falls still completes, and is answered with SLVERR (also at the third, when ``rst_n`` falls within a setup time of a ``clk`` edge).
    A transaction that it had already accepted is completed with SLVERR, and no register is changed by it.
-   The TAP is not reset; a BIST run in progress is abandoned, and the BIST status reads as idle with no result.
+   The TAP is not reset; a BIST run in progress is abandoned, and the BIST status reads as idle with no result and with its refused and granted flags cleared.
    A BIST start that arrives from the TAP during the table initialization is refused.
 
 Reset of ``aclk`` alone (``aresetn``)
@@ -64,8 +65,8 @@ The ``clk`` domain leaves reset at a fixed edge, because ``rst_n`` passes a two-
 Let edge R be the last rising edge of ``clk`` at which ``rst_n`` is low.
 A ``STATUS`` read whose address handshake falls on ``clk`` edge R + 257 or earlier shows the table initialization running (bits 1 and 3 set), and one whose handshake falls on edge R + 258 or later shows it ended.
 
-A TAP BIST start whose Update-DR comes while ``rst_n`` is low, three or more ``tck`` cycles after it fell, is held in the TAP until the ``clk`` domain has left reset.
-It then arrives during the table initialization and is refused: the refused flag of the BIST status is set and no BIST runs.
+A TAP BIST start whose Update-DR comes while ``rst_n`` is low, three or more ``tck`` cycles after it fell, is held in the TAP until the ``clk`` domain has left reset, and passed on at the third rising edge of ``tck`` after that.
+With ``tck`` running it arrives during the table initialization and is refused: the refused flag of the BIST status is set and no BIST runs.
 A start that the TAP passed to the ``clk`` domain before that point, and that the domain had not yet taken when ``rst_n`` fell, is lost.
 
 After ``rst_n`` or ``aresetn`` ends, the first access may be presented in the next cycle of its clock; after ``trst_n`` the first TAP access begins at the third rising edge of ``tck``.
@@ -276,6 +277,7 @@ Lookup arbitration
    All requests for the same slot in one cycle, from any links and either kind, are served by one read.
    Requests for different slots of one bank are served one slot a cycle by round-robin over the links, starting after the link that was served last in that bank; the others wait.
    A call therefore costs one extra cycle for every slot of its bank that is served before its own.
+   A link whose call has both keys in one bank is served one slot a turn, the function key first.
    The outcome of a lookup does not depend on the order of service.
 
 Pipeline and timing
@@ -291,6 +293,8 @@ Registers
 Addresses are byte addresses of 32-bit registers.
 Every access is a full word: ``s_axil_wstrb`` and the protection inputs are ignored, and bits 1:0 of the address are ignored.
 Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an unmapped address.
+The response follows the address handshake by 4 ``aclk`` cycles, or 5 for a table or record access.
+When a read and a write both wait, the slave takes them in turn.
 A read answered with SLVERR or DECERR returns zero data.
 Software must not rely on the values of reserved bits.
 
@@ -368,9 +372,11 @@ Software must not rely on the values of reserved bits.
 
 Every address not listed, including words 6 and 7 of a ``FUNC`` slot and the space between the record windows, is unmapped.
 Counters are 32 bits, saturate, can be read at any time, and are zeroed by ``rst_n`` and by the record clear.
+A read while the engine runs may miss events still in the pipeline; every event that a link accepted is counted once frozen is set.
 A BIST run leaves the counters and the group entries as they were.
 Writes to read-only registers are ignored and answered OKAY; a write to a record is answered like a read of it, OKAY when frozen and not busy and SLVERR otherwise.
 A write to an ``ENTRY`` low word is held in a staging register; the write to the high word writes the whole entry, with the staged low word, in one cycle.
+``rst_n`` zeroes it and ``aresetn`` leaves it.
 ``GROUP``, ``ENTRY`` and record accesses are refused with SLVERR unless the engine is frozen and not busy.
 
 Commands, freeze and busy
@@ -389,21 +395,21 @@ A TAP BIST start waits while an AXI4-Lite access to a table or a record is in pr
      - Effect
    * - freeze
      - always
-     - ready is low from the second cycle after the grant, before the write response; frozen rises once drained
+     - ready is low from the second cycle after the grant, before the write response; frozen rises once drained; a freeze while frozen leaves frozen set
    * - unfreeze
      - not busy
      - frozen and freeze requested fall, and the links accept events again
    * - record clear
      - frozen, not busy
-     - busy for 128 cycles while every record row and the counters are zeroed
+     - busy for 131 cycles while every record row and the counters are zeroed
    * - stack clear
      - frozen, not busy
-     - busy for 8 cycles; every stack of every core is emptied and its overflow depth zeroed
+     - busy for 11 cycles; every stack of every core is emptied and its overflow depth zeroed
    * - BIST start
      - frozen, not busy
      - busy until every March test ends (see Memory BIST)
 
-A refused command is answered with SLVERR over AXI4-Lite, and raises the refused flag of the TAP's BIST status.
+A refused command is answered with SLVERR over AXI4-Lite; a refused TAP start raises the refused flag of the TAP's BIST status.
 The frozen bit rises when the top's pipelines have been empty and every partition has reported no event, spill or fill in progress for 4 consecutive cycles.
 The worst case from a granted freeze to frozen is 160 ``clk`` cycles, with all buffers full of calls that fall on one bank.
 
@@ -418,7 +424,7 @@ A BIST start runs March C- on all 104 macros at once: the 24 of each partition, 
 The elements are (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0), with solid data backgrounds over each macro's full depth.
 A run takes 2,573 ``clk`` cycles from its grant to its end, whether it was started over AXI4-Lite or from the TAP, and ``BIST_CYCLES`` then reads 2573.
 At its end every macro holds zeros, so every table entry is invalid and every record is zero, and every stack has been emptied as by the stack clear.
-The result stays readable until the next BIST start or ``rst_n``.
+The result stays readable until the next granted BIST start or ``rst_n``.
 
 Test access port
 ----------------
@@ -438,10 +444,10 @@ TDO and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is high in 
      - 32 bits, 0x1C6F0001: version 1, part 0xC6F0, manufacturer field zero for the chip's integration to set
    * - BIST_START
      - 0b1000
-     - 1 bit; Update-DR with 1 requests a BIST start
+     - 1 bit; Update-DR with 1 requests a BIST start, which reaches the ``clk`` domain without a further edge of ``tck``
    * - BIST_STATUS
      - 0b1001
-     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 BIST running, bit 3 last TAP start refused, bit 4 last TAP start granted, bits 9:5 as ``BIST_RESULT``
+     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 BIST running, bit 3 last TAP start refused, bit 4 last TAP start granted, bits 9:5 as ``BIST_RESULT``; the word is the last that the TAP fetched from the ``clk`` domain while ``tck`` ran, so the first capture after ``tck`` has stopped may show the status from before the stop
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit, captures 0

@@ -904,7 +904,7 @@ The top drives every partition input from a register and takes every partition o
    * - ``idle``
      - out
      - 1
-     - no event, spill, fill or clear in progress
+     - no event, spill, fill or clear in progress; every record read returns its final value once idle has been high for 4 consecutive cycles, the rule by which the top raises frozen
    * - ``record_clear``, ``stack_clear``
      - in
      - 1
