@@ -45,7 +45,7 @@ Reset of ``clk`` alone (``rst_n``)
    Stacks are empty, counters are zero, and records are undefined until a record clear.
    The AXI4-Lite slave accepts no new address while the ``clk`` domain is in reset.
    An address handshake at the first or second ``aclk`` edge after ``rst_n`` falls still completes, and is answered with SLVERR (also at the third, when ``rst_n`` falls within a setup time of a ``clk`` edge).
-   A transaction that it had already accepted is completed with SLVERR, and no register is changed by it.
+   A transaction that it had already accepted is completed with SLVERR, and no register is changed by it, unless the ``clk`` domain answered it by the second ``clk`` edge after ``rst_n`` fell; it then gets that answer.
    The TAP is not reset; a BIST run in progress is abandoned, and the BIST status reads as idle with no result and with its refused and granted flags cleared.
    A BIST start that arrives from the TAP during the table initialization is refused.
 
@@ -277,7 +277,7 @@ Lookup arbitration
    All requests for the same slot in one cycle, from any links and either kind, are served by one read.
    Requests for different slots of one bank are served one slot a cycle by round-robin over the links, starting after the link that was served last in that bank; the others wait.
    A call therefore costs one extra cycle for every slot of its bank that is served before its own.
-   A link whose call has both keys in one bank is served one slot a turn, the function key first.
+   A link whose call has both keys in one bank is served one slot a turn, the function key first, unless another link's request for the same slot serves its call-site key earlier.
    The outcome of a lookup does not depend on the order of service.
 
 Pipeline and timing
@@ -293,7 +293,7 @@ Registers
 Addresses are byte addresses of 32-bit registers.
 Every access is a full word: ``s_axil_wstrb`` and the protection inputs are ignored, and bits 1:0 of the address are ignored.
 Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an unmapped address.
-The response follows the address handshake by 4 ``aclk`` cycles, or 5 for a table or record access.
+The response follows the address handshake by 4 ``aclk`` cycles, or by 5 for a granted table or record read, ``GROUP`` write or ``ENTRY`` high-word write.
 When a read and a write both wait, the slave takes them in turn.
 A read answered with SLVERR or DECERR returns zero data.
 Software must not rely on the values of reserved bits.
@@ -447,7 +447,7 @@ TDO and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is high in 
      - 1 bit; Update-DR with 1 requests a BIST start, which reaches the ``clk`` domain without a further edge of ``tck``
    * - BIST_STATUS
      - 0b1001
-     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 BIST running, bit 3 last TAP start refused, bit 4 last TAP start granted, bits 9:5 as ``BIST_RESULT``; the word is the last that the TAP fetched from the ``clk`` domain while ``tck`` ran, so the first capture after ``tck`` has stopped may show the status from before the stop
+     - 16 bits captured in Capture-DR: bit 0 done, bit 1 fail, bit 2 BIST running, bit 3 last TAP start refused, bit 4 last TAP start granted, bits 9:5 as ``BIST_RESULT``; the word is the last that the TAP fetched from the ``clk`` domain while ``tck`` ran, so a capture can show the status of up to 8 ``tck`` cycles before it, and the first capture after ``tck`` has stopped the status from before the stop
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit, captures 0
