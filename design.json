@@ -73,13 +73,11 @@
       "+test=stacks",
       "+test=tables",
       "+test=freeze",
-      "+test=interlock",
-      "+test=axi_turns",
+      "+test=interlock +then=axi_turns",
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2",
       "+test=bist_axi",
-      "+test=bist_tap",
-      "+test=bist_tap_parked",
+      "+test=bist_tap +then=bist_tap_parked",
       "+test=bist_fault +stuck_stack=u_quadrant0.u_stack_unit.g_bank_1_,u_quadrant1.u_stack_unit.g_bank_3_,u_quadrant2.u_stack_unit.g_bank_5_,u_quadrant3.u_stack_unit.g_bank_7_ +stuck_record=u_quadrant0.u_record_unit.g_function_group_0_.g_bank_2_,u_quadrant1.u_record_unit.g_function_group_3_.g_bank_0_,u_quadrant2.u_record_unit.g_site_bank_1_,u_quadrant3.u_record_unit.g_site_bank_3_ +stuck_lookup=u_lookup.g_bank_3_,u_lookup.g_bank_6_ +stuck_bit=37 +stuck_value=0",
       "+test=pipeline"
     ],

@@ -750,137 +750,152 @@ module cgp_tb;
 
   `include "cgp_tb_tests.svh"
 
-  // each test in its own process, which keeps the compiled processes small
+  // each test in its own process, which keeps the compiled processes small;
+  // every process waits for test_started to fall again, so that +then can
+  // start a second test
   logic test_started = 1'b0;
   logic test_finished = 1'b0;
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "workload") begin
       test_workload();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "random") begin
       test_random();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "stacks") begin
       test_stacks();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "tables") begin
       test_tables();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "freeze") begin
       test_freeze();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "interlock") begin
       test_interlock();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "axi_turns") begin
       test_axi_turns();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "resets") begin
       test_resets();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "resets_random") begin
       test_resets_random();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "bist_axi") begin
       test_bist_axi();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "bist_tap") begin
       test_bist_tap();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "bist_tap_parked") begin
       test_bist_tap_parked();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "bist_fault") begin
       test_bist_fault();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "latency") begin
       test_latency();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "pipeline") begin
       test_pipeline();
       test_finished = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng = new(seed);
-    traffic.random = rng;
-    wait (reset_seen);
+  string next_test = "";
+
+  task automatic run_test();
     $display("test %s seed %0d clk period %0d ps", test_name, seed, clk_period_ps);
+    test_finished = 1'b0;
     test_started = 1'b1;
     if (!(test_name inside {"workload", "random", "stacks", "tables", "freeze", "interlock", "axi_turns", "resets",
                             "resets_random", "bist_axi", "bist_tap", "bist_tap_parked", "bist_fault", "pipeline",
@@ -891,6 +906,31 @@ module cgp_tb;
     wait (test_finished);
     repeat (20)
       @(posedge clk);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    traffic.random = rng;
+    wait (reset_seen);
+    run_test();
+
+    // the second test starts from all three resets at their minimum length,
+    // as a run does, and runs whether or not the first one passed
+    if (next_test != "") begin
+      $display("test %s ended at cycle %0d with %0d errors", test_name, cycle,
+               errors + u_axi.protocol_errors + u_tap.protocol_errors);
+      test_started = 1'b0;
+      fork
+        pulse_rst_n(16);
+        pulse_aresetn(8);
+        pulse_trst_n(2);
+      join
+      test_name = next_test;
+      run_test();
+    end
     errors += u_axi.protocol_errors + u_tap.protocol_errors;
     $display("cycles %0d, axi writes %0d reads %0d, events %0d %0d %0d %0d", cycle, u_axi.writes, u_axi.reads,
              model.events[0], model.events[1], model.events[2], model.events[3]);
