@@ -57,7 +57,8 @@ The timing views are written in func, where ``test_mode`` and ``scan_en`` are he
 A timing view also leaves out the path exceptions that pass through inner pins (the setup false path through the partitions' ``scan_in`` pins), so its checks are tighter than the level's own analysis.
 The views hold the clock tree delay of each clock port, so the chip's tree must treat the clock ports of ``cgp_top`` as sinks with that latency.
 The abstracts and timing views of the memories are the kit's.
-Their timing views are typical only, and the constraints derate them by 10%.
+Their timing views are typical only, and the constraints derate their delays and their setup and hold checks by 10%.
+The slack of every path that starts or ends at a memory therefore rests on a typical view, and every worst-slack figure in these notes covers such paths, so each is an estimate.
 
 Pins
 ----
@@ -138,6 +139,7 @@ Clocks
 ``clk`` and ``aclk`` are timed together with no skew between their pins, and the bridge between them is a handshake without synchronizers, so the chip must deliver them phase aligned at the pins.
 In scan shift both run at 5 ns in phase.
 Every crossing between ``tck`` and ``clk`` passes a two-stage synchronizer or a request and acknowledge pair, bounded to one ``clk`` period.
+A TAP BIST start is passed on at the rising edge of ``tck`` that leaves Update-DR, so ``tck`` may stop in Run-Test/Idle right after it.
 The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input, the clock pins included.
 
 The ``clk`` pin drives two branches from buffers beside it.
@@ -266,6 +268,8 @@ Each domain's clock must run while its reset is low for at least the minimum len
      - The controller leaves Test-Logic-Reset from the third rising edge of ``tck``.
 
 The resets need no order, and each can be applied alone.
+The AXI4-Lite slave takes the ``clk`` domain's reset state from ``rst_n`` through a two-stage synchronizer on ``clk`` without a clear, so it sees a fall two ``clk`` edges after the pin, at an edge, and an address handshake at the first or second ``aclk`` edge after the fall still completes with SLVERR (doc/interface.rst, Reset of ``clk`` alone).
+The TAP's request flops clear as soon as ``trst_n`` is low, so the ``clk`` side reads them defined even before ``tck`` has run.
 At power-up all three are held low with their clocks running for their minimum lengths and released in any order.
 Software then loads the tables, clears the records and the stacks, and unfreezes the engine (doc/interface.rst, Commands, freeze and busy), and every ``trace<q>_ready`` is low until then.
 In scan shift and capture, ``test_mode`` takes the resets from the pins around their synchronizers, and the tester must move them only while the clocks are stopped.

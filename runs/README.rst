@@ -574,8 +574,63 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - 1,779 delay cells against 6,798 and 72,415 cells against 77,420; not adopted, since it needs whole sign-off runs of both levels
      - top_clock_gates.rst
+   * - q-d0
+     - eee1fd0
+     - cgp_quadrant
+     - GDS and views
+     - +3.5 SS
+     - 0
+     - +10.3 FF
+     - none
+     - 0
+     - q-r13 rebuilt on this machine, with the same figures
+     - top_interface_faults.rst
+   * - q-d1
+     - eee1fd0 with the memories' setup and hold checks derated by 10%
+     - cgp_quadrant
+     - global route (stopped)
+     - -112.3 SS after repair
+     - 
+     - 
+     - none
+     - 
+     - a new synthesis draw at medium effort, 55,647 cells, -58.1 ps placed
+     - top_interface_faults.rst
+   * - q-d2
+     - the same, synthesis at high effort
+     - cgp_quadrant
+     - GDS and views
+     - -7.8 SS
+     - -0.016
+     - +10.5 FF
+     - none
+     - 0
+     - 52,903 synthesized cells; stack bank enables from the input queue's head bind
+     - top_interface_faults.rst
+   * - q-r14
+     - 22ee421; e8ec419 from a clean checkout (the same DEF)
+     - cgp_quadrant
+     - GDS and views
+     - +4.3 SS
+     - 0
+     - +10.5 FF
+     - none
+     - 0
+     - each stack bank's clock one buffer lower; 73,138 cells
+     - top_interface_faults.rst, release_1.4.rst
+   * - t-r16
+     - b9e56b2 RTL, 22ee421; e8ec419 from a clean checkout (the same DEF)
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +8.8 FF
+     - none
+     - 0
+     - the mended slave and TAP; 50,761 cells, 92 late clock cells swapped to SLVT; top flops 341.0 to 372.0 ps at SS, partitions +46.4 to +59.7 ps after them
+     - top_interface_faults.rst, release_1.4.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r15 and q-r13 (``make pictures-final``), and layout_top_place.png is t-r15's placement.
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r16 and q-r14 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
 
 signoff.csv holds the figures of the whole sign-off runs of release 1.3.1, written by ``signoff run --record`` (runs q-signoff-1.3.1 and t-signoff-1.3.1 on the layouts of q-r13 and t-r15, release_1.3.1.rst); release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.
