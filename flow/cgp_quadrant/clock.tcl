@@ -26,3 +26,6 @@ set hold_margin 5
 
 # how far a clock buffer may move along its row towards the supply via stacks (um)
 set clock_buffer_rail_reach 6.0
+# a leaf buffer and a memory's buffer on one via stack took the partition to 0.846% VDD at 1.25 times
+# the BIST load (q-r14, against its 0.75% share)
+set clock_buffer_rail_share 3.0

@@ -229,12 +229,17 @@ puts "memories hung on the register tree: $memory_index"
 
 # Clock buffers switch in every cycle, and one at the end of a row that a macro halo cuts short draws
 # its current along up to 3 um of M1 and M2 rail to a strap (1.1% VDD at 1.25 times the BIST load).
-# Each buffer moves along its row to the site nearest a via stack of both rails.
+# Each buffer moves along its row to the site nearest a via stack of both rails. Buffers that share a
+# stack add their currents in it, so a stack that already feeds one costs clock_buffer_rail_share more.
 if {[info exists clock_buffer_rail_reach]} {
+  # the memories' buffers stand at their clock pins until legalized, which can be inside the macro
+  detailed_placement
   set power_columns [rail_via_columns VDD]
   set ground_columns [rail_via_columns VSS]
   set site_width [dbu 0.054]
   set reach [expr {int([dbu $clock_buffer_rail_reach] / $site_width)}]
+  set share_cost [expr {[info exists clock_buffer_rail_share] ? [dbu $clock_buffer_rail_share] : 0}]
+  set stack_users [dict create]
   set moved_buffers 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] && ![string match memory_clock_buffer_* [$inst getName]]} {
@@ -248,6 +253,7 @@ if {[info exists clock_buffer_rail_reach]} {
     set ground_xs [rail_columns_between $ground_columns $y_low $y_high]
     set best_x $x_start
     set best_cost ""
+    set best_stacks {}
     for {set step -$reach} {$step <= $reach} {incr step} {
       set x [expr {$x_start + $step * $site_width}]
       set centre [expr {$x + [$box getDX] / 2}]
@@ -256,11 +262,29 @@ if {[info exists clock_buffer_rail_reach]} {
       if {$power eq "" || $ground eq ""} {
         continue
       }
-      set cost [expr {max($power, $ground) + 0.2 * abs($x - $x_start)}]
+      set stacks {}
+      foreach column [concat [lsearch -all -inline -integer $power_xs [expr {$centre - $power}]] \
+          [lsearch -all -inline -integer $power_xs [expr {$centre + $power}]] \
+          [lsearch -all -inline -integer $ground_xs [expr {$centre - $ground}]] \
+          [lsearch -all -inline -integer $ground_xs [expr {$centre + $ground}]]] {
+        lappend stacks "$column,[$box yMin]" "$column,[$box yMax]"
+      }
+      set stacks [lsort -unique $stacks]
+      set shared 0
+      foreach stack $stacks {
+        if {[dict exists $stack_users $stack]} {
+          incr shared [dict get $stack_users $stack]
+        }
+      }
+      set cost [expr {max($power, $ground) + 0.2 * abs($x - $x_start) + $share_cost * $shared}]
       if {$best_cost eq "" || $cost < $best_cost} {
         set best_cost $cost
         set best_x $x
+        set best_stacks $stacks
       }
+    }
+    foreach stack $best_stacks {
+      dict incr stack_users $stack
     }
     if {$best_x != $x_start} {
       $inst setLocation $best_x [$box yMin]
