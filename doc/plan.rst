@@ -84,7 +84,7 @@ Clocks and modes
 ``aclk`` is derived from the same source as ``clk`` at half its rate, and its rising edges coincide with every second rising edge of ``clk``.
 The two are timed together, so the bridge between them is a handshake without synchronizers.
 ``tck`` is asynchronous to both; every crossing to or from it passes a two-stage synchronizer or a request and acknowledge pair.
-Every mode closes at the slow (SS, 0.63 V, 100 C) and the fast corner, with 25 ps setup and 8 ps hold uncertainty and 5% on-chip variation, and 10% on the macros, whose views are typical only.
+Every mode closes at the slow (SS, 0.63 V, 100 C) and the fast corner, with 25 ps setup and 8 ps hold uncertainty and 5% on-chip variation, and 10% on the macros' delays and on their setup and hold checks, since their views are typical only; every slack figure that covers the macros' paths is therefore an estimate.
 
 Clock insertion is at most 380 ps to the top's flops and 640 ps to the partitions' flops, with at most 60 ps of skew within a level and 120 ps across levels.
 A partition's own tree takes 230 to 300 ps at SS from its clock pin to its flops, and its pin lies up to 360 um of wire from the ``clk`` pin, so a partition's flops cannot see the clock much before 400 ps.
@@ -177,9 +177,13 @@ The table gives the hand-set chains of the earlier releases and the rule's choic
      - 0 by the rule (t-m3, t-r15)
      - 338.5 to 371.8 ps
      - +42.7 to +56.9 ps
+   * - q-r15, the same top flow
+     - 0 by the rule (t-r17)
+     - 344.3 to 369.0 ps
+     - +43.3 to +61.4 ps
 
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
-The memories' clock pins hang on leaf buffers of the register tree, and the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
+The memories' clock pins hang on leaf buffers of the register tree, each stack bank of the partition one buffer lower, since the paths into the stack banks bind at SS and those that they launch have about 35 ps in hand; the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
 The order, insertion and skew are checked on both routed levels together, in every mode at SS and FF (``make check-clock-tree``), and the order window is judged at SS.
 
 Pipeline
@@ -492,8 +496,8 @@ Registers
      - 781
      - event counters 4 x 4 x 32 = 512; March engine 21; data of register reads, table writes and BIST 192; control 56
    * - ``cgp_axil_bridge``
-     - 134
-     - read and write data 3 x 32; address 18; state 16; reset and running synchronizers 4
+     - 135
+     - read and write data 3 x 32; address 18; state and write turn 17; reset and running synchronizers 4
    * - ``cgp_tap``
      - 102
      - data register and status word 64; instruction register and state 12; synchronizers 14; handshakes and ``tdo`` 12
@@ -629,6 +633,7 @@ The rest is fixed by the architecture: the read multiplexers (10,100 cells) serv
 The layout of release 1.3 grew the top by 64% to 62,706 cells (t-r14), against 21% in release 1.2, because hold repair added 16,120 buffers where it had added 2,563.
 Most of them stood on scan links between gated branches of the tree, which the stitch had ordered by place alone.
 With the chains walking each gate's flops together (Scan, below) hold repair adds 6,666 buffers, and the top holds 53,441 cells in all (t-m3 and the release layout t-r15), 39% over its synthesized count.
+Release 1.4 adds the bridge's write turn (11,258 registers, 38,344 synthesized cells) and synthesizes the partition at high effort (52,903 cells); the routed levels hold 73,379 cells a partition (q-r15) and 51,093 at the top (t-r17).
 
 .. list-table:: Top, synthesized cells of release 1.3 by unit
    :header-rows: 1
@@ -724,6 +729,18 @@ RTL changes after the freeze:
    * - The function and call-site tags for the lookup's compare are read from the request's queue entry at the result, instead of being carried in the request register and again in a tag register
      - The breakdown showed 192 registers a link (768) that only copied addresses the queue entry still holds: an entry keeps its target and return address until it leaves at the head, which is after its lookup's result.
      - Same function and the same 12-cycle latency; the compare's tag now comes through the entry's 8-to-1 read beside the bank's read data. The top synthesizes to 38,339 cells with 11,257 registers (runs/release_1.3.rst).
+   * - ``cgp_axil_bridge``: a read and a write that both wait are taken in turn (``write_turn``)
+     - The bench run ``axi_turns`` failed: a write waited through 200 back-to-back reads, since a waiting read always won (runs/top_interface_faults.rst).
+     - One register more; the write is taken after at most one read.
+   * - ``cgp_axil_bridge``: ``clk_running`` from a two-stage ``cgp_sync`` on ``clk`` without a clear, in place of a ``cgp_reset_sync`` on ``aclk`` that ``rst_n`` cleared
+     - ``tests/bridge_reset`` failed: ``rst_n`` fell at any point of an ``aclk`` cycle, and the nine ``aclk`` flops that read it could split at one edge (SLVERR for a command still carried out, two responses or none).
+     - The slave sees the reset at ``clk`` edges, two edges after the pin; a handshake at the first or second ``aclk`` edge after the fall completes with SLVERR (doc/interface.rst).
+   * - ``cgp_tap``: a start raises its request at the edge that leaves Update-DR
+     - The bench run ``bist_tap_parked`` failed: with ``tck`` stopped after Update-DR no BIST ran.
+     - A start reaches ``clk`` a few ``clk`` cycles after that edge.
+   * - ``cgp_tap``: ``start_channel``, ``start_pending``, ``start_request`` and ``status_request`` clear asynchronously with the ``tck`` reset
+     - ``make xcheck-synth`` failed: with ``rst_n`` released before the first ``tck`` edge, the ``clk`` side read them unknown, and ``trace<q>_ready`` and the slave's outputs stayed unknown in the netlist.
+     - No control output is unknown in either release order.
 
 Power
 -----
@@ -1159,9 +1176,9 @@ Neither level has a false path to the scan flops' SI pins: the chain links are t
      - sign-off's crossings check (synchronizer and qualified schemes)
    * - top, every mode
      - ``set_max_delay -ignore_clock_latency`` from ``rst_n``, ``aresetn`` and ``trst_n`` (833.3 ps in func and mbist, 2000 ps in shift and capture) and ``set_false_path -hold`` from them
-     - the reset synchronizers' asynchronous clears and, with ``test_mode`` at 1, the registers behind the bypass
-     - the resets are asserted asynchronously and released through ``cgp_reset_sync``; in shift and capture the tester moves them only while the clocks are stopped
-     - sign-off's crossings check, reset scheme in func and mbist (passes since t-r9, and in run t-signoff-1.2)
+     - the reset synchronizers' asynchronous clears, the first stage of the bridge's ``clk_running`` synchronizer (from ``rst_n``) and, with ``test_mode`` at 1, the registers behind the bypass
+     - the resets are asserted asynchronously and released through ``cgp_reset_sync``, and the bridge takes ``rst_n`` through a plain two-stage synchronizer; in shift and capture the tester moves them only while the clocks are stopped
+     - sign-off's crossings check, reset scheme in func and mbist (passes since t-r9, and in run t-signoff-1.4 with the bridge's synchronizer)
    * - top, every mode
      - ``set_max_delay -ignore_clock_latency`` of one ``aclk`` period from ``aresetn`` to the ``s_axil_*`` outputs
      - the ready and valid outputs gated by the bridge's ``aclk`` reset

@@ -608,7 +608,7 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 52,903 synthesized cells; stack bank enables from the input queue's head bind
      - top_interface_faults.rst
    * - q-r14
-     - 22ee421; e8ec419 from a clean checkout (the same DEF)
+     - 22ee421; e8ec419 and c9bb572 from a clean checkout (the same DEF)
      - cgp_quadrant
      - GDS and views
      - +4.3 SS
@@ -616,10 +616,10 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - +10.5 FF
      - none
      - 0
-     - each stack bank's clock one buffer lower; 73,138 cells
-     - top_interface_faults.rst, release_1.4.rst
+     - each stack bank's clock one buffer lower; 73,138 cells; drop at 1.25 times the BIST load 0.846% VDD, over the 0.75% share
+     - top_interface_faults.rst
    * - t-r16
-     - b9e56b2 RTL, 22ee421; e8ec419 from a clean checkout (the same DEF)
+     - b9e56b2 RTL, 22ee421; e8ec419 and c9bb572 from a clean checkout (the same DEF)
      - cgp_top
      - GDS
      - 0.0 at both (latches that borrow)
@@ -628,9 +628,42 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - none
      - 0
      - the mended slave and TAP; 50,761 cells, 92 late clock cells swapped to SLVT; top flops 341.0 to 372.0 ps at SS, partitions +46.4 to +59.7 ps after them
+     - top_interface_faults.rst
+   * - q-d3
+     - c9bb572 with the clock stage's charge for a shared via stack, not legalizing first
+     - cgp_quadrant
+     - GDS and views
+     - +1.6 SS
+     - 0
+     - +10.6 FF
+     - none
+     - 0
+     - both buffers stayed where they were; drop at 1.25 times the BIST load 0.846% VDD again
+     - top_interface_faults.rst
+   * - q-r15
+     - 6798f7e
+     - cgp_quadrant
+     - GDS and views
+     - +4.6 SS
+     - 0
+     - +10.6 FF
+     - none
+     - 0
+     - clock buffers legalized before their move to the via stacks, and a shared stack costs more; 73,379 cells; drop at 1.25 times the BIST load 0.717% VDD
+     - top_interface_faults.rst, release_1.4.rst
+   * - t-r17
+     - 6798f7e
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +9.0 FF
+     - none
+     - 0
+     - on q-r15's views; 51,093 cells, 57 late clock cells swapped to SLVT; top flops 344.3 to 369.0 ps at SS, partitions +43.3 to +61.4 ps after them
      - top_interface_faults.rst, release_1.4.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r16 and q-r14 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r17 and q-r15 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
 
 signoff.csv holds the figures of the whole sign-off runs of release 1.3.1, written by ``signoff run --record`` (runs q-signoff-1.3.1 and t-signoff-1.3.1 on the layouts of q-r13 and t-r15, release_1.3.1.rst); release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

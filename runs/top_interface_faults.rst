@@ -3,7 +3,7 @@ Slave, TAP and memory check faults of release 1.3.1
 
 Four faults of the top's RTL and one constraint weaker than the plan were found in release 1.3.1 (commit abfacdb).
 Each fault got a test first, seen to fail on the RTL of commit eee1fd0, and then the mend, after which every test passes (commits 2353235 and b9e56b2).
-The constraint was mended at both levels (commit 22ee421), which moved the partition's binding paths, and both levels were laid out again as q-r14 and t-r16 (release 1.4, release_1.4.rst).
+The constraint was mended at both levels (commit 22ee421), which moved the partition's binding paths, and both levels were laid out again, last as q-r15 and t-r17 (release 1.4, release_1.4.rst).
 
 Faults and tests
 ----------------
@@ -101,8 +101,42 @@ Run q-d0 rebuilt commit eee1fd0 and gave q-r13's figures again (+3.5 ps setup, +
      - -19.7
      - +4.3, +10.5
      - 73,138
+   * - q-r15
+     - high, 52,903
+     - -11.2
+     - -0.3
+     - -26.8
+     - +4.6, +10.6
+     - 73,379
 
 The slack figures are the flow's own, with 15% on the memories' late delays.
 Every path that starts or ends at a memory rests on its typical-only view, so figures of such paths are estimates, as the sign-off's slack check also notes.
 
 The top with the mended RTL and the lookup banks' check derate (t-r16) needed no change of its flow: setup 0.0 ps where lockup latches borrow, hold +8.8 ps at FF, 50,761 routed standard cells, 92 clock cells of late top flops swapped to SLVT, and top flops at most 372.0 ps at SS.
+
+Drop at the BIST load
+---------------------
+
+On q-r14 and t-r16 every project check passed but one: the partition's drop at 1.25 times the BIST load was 0.846% VDD against its 0.75% share (``make ir-bist``; sums 1.703% VDD and 1.436% VSS inside 3%).
+The peak lay at the end of a row beside record bank ``g_function_group[2].g_bank[1]``, where the bank's clock buffer and leaf buffer 89 both drew from the VDD via stack at x = 173.88 um on the rail at y = 70.47 um.
+The memories' buffers are inserted at their clock pins, inside the macro, and the clock stage's move towards the via stacks judged places inside the macro, so legalization alone placed the buffer, next to the leaf buffer.
+The stage now legalizes before the move, and charges 3 um of move for each buffer already on a candidate's via stacks (``clock_buffer_rail_share``), which moved the bank's buffer 3.8 um along the row (q-r15).
+The charge alone, without legalizing first, left both buffers where they were and the drop at 0.846% (q-d3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop at 1.25 times the BIST load
+     - q-r14 and t-r16
+     - q-r15 and t-r17
+   * - partition, VDD and VSS
+     - 0.846%, 0.647%
+     - 0.717%, 0.504%
+   * - top, VDD and VSS
+     - 0.857%, 0.789%
+     - 0.716%, 0.759%
+   * - sum, VDD and VSS
+     - 1.703%, 1.436%
+     - 1.434%, 1.262%
+
+The top on q-r15's views (t-r17) again needed no change: top flops 344.3 to 369.0 ps at SS, partitions +43.3 to +61.4 ps after them, hold +9.0 ps at FF, 51,093 routed standard cells, 57 clock cells swapped to SLVT.
