@@ -1,8 +1,12 @@
-# outline from the netlist's area, with every flop at its scan twin's size
+# outline from the netlist's area, with every flop at its scan twin's size, unless the core is fixed
 lassign [design_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height_um [expr {sqrt($core_area * $aspect_ratio)}]
-set core_width_um [expr {$core_area / $core_height_um}]
+if {[info exists core_size]} {
+  lassign $core_size core_width_um core_height_um
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height_um [expr {sqrt($core_area * $aspect_ratio)}]
+  set core_width_um [expr {$core_area / $core_height_um}]
+}
 
 set x_step [dbu $macro_x_step]
 set y_step [dbu $macro_y_step]

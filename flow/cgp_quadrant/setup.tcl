@@ -4,6 +4,8 @@ set design_name cgp_quadrant
 set utilization 0.63
 set aspect_ratio 1.08
 set core_margin 2.16
+# the core that 63% gave at the RTL freeze (57,386 cells), kept for every later netlist
+set core_size {186.624 203.040}
 
 # placement grid for macros and blocks: rows and the M4 pin tracks meet every 2.16 um,
 # sites and the M5 tracks every 0.432 um
