@@ -177,10 +177,10 @@ The table gives the hand-set chains of the earlier releases and the rule's choic
      - 0 by the rule (t-m3, t-r15)
      - 338.5 to 371.8 ps
      - +42.7 to +56.9 ps
-   * - q-r15, the same top flow
-     - 0 by the rule (t-r17)
-     - 344.3 to 369.0 ps
-     - +43.3 to +61.4 ps
+   * - q-r16, the same top flow
+     - 1, an SLVT ``BUFx12f`` by the rule (t-r18)
+     - 330.5 to 364.0 ps
+     - +38.3 to +60.6 ps
 
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, each stack bank of the partition one buffer lower, since the paths into the stack banks bind at SS and those that they launch have about 35 ps in hand; the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
@@ -633,7 +633,7 @@ The rest is fixed by the architecture: the read multiplexers (10,100 cells) serv
 The layout of release 1.3 grew the top by 64% to 62,706 cells (t-r14), against 21% in release 1.2, because hold repair added 16,120 buffers where it had added 2,563.
 Most of them stood on scan links between gated branches of the tree, which the stitch had ordered by place alone.
 With the chains walking each gate's flops together (Scan, below) hold repair adds 6,666 buffers, and the top holds 53,441 cells in all (t-m3 and the release layout t-r15), 39% over its synthesized count.
-Release 1.4 adds the bridge's write turn (11,258 registers, 38,344 synthesized cells) and synthesizes the partition at high effort (52,903 cells); the routed levels hold 73,379 cells a partition (q-r15) and 51,093 at the top (t-r17).
+Release 1.4 adds the bridge's write turn (11,258 registers, 38,344 synthesized cells) and synthesizes the partition at high effort (52,903 cells); the routed levels hold 74,134 cells a partition (q-r16) and 51,783 at the top (t-r18), on the outline of the RTL freeze.
 
 .. list-table:: Top, synthesized cells of release 1.3 by unit
    :header-rows: 1

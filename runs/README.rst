@@ -649,8 +649,8 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - +10.6 FF
      - none
      - 0
-     - clock buffers legalized before their move to the via stacks, and a shared stack costs more; 73,379 cells; drop at 1.25 times the BIST load 0.717% VDD
-     - top_interface_faults.rst, release_1.4.rst
+     - clock buffers legalized before their move to the via stacks, and a shared stack costs more; 73,379 cells; drop at 1.25 times the BIST load 0.717% VDD; die 190.08 x 205.2 um, smaller than the freeze's outline
+     - top_interface_faults.rst
    * - t-r17
      - 6798f7e
      - cgp_top
@@ -661,9 +661,31 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - none
      - 0
      - on q-r15's views; 51,093 cells, 57 late clock cells swapped to SLVT; top flops 344.3 to 369.0 ps at SS, partitions +43.3 to +61.4 ps after them
+     - top_interface_faults.rst
+   * - q-r16
+     - f94ce57
+     - cgp_quadrant
+     - GDS and views
+     - +1.1 SS
+     - 0
+     - +10.4 FF
+     - none
+     - 0
+     - the core fixed at the freeze's 186.624 x 203.04 um; 74,134 cells, 10.1% SLVT; drop at 1.25 times the BIST load 0.675% VDD
+     - top_interface_faults.rst, release_1.4.rst
+   * - t-r18
+     - f94ce57
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +7.6 FF
+     - none
+     - 0
+     - on q-r16's views; 51,783 cells, one register branch delay cell, 16 late clock cells swapped to SLVT; top flops 330.5 to 364.0 ps at SS, partitions +38.3 to +60.6 ps after them
      - top_interface_faults.rst, release_1.4.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r17 and q-r15 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r18 and q-r16 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
 
 signoff.csv holds the figures of the whole sign-off runs of release 1.3.1, written by ``signoff run --record`` (runs q-signoff-1.3.1 and t-signoff-1.3.1 on the layouts of q-r13 and t-r15, release_1.3.1.rst); release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

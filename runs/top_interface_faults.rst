@@ -3,7 +3,7 @@ Slave, TAP and memory check faults of release 1.3.1
 
 Four faults of the top's RTL and one constraint weaker than the plan were found in release 1.3.1 (commit abfacdb).
 Each fault got a test first, seen to fail on the RTL of commit eee1fd0, and then the mend, after which every test passes (commits 2353235 and b9e56b2).
-The constraint was mended at both levels (commit 22ee421), which moved the partition's binding paths, and both levels were laid out again, last as q-r15 and t-r17 (release 1.4, release_1.4.rst).
+The constraint was mended at both levels (commit 22ee421), which moved the partition's binding paths, and both levels were laid out again, last as q-r16 and t-r18 (release 1.4, release_1.4.rst).
 
 Faults and tests
 ----------------
@@ -108,6 +108,13 @@ Run q-d0 rebuilt commit eee1fd0 and gave q-r13's figures again (+3.5 ps setup, +
      - -26.8
      - +4.6, +10.6
      - 73,379
+   * - q-r16, the freeze's outline
+     - high, 52,903
+     - +12.1
+     - +0.5
+     - +5.1
+     - +1.1, +10.4
+     - 74,134
 
 The slack figures are the flow's own, with 15% on the memories' late delays.
 Every path that starts or ends at a memory rests on its typical-only view, so figures of such paths are estimates, as the sign-off's slack check also notes.
@@ -140,3 +147,36 @@ The charge alone, without legalizing first, left both buffers where they were an
      - 1.434%, 1.262%
 
 The top on q-r15's views (t-r17) again needed no change: top flops 344.3 to 369.0 ps at SS, partitions +43.3 to +61.4 ps after them, hold +9.0 ps at FF, 51,093 routed standard cells, 57 clock cells swapped to SLVT.
+
+Outline
+-------
+
+The partition's floorplan sized its core from the synthesized area at 63%, so the high-effort netlist (7,704 um2 of cells against 7,927) shrank q-r15 to 190.08 x 205.2 um and t-r17 to 454.896 x 425.52 um.
+The plan gives the partition's outline as final since the RTL freeze, and the chip places the macro by its size, so the partition's setup now fixes the core at the freeze's 186.624 x 203.04 um (``core_size``), which brings back the dies of 190.944 x 207.36 um and 456.624 x 429.84 um.
+q-r16 places at +12.1 ps and routes to +1.1 ps setup at SS and +10.4 ps hold at FF in the flow, at 67% of its core; one path came out of detailed routing at -54.4 ps and the ECO stage's sizing closed it.
+The top on its views (t-r18) takes one register branch delay cell by the flow's rule and swaps 16 clock cells to SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - q-r15 and t-r17
+     - q-r16 and t-r18
+   * - dies, partition and top
+     - 190.08 x 205.2 and 454.896 x 425.52 um
+     - 190.944 x 207.36 and 456.624 x 429.84 um
+   * - routed standard cells, partition and top
+     - 73,379 and 51,093
+     - 74,134 and 51,783
+   * - top flops at SS; partitions' means after the top's
+     - 344.3 to 369.0 ps; +43.3 to +61.4 ps
+     - 330.5 to 364.0 ps; +38.3 to +60.6 ps
+   * - skew in the top, in a partition, across levels, at SS
+     - 24.8, 32.9, 86.5 ps
+     - 33.5, 31.6, 96.9 ps
+   * - flat timing hold at SS, TT and FF; the top's flip-flops' setup at SS
+     - +26.4, +15.3, +9.0 ps; +18.5 ps
+     - +22.9, +14.2, +7.6 ps; +20.0 ps
+   * - drop at 1.25 times the BIST load, partition, top and sum, VDD and VSS
+     - 0.717, 0.716, 1.434%; 0.504, 0.759, 1.262%
+     - 0.675, 0.880, 1.555%; 0.535, 0.832, 1.367%
