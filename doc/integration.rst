@@ -7,9 +7,8 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-The release layouts are run q-r13 of the partition and run t-r15 of the top (runs/README.rst), and r15 names figures that both levels give together, such as flat timing.
-t-r15 was built from a clean checkout of commit abfacdb, which also rebuilds the partition to the DEF of q-r13.
-Its DEF, database, netlist and SPEF are byte-identical to those of run t-m3, and the figures of r15 below are read from the results of t-m3.
+The release layouts are run q-r16 of the partition and run t-r18 of the top (runs/README.rst), and r18 names figures that both levels give together, such as flat timing.
+Both were built from commit f94ce57 (release 1.4), and a clean checkout of that commit rebuilds both levels to byte-identical DEFs, databases, netlists and SPEFs.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -17,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r15 were built this way from a clean checkout of abfacdb, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r18 were built this way from the layouts of r18, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +63,8 @@ Pins
 ----
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
-The pins are placed at the floorplan, which has not changed since t-r14.
-The table is the output of scripts/pin_summary.py on the final DEF of t-r15, which ``make handoff`` writes as ``cgp_top_pins.txt``.
+The pins are placed at the floorplan.
+The table is the output of scripts/pin_summary.py on the final DEF of t-r18, which ``make handoff`` writes as ``cgp_top_pins.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +110,7 @@ The table is the output of scripts/pin_summary.py on the final DEF of t-r15, whi
      - M9
      - 
 
-The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r12).
+The partition's 192 pins all lie on its east edge on M4 in the reference orientation (R0, as ``u_quadrant2``), with its supply on horizontal M6 straps 0.288 um wide at a 4.32 um pitch, VDD and VSS 2.16 um apart (``cgp_quadrant_pins.txt``, q-r16).
 
 Clocks
 ------
@@ -145,13 +144,14 @@ The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each input, the clock pin
 The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three SLVT ``BUFx16f_ASAP7_75t_SL`` cells up the spine to the die's middle, where one more such cell drives each of a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition clock pin sees the same wire and the same cells.
 The register branch is a tree of its own over the top's flops and memories, from an SLVT ``BUFx16f_ASAP7_75t_SL`` root buffer.
-Its root can be held back by a chain of ``BUFx12f_ASAP7_75t_L`` delay cells, whose length the clock stage sets from the partition's insertion so that the top's flops see the clock 30 to 80 ps before the partitions' mean (doc/plan.rst, Clocks and modes), and on t-r15 the chain is empty.
-After routing, the ECO stage swaps to their SLVT twins the gated branch, the clock gate and the gate's feeding buffer of every top flop later than 372 ps at SS, 67 cells on t-r15.
+Its root can be held back by a chain of ``BUFx12f_ASAP7_75t_L`` delay cells, whose length the clock stage sets from the partition's insertion so that the top's flops see the clock 30 to 80 ps before the partitions' mean, and whose last cell may take another size or threshold voltage (doc/plan.rst, Clocks and modes).
+On t-r18 the chain is one SLVT ``BUFx12f_ASAP7_75t_SL``.
+After routing, the ECO stage swaps to their SLVT twins the gated branch, the clock gate and the gate's feeding buffer of every top flop later than 372 ps at SS, 16 cells on t-r18.
 ``aclk`` is held back in the same way by ten ``BUFx12f_ASAP7_75t_L`` cells at its root, to keep its flops near the register branch of ``clk``.
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r15 (flat timing in func)
+.. list-table:: Insertion and skew, run r18 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -159,50 +159,50 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 338.5 to 371.8 ps
-     - 219.5 to 257.5 ps
+     - 330.5 to 364.0 ps
+     - 203.9 to 248.2 ps
      - 380 ps
    * - partition flops
-     - 381.0 to 423.7 ps
-     - 256.9 to 288.6 ps
+     - 373.4 to 427.4 ps
+     - 250.0 to 294.7 ps
      - 640 ps
    * - ``aclk`` flops
-     - 271.3 to 274.7 ps
-     - 164.3 to 168.5 ps
+     - 287.1 to 289.6 ps
+     - 175.5 to 177.3 ps
      - 380 ps
    * - ``tck`` flops
-     - 128.4 to 131.1 ps
-     - 74.6 to 77.1 ps
+     - 113.2 to 119.9 ps
+     - 70.9 to 76.0 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 33.4 ps
-     - 38.0 ps
+     - 33.5 ps
+     - 44.3 ps
      - 60 ps
    * - skew within a partition
-     - 28.5 ps
-     - 18.6 ps
+     - 31.6 ps
+     - 24.4 ps
      - 60 ps
    * - skew across levels
-     - 85.2 ps
-     - 69.1 ps
+     - 96.9 ps
+     - 90.9 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +42.7 to +56.9 ps
-     - +28.8 to +41.9 ps
+     - +38.3 to +60.6 ps
+     - +35.8 to +56.1 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r15.
-The top's latest flop (``g_link[1].u_ingress.g_entry[2].entry_function_slot[1]``) lies at 371.8 ps at SS, 8.2 ps inside the limit.
-The top's flops sit behind 201 clock gates, and the register tree spreads them over 33.4 ps at SS.
-The south pair of partitions sees the clock about 12 ps after the north pair (means of 412.2 and 409.6 ps against 400.1 and 398.0 ps at SS), and the partitions' means lie 42.7 to 56.9 ps after the top's mean of 355.3 ps (runs/top_clock_gates.rst).
-``aclk`` reaches its flops about 83 ps at SS and 71 ps at FF before ``clk`` reaches the top's flops (means of 272.3 and 355.3 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r18.
+The top's latest flop (``g_link[2].u_ingress.function_slot[0]``) lies at 364.0 ps at SS, 16.0 ps inside the limit.
+The top's flops sit behind 201 clock gates, and the register tree spreads them over 33.5 ps at SS.
+The south pair of partitions sees the clock about 20 ps after the north pair (means of 411.0 and 408.2 ps against 390.8 and 388.7 ps at SS), and the partitions' means lie 38.3 to 60.6 ps after the top's mean of 350.4 ps (runs/top_interface_faults.rst).
+``aclk`` reaches its flops about 62 ps at SS and 47 ps at FF before ``clk`` reaches the top's flops (means of 288.3 and 350.4 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r15)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r18)
    :header-rows: 1
 
    * - Link
@@ -213,33 +213,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 344.0, 350.4, 363.6
-     - 343.6, 356.8, 360.7
-     - 400.0, 404.2, 415.0
-     - 227.0, 233.8, 236.8
-     - 227.7, 242.5, 245.8
-     - 271.1, 274.4, 282.1
+     - 346.0, 351.9, 358.6
+     - 343.0, 350.6, 356.9
+     - 399.6, 402.5, 417.4
+     - 216.3, 220.0, 224.7
+     - 220.1, 222.5, 226.3
+     - 271.6, 274.2, 282.7
    * - 1
-     - 348.5, 351.7, 356.6
-     - 351.5, 354.6, 358.7
-     - 397.4, 401.6, 412.4
-     - 229.8, 234.4, 236.3
-     - 231.0, 237.2, 242.4
-     - 268.7, 272.0, 279.6
+     - 345.6, 350.1, 358.5
+     - 346.7, 349.6, 352.2
+     - 396.8, 399.7, 414.6
+     - 214.7, 218.2, 224.5
+     - 216.8, 222.3, 224.3
+     - 269.0, 271.6, 280.2
    * - 2
-     - 348.6, 352.9, 355.8
-     - 343.9, 355.7, 356.5
-     - 387.9, 392.1, 402.9
-     - 230.3, 232.9, 235.3
-     - 228.0, 240.6, 242.0
-     - 260.0, 263.3, 271.0
+     - 340.5, 351.1, 358.0
+     - 349.2, 351.6, 360.9
+     - 379.4, 382.3, 397.2
+     - 216.5, 219.3, 224.8
+     - 218.5, 222.0, 226.5
+     - 253.3, 255.9, 264.5
    * - 3
-     - 348.8, 351.2, 352.6
-     - 352.2, 354.7, 359.0
-     - 385.8, 390.0, 400.8
-     - 230.3, 233.3, 235.3
-     - 231.0, 237.1, 240.8
-     - 257.9, 261.2, 268.9
+     - 331.8, 346.7, 351.3
+     - 332.9, 359.6, 361.8
+     - 377.3, 380.1, 395.0
+     - 205.4, 216.8, 219.7
+     - 206.6, 245.4, 248.2
+     - 251.2, 253.8, 262.4
 
 Resets
 ------
@@ -292,21 +292,21 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Whole macro
      - Run
    * - workload, all links at full rate
-     - 279.4 (195.56 mW)
-     - 78.7 (55.1 mW)
-     - 1,196.1 (837.3 mW)
-     - q-signoff-1.3.1, t-signoff-1.3.1 (power check)
+     - 280.0 (195.98 mW)
+     - 77.8 (54.4 mW)
+     - 1,195.5 (836.8 mW, each partition at the 195.6 mW that the top's check takes)
+     - q-signoff-1.4, t-signoff-1.4 (power check)
    * - concurrent BIST
-     - 127.0 (88.9 mW)
-     - 75.2 (52.7 mW)
-     - 583.2 (408.2 mW)
-     - r15 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 126.7 (88.7 mW)
+     - 75.3 (52.7 mW)
+     - 581.9 (407.4 mW)
+     - r18 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
 The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
-Of each partition's 195.56 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
+Of each partition's 195.98 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
 The workload nests every core past the frame cache, so every stack bank spills and fills, but the kit's memory Liberty charges every clock edge whether or not the memory is accessed, so the memories' power is the same as with the shallow workload of release 1.1.
-``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.3 mW (q-r13) and the top's own cells and lookup banks at 27.9 mW with the cell power of t-signoff-1.3.1 on t-r15 (44.1 mW on r13, before the top's clock gates).
-The top's own cells draw 11.9 mW at the workload in t-signoff-1.3.1 (12.0 mW in t-signoff-1.3, 28.1 mW in t-signoff-1.2).
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.7 mW (q-r16) and the top's own cells and lookup banks at 27.5 mW with the cell power of t-signoff-1.4 on t-r18.
+The top's own cells draw 11.5 mW at the workload in t-signoff-1.4.
 In both models concurrent BIST is the heavier load, and doc/plan.rst (Power) gives both loads in both.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
@@ -321,47 +321,47 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Sum
      - Run
    * - 1.25 times BIST, VDD
-     - 0.667
-     - 0.843
-     - 1.510
-     - r15 (``make ir-bist``)
+     - 0.675
+     - 0.880
+     - 1.555
+     - r18 (``make ir-bist``)
    * - 1.25 times BIST, VSS
-     - 0.557
-     - 0.730
-     - 1.287
-     - r15 (``make ir-bist``)
+     - 0.535
+     - 0.832
+     - 1.367
+     - r18 (``make ir-bist``)
    * - workload, VDD
-     - 0.508
-     - 0.448
-     - 0.955
-     - r15 (``make ir-workload``)
+     - 0.543
+     - 0.659
+     - 1.202
+     - r18 (``make ir-workload``)
    * - workload, VSS
-     - 0.483
-     - 0.430
-     - 0.913
-     - r15 (``make ir-workload``)
+     - 0.545
+     - 0.529
+     - 1.075
+     - r18 (``make ir-workload``)
    * - workload, VDD, sign-off's check
-     - 0.396
+     - 0.435
      - 
      - 
-     - q-signoff-1.3.1
+     - q-signoff-1.4
    * - workload, VSS, sign-off's check
-     - 0.367
+     - 0.383
      - 
      - 
-     - q-signoff-1.3.1
+     - q-signoff-1.4
 
-Every share and both sums are met at both loads in the project's analysis on r15.
+Every share and both sums are met at both loads in the project's analysis on r18.
 ``make ir-workload`` reads the cell power that the sign-off's power check writes for each level (``build/signoff/LEVEL/power/instances.tsv``), so it runs after both whole sign-off runs.
 At 1.25 times the BIST load the partition's peaks lie at memory clock buffers on both rails, since the clock stage moves every clock buffer to within about 1.1 um of a via stack of each rail (doc/plan.rst, Power).
-The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and passes at 0.396% VDD and 0.367% VSS, since every record bank has M5 straps of its own every 2.16 um (doc/plan.rst, Power).
+The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and passes at 0.435% VDD and 0.383% VSS, since every record bank has M5 straps of its own every 2.16 um (doc/plan.rst, Power).
 
 Timing views and constraints
 ----------------------------
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r15, with setup at 0.0 ps where lockup latches borrow and hold at +25.7 ps SS, +16.0 ps TT and +9.4 ps FF (``make flat-timing``). The top's flip-flops alone have +21.3 ps of setup slack at SS and +179.4 ps at FF in func.
+Flat timing of both levels passes every mode at all three corners on r18, with setup at 0.0 ps where lockup latches borrow and hold at +22.9 ps SS, +14.2 ps TT and +7.6 ps FF (``make flat-timing``). The top's flip-flops alone have +20.0 ps of setup slack at SS and +165.6 ps at FF in func.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r15 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r18 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -454,24 +454,24 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - length
      - 848 to 850 scan flops (674 or 675 in the partition and 174 or 175 at the top), the longest 0.12% over the mean
    * - scan flops
-     - 54,333, which are 10,796 in each partition and 11,149 at the top (11,056 on ``clk`` and 93 on ``aclk``)
+     - 54,336, which are 10,796 in each partition and 11,152 at the top (11,058 on ``clk`` and 94 on ``aclk``)
    * - lockup latches
-     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 62 returns from ``aclk`` flops to ``clk`` flops
+     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 63 returns from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 37 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 36 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chain 62 passes from its entry latch into all 93 ``aclk`` flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chain 63 passes from its entry latch into all 94 ``aclk`` scan flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
-The ten cells add 838.5 ps at SS, 564.1 ps at TT and 419.8 ps at FF on the latest ``scan_en`` path of flat timing in shift (r15), which flat timing reports in each shift session.
+The ten cells add 836.6 ps at SS, 562.8 ps at TT and 418.9 ps at FF on the latest ``scan_en`` path of flat timing in shift (r18), which flat timing reports in each shift session.
 Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
 The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r13 and t-r15
+.. list-table:: ``scan_en`` trees of runs q-r16 and t-r18
    :header-rows: 1
 
    * - Level
@@ -485,12 +485,12 @@ The budgets that these ports leave at the partition's pins are derived in doc/pl
      - 153 ``BUFx12f_ASAP7_75t_L``
      - 451 ``BUFx6f_ASAP7_75t_L``
    * - ``cgp_top``, the partitions' ``scan_en`` pins among them
-     - 11,354
+     - 11,357
      - ``BUFx16f_ASAP7_75t_L`` and two repeaters
      - 160 ``BUFx12f_ASAP7_75t_L``
      - 474 ``BUFx6f_ASAP7_75t_L``
 
-The worst slew at the partition's SE pins is 133 ps at SS in the sign-off's extraction (run q-sec-2, the same tree).
+The worst slew at the partition's SE pins was 133 ps at SS in the sign-off's extraction of an earlier layout with the same tree (run q-sec-2); it was not read again on q-r16, whose sign-off slew check passes (q-signoff-1.4).
 The TAP's flops are not on any chain.
 
 BIST and TAP
@@ -498,7 +498,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r15 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r18 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
@@ -553,8 +553,8 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The sign-off's ir check of the top reads 3.85% VDD (26.9 mV) at ``u_quadrant3`` and 3.95% VSS at ``u_quadrant0`` against 1.8% with each partition drawing its own run's 195.6 mW (t-signoff-1.2; 3.99% and 3.94% in t-signoff-1.0, t-ir-16d and t-signoff-1.1). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.721% VDD and 0.636% VSS at the top (r13).
-- The partition's mutant bar is open at 25 of 30 against 26 (q-signoff-1.2), and properties of the stack unit proven unbounded with ``CACHED_FRAMES`` at 4 hold all five survivors (tb/README.rst, Stack unit proofs). This changes no view.
+- The sign-off's ir check of the top reads 3.85% VDD (26.9 mV) at ``u_quadrant3`` and 3.95% VSS at ``u_quadrant0`` against 1.8% with each partition drawing 195.6 mW (t-signoff-1.4). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.659% VDD and 0.529% VSS at the top (r18).
+- The partition's mutant bar is open at 25 of 30 against 26 (q-signoff-1.4), and properties of the stack unit proven unbounded with ``CACHED_FRAMES`` at 4 hold all five survivors (tb/README.rst, Stack unit proofs). This changes no view.
 - The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's mutant item is open.
 
 Two items of t-signoff-r8 are closed on t-r9 (run t9b-check, runs/top_reset_and_ports.rst).

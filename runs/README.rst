@@ -687,5 +687,5 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
 
 The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r18 and q-r16 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.3.1, written by ``signoff run --record`` (runs q-signoff-1.3.1 and t-signoff-1.3.1 on the layouts of q-r13 and t-r15, release_1.3.1.rst); release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
+signoff.csv holds the figures of the whole sign-off runs of release 1.4, written by ``signoff run --record`` (runs q-signoff-1.4 and t-signoff-1.4 on the layouts of q-r16 and t-r18, release_1.4.rst); release_1.3.1.rst, release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

@@ -3,32 +3,32 @@ cgp_quadrant,bench_bist_cycles,2573
 cgp_quadrant,bench_events_per_kcycle,4000
 cgp_quadrant,bench_max_latency_cycles,12
 cgp_quadrant,bench_random_events_per_kcycle,3340
-cgp_quadrant,cell_area_um2,9731.41
+cgp_quadrant,cell_area_um2,9636.05
 cgp_quadrant,core_area_um2,37892.1
 cgp_quadrant,die_area_um2,39594.1
 cgp_quadrant,excepted_endpoints,48
 cgp_quadrant,exceptions,11
-cgp_quadrant,hold_slack_ns,0.010144
+cgp_quadrant,hold_slack_ns,0.009607
 cgp_quadrant,period_ns,0.8333
-cgp_quadrant,power_mw,195.558
-cgp_quadrant,setup_slack_ns,0.007424
-cgp_quadrant,synth_cells,57362
+cgp_quadrant,power_mw,195.981
+cgp_quadrant,setup_slack_ns,0.01195
+cgp_quadrant,synth_cells,52879
 cgp_quadrant,timed_endpoints,107107
-cgp_quadrant,wire_length_um,793996
+cgp_quadrant,wire_length_um,782123
 cgp_top,bench_bist_cycles,2573
 cgp_top,bench_events_per_kcycle,4000
 cgp_top,bench_max_latency_cycles,12
 cgp_top,bench_random_events_per_kcycle,3340
-cgp_top,cell_area_um2,8109.53
+cgp_top,cell_area_um2,7998.06
 cgp_top,core_area_um2,192464
 cgp_top,die_area_um2,196275
-cgp_top,excepted_endpoints,3329
+cgp_top,excepted_endpoints,3189
 cgp_top,exceptions,21
-cgp_top,hold_slack_ns,0.008215
+cgp_top,hold_slack_ns,0.007342
 cgp_top,max_delays_ns,9.4999
 cgp_top,period_ns,0.8333
-cgp_top,power_mw,837.286
+cgp_top,power_mw,836.83
 cgp_top,setup_slack_ns,0
-cgp_top,synth_cells,38339
-cgp_top,timed_endpoints,106281
-cgp_top,wire_length_um,676334
+cgp_top,synth_cells,38332
+cgp_top,timed_endpoints,106320
+cgp_top,wire_length_um,648083
