@@ -268,9 +268,19 @@ def check(args):
     if partition:
         target = 100.0 * float(settings["utilization"])
         report.item(target == 63.0, "utilization setting", "%.1f%% (target 63%%)" % target)
-        report.item(abs(netlist_share - target) <= UTILIZATION_TOLERANCE, "utilization of the netlist",
-                    "%.2f%% of a %.2f x %.2f um core (target %.1f%% within %.1f points)"
-                    % (netlist_share, core[2] - core[0], core[3] - core[1], target, UTILIZATION_TOLERANCE))
+        if "core_size" in settings:
+            # a core fixed at the RTL freeze must be the one laid out, and the netlist must fit it at the target
+            width, height = (float(v) for v in settings["core_size"])
+            report.item(abs(core[2] - core[0] - width) < 0.001 and abs(core[3] - core[1] - height) < 0.001,
+                        "core of the RTL freeze", "%.3f x %.3f um (setting %.3f x %.3f um)"
+                        % (core[2] - core[0], core[3] - core[1], width, height))
+            report.item(netlist_share <= target + UTILIZATION_TOLERANCE, "utilization of the netlist",
+                        "%.2f%% of the fixed %.2f x %.2f um core (at most %.1f%%)"
+                        % (netlist_share, core[2] - core[0], core[3] - core[1], target + UTILIZATION_TOLERANCE))
+        else:
+            report.item(abs(netlist_share - target) <= UTILIZATION_TOLERANCE, "utilization of the netlist",
+                        "%.2f%% of a %.2f x %.2f um core (target %.1f%% within %.1f points)"
+                        % (netlist_share, core[2] - core[0], core[3] - core[1], target, UTILIZATION_TOLERANCE))
     report.info("utilization with taps and layout buffers", "%.2f%% of a %.2f x %.2f um core"
                 % (layout_share, core[2] - core[0], core[3] - core[1]))
 
