@@ -709,7 +709,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 61b5430.
-The partition's outline above is final, with a die of 190.944 x 207.36 um (39,594 um2), and the top's die, set from four partitions, the 70.4 um spine and the 9.72 um channels, is 456.624 x 429.84 um (196,275 um2).
+The partition's outline above is final, with a die of 190.944 x 207.36 um (39,594 um2) whose core of 186.624 x 203.04 um the partition's setup fixes (``core_size``), since a netlist of another area would otherwise change it (the high-effort netlist of release 1.4 fills 61.8% of it), and the top's die, set from four partitions, the 70.4 um spine and the 9.72 um channels, is 456.624 x 429.84 um (196,275 um2).
 Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded with it.
 
 RTL changes after the freeze:
