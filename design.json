@@ -74,7 +74,7 @@
       "+test=tables",
       "+test=freeze",
       "+test=interlock +then=axi_turns",
-      "+test=resets",
+      "+test=resets +then=bist_tap_reset",
       "+test=resets_random +verilator+rand+reset+2",
       "+test=bist_axi",
       "+test=bist_tap +then=bist_tap_parked",

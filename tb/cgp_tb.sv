@@ -866,6 +866,15 @@ module cgp_tb;
 
   initial forever begin
     wait (test_started);
+    if (test_name == "bist_tap_reset") begin
+      test_bist_tap_reset();
+      test_finished = 1'b1;
+    end
+    wait (!test_started);
+  end
+
+  initial forever begin
+    wait (test_started);
     if (test_name == "bist_fault") begin
       test_bist_fault();
       test_finished = 1'b1;
@@ -898,8 +907,8 @@ module cgp_tb;
     test_finished = 1'b0;
     test_started = 1'b1;
     if (!(test_name inside {"workload", "random", "stacks", "tables", "freeze", "interlock", "axi_turns", "resets",
-                            "resets_random", "bist_axi", "bist_tap", "bist_tap_parked", "bist_fault", "pipeline",
-                            "latency"})) begin
+                            "resets_random", "bist_axi", "bist_tap", "bist_tap_parked", "bist_tap_reset",
+                            "bist_fault", "pipeline", "latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end

@@ -12,6 +12,7 @@ module cgp_tb_tap
   timeunit 1ns;
   timeprecision 1ps;
 
+  int half_period_ps = 10000;
   int stretch_ps = 0;
   int exit_count = 0;
   int update_count = 0;
@@ -31,19 +32,24 @@ module cgp_tb_tap
     #7.377;
     forever begin
       tck = 1'b1;
-      #10;
+      #(half_period_ps * 1ps);
       tck = 1'b0;
-      #10;
+      #(half_period_ps * 1ps);
       if (stretch_ps > 0) begin
         #(stretch_ps * 1ps);
         stretch_ps = 0;
       end
       if (parked) begin
         wait (!parked);
-        #10;
+        #(half_period_ps * 1ps);
       end
     end
   end
+
+  // a new period takes effect after the next edge of tck
+  task automatic set_period(input int period_ps);
+    half_period_ps = period_ps / 2;
+  endtask
 
   // after park tck rises no more until resume, and then rises half a period
   // after the release

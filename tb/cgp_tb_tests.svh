@@ -1431,6 +1431,178 @@
     bist_check_result();
   endtask
 
+  // a TAP BIST start updated while rst_n is low must be refused, and must
+  // not run later whatever tck does after it
+  logic held_start_bist_seen = 1'b0;
+
+  // a BIST shows in STATUS as done or fail, or as busy outside the table
+  // initialization and a record clear; only the first sighting is reported
+  task automatic held_start_status(input string label, input logic clearing, output logic [31:0] status,
+                                   output logic bist);
+    read_status(status);
+    bist = status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL]
+           || (status[STATUS_BUSY] && !status[STATUS_TABLE_INIT] && !clearing);
+    if (bist && !held_start_bist_seen) begin
+      held_start_bist_seen = 1'b1;
+      fail($sformatf("%s: STATUS %08h shows a BIST, %0d cycles after rst_n rose", label, status,
+                     u_axi.read_address_cycle - release_cycle));
+    end
+  endtask
+
+  task automatic held_start_idle(input string label, input logic clearing, output logic [31:0] status);
+    logic bist;
+    int polls;
+    polls = 0;
+    do begin
+      held_start_status(label, clearing, status, bist);
+      polls++;
+    end while (status[STATUS_BUSY] && polls < 400);
+    if (status[STATUS_BUSY])
+      fail($sformatf("%s: busy did not fall, STATUS %08h", label, status));
+  endtask
+
+  task automatic held_start_case(input string label, input logic parked);
+    cgp_tb_table image;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [63:0] data_out;
+    logic [63:0] entry;
+    logic [63:0] first_read;
+    logic [15:0] tap;
+    logic bist;
+    logic tap_done;
+    longint offset;
+    longint mark;
+    int running_reads;
+    int loaded;
+    int differing;
+    int first_slot;
+    held_start_bist_seen = 1'b0;
+
+    // frozen and idle after the table initialization and both clears
+    command(CMD_FREEZE, RESP_OKAY);
+    wait_frozen(status);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    tap_load_ir(IR_BIST_START);
+
+    // the start is updated with rst_n low, and rst_n rises 16 cycles after
+    // the edge that leaves Update-DR
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    links_may_accept = 1'b0;
+    repeat (3)
+      @(posedge tck);
+    u_tap.shift_dr(1, 64'd1, data_out);
+    fork
+      if (parked)
+        u_tap.park();
+      repeat (16)
+        @(posedge clk);
+    join
+    release_cycle = cycle;
+    #(SKEW);
+    rst_n = 1'b1;
+    model.note_touched();
+    model.engine_reset();
+
+    // table initialization up to the edge that the specification gives
+    running_reads = 0;
+    do begin
+      logic [5:0] expected;
+      held_start_status(label, 1'b0, status, bist);
+      offset = u_axi.read_address_cycle - release_cycle;
+      expected = (offset <= INIT_LAST_RUNNING_READ) ? 6'h0f : 6'h05;
+      if (status[5:0] == 6'h0f)
+        running_reads++;
+      if (!bist && status[5:0] != expected)
+        fail($sformatf("%s: STATUS %08h in a read %0d edges after rst_n rose, expected %02h", label, status, offset,
+                       expected));
+    end while (offset <= INIT_LAST_RUNNING_READ);
+    if (running_reads == 0)
+      fail($sformatf("%s: no STATUS read showed the table initialization", label));
+
+    // 40 entries and a record clear; a write refused by a BIST is reported
+    // by the access itself, and the load goes on once busy has fallen
+    random_key_table(image, data_functions, data_sites, 20, 0);
+    loaded = 0;
+    foreach (image.key_slot[k])
+      if (image.key_placed[k]) begin
+        logic [10:0] slot;
+        slot = image.key_slot[k];
+        reg_write(REG_ENTRY + 20'(8 * slot), image.slot_entry[slot][31:0], RESP_OKAY);
+        if (access_response == RESP_OKAY)
+          reg_write(REG_ENTRY + 20'(8 * slot + 4), image.slot_entry[slot][63:32], RESP_OKAY);
+        if (access_response == RESP_OKAY)
+          loaded++;
+        else
+          held_start_idle(label, 1'b0, status);
+      end
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    held_start_idle(label, 1'b1, status);
+    if (!held_start_bist_seen && status[5:0] != 6'h05)
+      fail($sformatf("%s: STATUS %08h after the record clear, expected 05", label, status));
+
+    // tck runs in Run-Test/Idle some 2,000 cycles later, then the TAP status
+    // is read, with STATUS sampled all along
+    mark = cycle;
+    while (cycle < mark + 2000)
+      held_start_status(label, 1'b0, status, bist);
+    tap_done = 1'b0;
+    fork
+      begin
+        if (parked)
+          u_tap.resume();
+        u_tap.idle(20);
+        tap_status(tap);
+        tap_done = 1'b1;
+      end
+      while (!tap_done)
+        held_start_status(label, 1'b0, status, bist);
+    join
+    held_start_idle(label, 1'b0, status);
+
+    reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+    if (count[15:0] != 16'd0)
+      fail($sformatf("%s: BIST_CYCLES %0d, expected 0", label, count[15:0]));
+
+    // every loaded entry as the reference holds it, which a BIST would zero
+    differing = 0;
+    first_slot = -1;
+    foreach (image.key_slot[k])
+      if (image.key_placed[k]) begin
+        logic [10:0] slot;
+        slot = image.key_slot[k];
+        reg_read(REG_ENTRY + 20'(8 * slot), entry[31:0], RESP_OKAY);
+        reg_read(REG_ENTRY + 20'(8 * slot + 4), entry[63:32], RESP_OKAY);
+        if (entry[58:0] != model.slot_entry[slot][58:0]) begin
+          if (first_slot < 0) begin
+            first_slot = slot;
+            first_read = entry;
+          end
+          differing++;
+        end
+      end
+    if (differing > 0)
+      fail($sformatf("%s: %0d of %0d loaded entries differ, first ENTRY%0d = %016h, expected %016h", label,
+                     differing, loaded, first_slot, first_read, model.slot_entry[first_slot]));
+
+    $display("%s: tap status %04h", label, tap);
+    if (!tap[3] || tap[4] || tap[2] || tap[0])
+      fail($sformatf("%s: tap bist status %04h, expected refused", label, tap));
+    held_start_status(label, 1'b0, status, bist);
+  endtask
+
+  task automatic test_bist_tap_reset();
+    held_start_case("TAP start in rst_n, tck stopped", 1'b1);
+    u_tap.set_period(100000);
+    held_start_case("TAP start in rst_n, tck at 100 ns", 1'b0);
+    u_tap.set_period(20000);
+  endtask
+
   // the number that follows key in a plusarg's path text, or -1
   function automatic int path_number(input string text, input string key);
     int value;
