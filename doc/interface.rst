@@ -59,15 +59,17 @@ Reset of ``tck`` alone (``trst_n``)
    The TAP controller goes to Test-Logic-Reset and its instruction register to IDCODE.
    ``tdo_en`` is low while ``trst_n`` is low.
    ``trst_n`` is synchronized to ``tck``, so the controller stays in Test-Logic-Reset through the first two rising edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows ``tms`` from the third.
-   A BIST start that the TAP had not yet passed to the ``clk`` domain is lost; a BIST run that had started goes on.
+   A BIST start whose request the ``clk`` domain had not yet taken is lost; a BIST run that had started goes on.
 
 The ``clk`` domain leaves reset at a fixed edge, because ``rst_n`` passes a two-stage synchronizer and one further register before it reaches the logic.
 Let edge R be the last rising edge of ``clk`` at which ``rst_n`` is low.
 A ``STATUS`` read whose address handshake falls on ``clk`` edge R + 257 or earlier shows the table initialization running (bits 1 and 3 set), and one whose handshake falls on edge R + 258 or later shows it ended.
 
-A TAP BIST start whose Update-DR comes while ``rst_n`` is low, three or more ``tck`` cycles after it fell, is held in the TAP until the ``clk`` domain has left reset, and passed on at the third rising edge of ``tck`` after that.
-With ``tck`` running it arrives during the table initialization and is refused: the refused flag of the BIST status is set and no BIST runs.
-A start that the TAP passed to the ``clk`` domain before that point, and that the domain had not yet taken when ``rst_n`` fell, is lost.
+A TAP BIST start whose Update-DR comes while ``rst_n`` is low is refused, whatever ``tck`` does after the Update-DR.
+Its request is held at the boundary of the ``clk`` domain and reaches the arbiter as the domain leaves reset, during the table initialization, so the refused flag of the BIST status is set and no BIST runs.
+A further start while the request waits joins it and is refused with it.
+A start whose request the ``clk`` domain had not yet taken when ``rst_n`` fell is refused in the same way, and one that it had taken but not yet granted or refused is lost.
+When the domain leaves reset with a waiting request, a start whose Update-DR comes in the next six ``tck`` cycles can be refused with that request; at a ``tck`` of 50 MHz these cycles lie within the table initialization, which refuses such a start anyway.
 
 After ``rst_n`` or ``aresetn`` ends, the first access may be presented in the next cycle of its clock; after ``trst_n`` the first TAP access begins at the third rising edge of ``tck``.
 It is accepted as soon as the logic behind the port is out of reset: an AXI4-Lite access waits (ready low) until the ``clk`` domain is also out of reset, and then gets its normal response.

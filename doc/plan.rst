@@ -738,9 +738,12 @@ RTL changes after the freeze:
    * - ``cgp_tap``: a start raises its request at the edge that leaves Update-DR
      - The bench run ``bist_tap_parked`` failed: with ``tck`` stopped after Update-DR no BIST ran.
      - A start reaches ``clk`` a few ``clk`` cycles after that edge.
-   * - ``cgp_tap``: ``start_channel``, ``start_pending``, ``start_request`` and ``status_request`` clear asynchronously with the ``tck`` reset
+   * - ``cgp_tap``: ``start_request`` and ``status_request`` clear asynchronously with the ``tck`` reset
      - ``make xcheck-synth`` failed: with ``rst_n`` released before the first ``tck`` edge, the ``clk`` side read them unknown, and ``trace<q>_ready`` and the slave's outputs stayed unknown in the netlist.
      - No control output is unknown in either release order.
+   * - ``cgp_tap``: the start request synchronizers run through the ``clk`` reset, where an acknowledge can only fall; a start takes the first free request channel, or joins a request that still waits; no start waits in the TAP for a later ``tck`` edge
+     - The bench run ``bist_tap_reset`` failed: a start updated while ``rst_n`` was low found both channels busy, since every acknowledge was held high in reset, waited in the TAP, and was granted once ``tck`` ran after the table initialization, so the BIST zeroed the tables loaded after the reset.
+     - A start updated while ``rst_n`` is low reaches the arbiter as the ``clk`` domain leaves reset and is refused by the table initialization, whatever ``tck`` does (doc/interface.rst); three registers fewer.
 
 Power
 -----

@@ -158,52 +158,35 @@ module cgp_tap (
   assign tdo_en = tdo_enable & tck_rst_n;
 
   // bist start, tck side
-  // each start is passed to clk as a level request held until clk
-  // acknowledges it, raised at the edge that leaves Update-DR, since tck may
-  // stop after it. One exchange takes six tck cycles and Update-DR can repeat
-  // every five, so starts alternate between two request channels.
-  // The flops behind the requests clear asynchronously, because clk may
-  // read them before tck has run.
+  // a start raises a level request at the edge that leaves Update-DR, since
+  // tck may stop after it, on the first free of two channels: an exchange
+  // takes six tck cycles and Update-DR can repeat every five. While clk is in
+  // reset a request waits, and a start that comes meanwhile joins it.
+  // The request flops clear asynchronously, because clk may read them before
+  // tck has run.
   logic       start_update;
-  logic       start_channel;
-  logic [1:0] start_select;
+  logic [1:0] start_waiting;
   logic [1:0] start_free;
-  logic [1:0] start_pending;
   logic [1:0] start_request;
   logic [1:0] start_acknowledge_tck;
   logic [1:0] start_raise;
 
   assign start_update = (state == UPDATE_DR) && select_bist_start && dr_shift[0];
-  assign start_select = start_update ? (start_channel ? 2'b10 : 2'b01) : 2'b00;
+  assign start_waiting = start_request & ~start_acknowledge_tck;
   assign start_free = ~start_request & ~start_acknowledge_tck;
-  assign start_raise = (start_select | start_pending) & start_free;
-
-  always_ff @(posedge tck or negedge tck_rst_n) begin
-    if (!tck_rst_n) begin
-      start_channel <= 1'b0;
-    end else if (start_update) begin
-      start_channel <= !start_channel;
-    end
-  end
+  assign start_raise[0] = start_update & !(|start_waiting) & start_free[0];
+  assign start_raise[1] = start_update & !(|start_waiting) & !start_free[0] & start_free[1];
 
   // bist start, clk side
-  // every acknowledge resets high in both domains, so a request held
-  // across either reset is absorbed and never gives a second pulse
+  // the request synchronizers run through the clk reset, where an
+  // acknowledge can only fall. A request raised in reset therefore reaches
+  // the arbiter as the domain leaves reset, and the table initialization
+  // refuses it, while one acknowledged before the reset gives no second start.
   logic [1:0] start_request_clk;
   logic [1:0] start_acknowledge;
   logic [1:0] start_new;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_start_channel
-    always_ff @(posedge tck or negedge tck_rst_n) begin
-      if (!tck_rst_n) begin
-        start_pending[channel] <= 1'b0;
-      end else if (start_raise[channel]) begin
-        start_pending[channel] <= 1'b0;
-      end else if (start_select[channel]) begin
-        start_pending[channel] <= 1'b1;
-      end
-    end
-
     always_ff @(posedge tck or negedge tck_rst_n) begin
       if (!tck_rst_n) begin
         start_request[channel] <= 1'b0;
@@ -214,11 +197,9 @@ module cgp_tap (
       end
     end
 
-    cgp_sync #(
-      .RESET_VALUE (1'b1)
-    ) u_request_sync (
+    cgp_sync u_request_sync (
       .clk      (clk),
-      .rst_n    (clk_rst_n),
+      .rst_n    (1'b1),
       .async_in (start_request[channel]),
       .sync_out (start_request_clk[channel])
     );
@@ -238,7 +219,7 @@ module cgp_tap (
   // start pulse, channel 0 first
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
-      start_acknowledge <= 2'b11;
+      start_acknowledge <= start_acknowledge & start_request_clk;
       bist_start_request <= 1'b0;
     end else begin
       start_acknowledge[0] <= start_request_clk[0];
