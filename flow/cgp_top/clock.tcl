@@ -3,7 +3,10 @@
 
 # tree cells and targets
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# BUFx12 is left out: in run t-r19 the builder set one at the top of the tree, driving twelve loads over
+# 170 um (71 fF estimated, 96 fF on the global routes), and its slow edge made the control's branch about
+# 50 ps late at FF, which cost 7,000 ps of hold misses between aclk and clk and a 33 ps setup miss
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_target 25
 set clock_slew_target 60
 set clock_ndr_levels half
