@@ -166,12 +166,56 @@ module cgp_tb_tap
     end
   endtask
 
+  // two data scans from run-test/idle, the second entered straight from
+  // Update-DR, so the two updates are five tck cycles apart
+  task automatic serve_shift_twice(input int length, input logic [63:0] first_in, input logic [63:0] second_in,
+                                   output logic [63:0] first_out, output logic [63:0] second_out);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    first_out = 64'd0;
+    second_out = 64'd0;
+    if (at_reset)
+      serve_step(1'b0, 1'b0);
+    for (int scan = 0; scan < 2 && !abort; scan++) begin
+      data_in = (scan == 0) ? first_in : second_in;
+      data_out = 64'd0;
+      serve_step(1'b1, 1'b0);
+      serve_step(1'b0, 1'b0);
+      serve_step(length == 0, 1'b0);
+      for (int i = 0; i < length && !abort; i++) begin
+        serve_step(i == length - 1, data_in[i]);
+        data_out[i] = tdo;
+        if (tdo_en !== 1'b1 && !abort && trst_n) begin
+          $display("ERROR tdo_en low in shift at bit %0d", i);
+          protocol_errors++;
+        end
+      end
+      if (abort)
+        return;
+      exit_count++;
+      serve_step(1'b1, 1'b0);
+      update_count++;
+      if (scan == 0)
+        first_out = data_out;
+      else
+        second_out = data_out;
+    end
+    if (abort)
+      return;
+    serve_step(1'b0, 1'b0);
+    if (tdo_en !== 1'b0) begin
+      $display("ERROR tdo_en high after shift");
+      protocol_errors++;
+    end
+  endtask
+
   // requests are served one at a time by a single process
   localparam int OP_STEP = 0;
   localparam int OP_STEP_NOW = 1;
   localparam int OP_RESET = 2;
   localparam int OP_IDLE = 3;
   localparam int OP_SHIFT = 4;
+  localparam int OP_SHIFT_TWICE = 5;
 
   int          request_op = 0;
   logic        request_mode = 1'b0;
@@ -179,9 +223,11 @@ module cgp_tb_tap
   logic        request_instruction = 1'b0;
   int          request_length = 0;
   logic [63:0] request_in = 64'd0;
+  logic [63:0] request_second_in = 64'd0;
   int          request_delay_ps = 0;
   int          request_pause_at = -1;
   logic [63:0] result_out = 64'd0;
+  logic [63:0] result_second_out = 64'd0;
   int          requests = 0;
   int          served = 0;
 
@@ -193,6 +239,8 @@ module cgp_tb_tap
         OP_STEP_NOW: serve_step_now(request_mode, request_data);
         OP_RESET: serve_reset_by_tms();
         OP_IDLE: serve_idle(request_length);
+        OP_SHIFT_TWICE: serve_shift_twice(request_length, request_in, request_second_in, result_out,
+                                          result_second_out);
         default: serve_shift(request_instruction, request_length, request_in, result_out, request_delay_ps,
                              request_pause_at);
       endcase
@@ -246,6 +294,17 @@ module cgp_tb_tap
     request_pause_at = pause_at;
     request(OP_SHIFT);
     data_out = result_out;
+  endtask
+
+  task automatic shift_dr_twice(input int length, input logic [63:0] first_in, input logic [63:0] second_in,
+                                output logic [63:0] first_out, output logic [63:0] second_out);
+    wait (requests == served);
+    request_length = length;
+    request_in = first_in;
+    request_second_in = second_in;
+    request(OP_SHIFT_TWICE);
+    first_out = result_out;
+    second_out = result_second_out;
   endtask
 
   task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);

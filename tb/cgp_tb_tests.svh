@@ -1596,11 +1596,50 @@
     held_start_status(label, 1'b0, status, bist);
   endtask
 
+  // two TAP starts whose Update-DR states are five tck cycles apart, the
+  // least that the TAP allows; the second reaches the engine during the BIST
+  // of the first and must be refused
+  task automatic close_starts_case(input string label);
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [63:0] first_out;
+    logic [63:0] second_out;
+    logic [15:0] tap;
+
+    command(CMD_FREEZE, RESP_OKAY);
+    wait_frozen(status);
+    command(CMD_RECORD_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    command(CMD_STACK_CLEAR, RESP_OKAY);
+    wait_not_busy(status);
+    tap_load_ir(IR_BIST_START);
+
+    u_tap.shift_dr_twice(1, 64'd1, 64'd1, first_out, second_out);
+    model.note_touched();
+    model.bist();
+    wait_not_busy(status);
+
+    // the captured status can lag by 8 tck cycles, so tck runs 20 first
+    u_tap.idle(20);
+    tap_status(tap);
+    $display("%s: tap status %04h", label, tap);
+
+    reg_read(REG_BIST_CYCLES, count, RESP_OKAY);
+    if (count != BIST_RUN_CYCLES)
+      fail($sformatf("%s: BIST_CYCLES %0d, expected %0d from one BIST", label, count, BIST_RUN_CYCLES));
+    read_status(status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || status[STATUS_BUSY] || !status[STATUS_FROZEN])
+      fail($sformatf("%s: STATUS %08h after the BIST, expected frozen and done without fail", label, status));
+    if (!tap[0] || tap[2] || !tap[3] || tap[4])
+      fail($sformatf("%s: tap bist status %04h, expected done with the second start refused", label, tap));
+  endtask
+
   task automatic test_bist_tap_reset();
     held_start_case("TAP start in rst_n, tck stopped", 1'b1);
     u_tap.set_period(100000);
     held_start_case("TAP start in rst_n, tck at 100 ns", 1'b0);
     u_tap.set_period(20000);
+    close_starts_case("TAP starts 5 tck cycles apart");
   endtask
 
   // the number that follows key in a plusarg's path text, or -1
