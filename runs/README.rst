@@ -148,8 +148,6 @@ Later rows use the partition's tree from the partition's clock pin and the top's
      - not routed
      - clock_and_route.rst
 
-The layout pictures of the placed levels are layout_top_place.png and layout_quadrant_place.png, from run t-place-4 and q-place-2 (``make pictures``).
-
 The runs below load SS and FF together, repair hold at both with a 5 ps margin, and read extracted parasitics after routing.
 Figures after routing are those of the final stage, after the ECO stage; setup and hold are the worst over both corners unless a corner is named.
 
@@ -684,8 +682,30 @@ Figures after routing are those of the final stage, after the ECO stage; setup a
      - 0
      - on q-r16's views; 51,783 cells, one register branch delay cell, 16 late clock cells swapped to SLVT; top flops 330.5 to 364.0 ps at SS, partitions +38.3 to +60.6 ps after them
      - top_interface_faults.rst, release_1.4.rst
+   * - t-r19
+     - d89fde1
+     - cgp_top
+     - global route (stopped)
+     - -32.9 SS after repair
+     - -1.12
+     - +5.6 FF
+     - none
+     - 
+     - the TAP's mend drew a new top netlist (38,379 cells); the tree builder put a BUFx12 at the top of the tree of clk, driving twelve loads over 170 um, and the control's gated branch came about 50 ps late at FF on the global routes: 7,019 ps of hold misses before repair, and the setup gate of 25 ps missed after it
+     - release_1.5.rst
+   * - t-r20
+     - 735939d
+     - cgp_top
+     - GDS
+     - 0.0 at both (latches that borrow)
+     - 0
+     - +8.5 FF
+     - none
+     - 0
+     - BUFx12 out of the top's tree cells; on q-r16's views; 50,845 cells, no register branch delay cell, 37 late clock cells swapped to SLVT; top flops 335.4 to 374.5 ps at SS, partitions +39.0 to +51.9 ps after them
+     - release_1.5.rst
 
-The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r18 and q-r16 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
+The layout pictures of the routed levels are layout_top_routed.png and layout_quadrant_routed.png, from runs t-r20 and q-r16 (``make pictures-final``), and layout_top_place.png and layout_quadrant_place.png are their placements (``make pictures``).
 
-signoff.csv holds the figures of the whole sign-off runs of release 1.4, written by ``signoff run --record`` (runs q-signoff-1.4 and t-signoff-1.4 on the layouts of q-r16 and t-r18, release_1.4.rst); release_1.3.1.rst, release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
+signoff.csv holds the figures of the whole sign-off runs of release 1.5, written by ``signoff run --record`` (runs q-signoff-1.5 and t-signoff-1.5 on the layouts of q-r16 and t-r20, release_1.5.rst); release_1.4.rst, release_1.3.1.rst, release_1.3.rst, release_1.2.rst, release_1.1.rst and release_1.0.rst give those of the earlier releases.
 The whole runs of r8, q-signoff-r8 and t-signoff-r8, were stopped before they ended and wrote no figures.

@@ -19,16 +19,16 @@ cgp_top,bench_bist_cycles,2573
 cgp_top,bench_events_per_kcycle,4000
 cgp_top,bench_max_latency_cycles,12
 cgp_top,bench_random_events_per_kcycle,3340
-cgp_top,cell_area_um2,7998.06
+cgp_top,cell_area_um2,7923.3
 cgp_top,core_area_um2,192464
 cgp_top,die_area_um2,196275
 cgp_top,excepted_endpoints,3189
 cgp_top,exceptions,21
-cgp_top,hold_slack_ns,0.007342
+cgp_top,hold_slack_ns,0.008355
 cgp_top,max_delays_ns,9.4999
 cgp_top,period_ns,0.8333
-cgp_top,power_mw,836.83
+cgp_top,power_mw,837.115
 cgp_top,setup_slack_ns,0
-cgp_top,synth_cells,38332
-cgp_top,timed_endpoints,106320
-cgp_top,wire_length_um,648083
+cgp_top,synth_cells,38367
+cgp_top,timed_endpoints,106296
+cgp_top,wire_length_um,662502
