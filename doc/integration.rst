@@ -7,8 +7,8 @@ The top routes signals on M1 to M7 and carries its supply on an M8 and M9 mesh, 
 The functional and register behaviour at the pins is specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
 Every figure below names the run that made it.
-The release layouts are run q-r16 of the partition and run t-r18 of the top (runs/README.rst), and r18 names figures that both levels give together, such as flat timing.
-Both were built from commit f94ce57 (release 1.4), and a clean checkout of that commit rebuilds both levels to byte-identical DEFs, databases, netlists and SPEFs.
+The release layouts are run q-r16 of the partition and run t-r20 of the top (runs/README.rst), and r20 names figures that both levels give together, such as flat timing.
+The partition was built from commit f94ce57 (release 1.4) and the top from commit 735939d, and a clean checkout of release 1.5 (commit b44a2d6, which changes only the bench) rebuilds both levels to byte-identical DEFs, databases, netlists and SPEFs.
 The design is not signed off, and the items still open are listed at the end.
 
 Views
@@ -16,7 +16,7 @@ Views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/cgp_quadrant`` and ``build/handoff/cgp_top``, and ``make handoff-quadrant`` or ``make handoff-top`` builds one level.
 The targets depend on the final stage of the layout flow, so a clean checkout runs the whole flow first.
-The views of r18 were built this way from the layouts of r18, and the pin tables, clock arrivals and chain figures below come from their files.
+The views of r20 were built this way from the layouts of r20, and the pin tables, clock arrivals and chain figures below come from their files.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ Pins
 
 Every signal pin of the top lies on the south or the north edge, on M5 and M7 in turn, in the spine between the partitions (x from 194.2 to 262.2 um).
 The pins are placed at the floorplan.
-The table is the output of scripts/pin_summary.py on the final DEF of t-r18, which ``make handoff`` writes as ``cgp_top_pins.txt``.
+The table is the output of scripts/pin_summary.py on the final DEF of t-r20, which ``make handoff`` writes as ``cgp_top_pins.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,14 @@ The ``clk`` pin drives two branches from buffers beside it.
 The partition branch is a trunk of three SLVT ``BUFx16f_ASAP7_75t_SL`` cells up the spine to the die's middle, where one more such cell drives each of a south pair (``u_quadrant0``, ``u_quadrant1``) and a north pair (``u_quadrant2``, ``u_quadrant3``), so that every partition clock pin sees the same wire and the same cells.
 The register branch is a tree of its own over the top's flops and memories, from an SLVT ``BUFx16f_ASAP7_75t_SL`` root buffer.
 Its root can be held back by a chain of ``BUFx12f_ASAP7_75t_L`` delay cells, whose length the clock stage sets from the partition's insertion so that the top's flops see the clock 30 to 80 ps before the partitions' mean, and whose last cell may take another size or threshold voltage (doc/plan.rst, Clocks and modes).
-On t-r18 the chain is one SLVT ``BUFx12f_ASAP7_75t_SL``.
-After routing, the ECO stage swaps to their SLVT twins the gated branch, the clock gate and the gate's feeding buffer of every top flop later than 372 ps at SS, 16 cells on t-r18.
+On t-r20 the chain has no cell, since the clock stage's estimate puts the partitions' means 49.5 to 56.7 ps after the top's without one.
+After routing, the ECO stage swaps to their SLVT twins the gated branch, the clock gate and the gate's feeding buffer of every top flop later than 372 ps at SS, 37 cells on t-r20.
+This leaves 147 top flops past 372 ps on t-r20, since their branches have no LVT cell left to swap.
 ``aclk`` is held back in the same way by ten ``BUFx12f_ASAP7_75t_L`` cells at its root, to keep its flops near the register branch of ``clk``.
 
 Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each flop, midway between the early and late arrival, on flat timing of both levels with extracted parasitics (``make flat-timing check-clock-tree``).
 
-.. list-table:: Insertion and skew, run r18 (flat timing in func)
+.. list-table:: Insertion and skew, run r20 (flat timing in func)
    :header-rows: 1
 
    * - Figure
@@ -159,50 +160,50 @@ Insertion is counted from the clock pin of ``cgp_top`` to the clock pin of each 
      - FF
      - Limit
    * - top ``clk`` flops
-     - 330.5 to 364.0 ps
-     - 203.9 to 248.2 ps
+     - 335.4 to 374.5 ps
+     - 216.8 to 250.8 ps
      - 380 ps
    * - partition flops
-     - 373.4 to 427.4 ps
-     - 250.0 to 294.7 ps
+     - 378.5 to 423.1 ps
+     - 254.5 to 290.6 ps
      - 640 ps
    * - ``aclk`` flops
-     - 287.1 to 289.6 ps
-     - 175.5 to 177.3 ps
+     - 273.3 to 275.9 ps
+     - 168.0 to 169.6 ps
      - 380 ps
    * - ``tck`` flops
-     - 113.2 to 119.9 ps
-     - 70.9 to 76.0 ps
+     - 113.2 to 117.4 ps
+     - 70.9 to 74.1 ps
      - 380 ps
    * - skew within the top's ``clk`` flops
-     - 33.5 ps
-     - 44.3 ps
+     - 39.1 ps
+     - 34.0 ps
      - 60 ps
    * - skew within a partition
      - 31.6 ps
      - 24.4 ps
      - 60 ps
    * - skew across levels
-     - 96.9 ps
-     - 90.9 ps
+     - 87.7 ps
+     - 73.9 ps
      - 120 ps
    * - partitions' mean after the top's mean
-     - +38.3 to +60.6 ps
-     - +35.8 to +56.1 ps
+     - +39.0 to +51.9 ps
+     - +35.8 to +47.7 ps
      - +30 to +80 ps, judged at SS
 
-Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r18.
-The top's latest flop (``g_link[2].u_ingress.function_slot[0]``) lies at 364.0 ps at SS, 16.0 ps inside the limit.
-The top's flops sit behind 201 clock gates, and the register tree spreads them over 33.5 ps at SS.
-The south pair of partitions sees the clock about 20 ps after the north pair (means of 411.0 and 408.2 ps against 390.8 and 388.7 ps at SS), and the partitions' means lie 38.3 to 60.6 ps after the top's mean of 350.4 ps (runs/top_interface_faults.rst).
-``aclk`` reaches its flops about 62 ps at SS and 47 ps at FF before ``clk`` reaches the top's flops (means of 288.3 and 350.4 ps at SS).
+Every item of ``make check-clock-tree`` passes in func, shift, capture and mbist at SS, TT and FF on r20.
+The top's latest flop (``g_link[0].u_ingress.g_entry[5].entry_site[5]``) lies at 374.5 ps at SS, 5.5 ps inside the limit.
+The top's flops sit behind 201 clock gates, and the register tree spreads them over 39.1 ps at SS.
+The south pair of partitions sees the clock about 11 ps after the north pair (means of 406.8 and 404.3 ps against 396.0 and 393.8 ps at SS), and the partitions' means lie 39.0 to 51.9 ps after the top's mean of 354.8 ps (``make check-clock-tree``).
+``aclk`` reaches its flops about 80 ps at SS and 58 ps at FF before ``clk`` reaches the top's flops (means of 275.0 and 354.8 ps at SS).
 
 The table below gives the arrival at the registers of each link.
 The trace port registers of link q are the ``port_*`` and ``ready_register`` flops of ``g_link[q].u_ingress``, which take ``trace<q>_valid`` and ``trace<q>_data`` and drive ``trace<q>_ready``.
 Its T4 registers are the ``event_*`` flops of ``g_link[q].u_egress``, which drive partition q, and its partition input registers are the queue and head registers of ``u_quadrant<q>/u_event_input``.
 The trace ports' budgets count from the mean of the first column.
 
-.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r18)
+.. list-table:: Clock arrival at the registers of each link, ps, min, mean and max (scripts/clock_figures.py on flat timing in func, r20)
    :header-rows: 1
 
    * - Link
@@ -213,33 +214,33 @@ The trace ports' budgets count from the mean of the first column.
      - T4, FF
      - Partition input, FF
    * - 0
-     - 346.0, 351.9, 358.6
-     - 343.0, 350.6, 356.9
-     - 399.6, 402.5, 417.4
-     - 216.3, 220.0, 224.7
-     - 220.1, 222.5, 226.3
-     - 271.6, 274.2, 282.7
+     - 343.4, 349.0, 370.0
+     - 352.3, 358.2, 363.0
+     - 395.4, 398.2, 413.1
+     - 219.1, 223.8, 242.3
+     - 225.3, 229.0, 239.6
+     - 267.5, 270.1, 278.6
    * - 1
-     - 345.6, 350.1, 358.5
-     - 346.7, 349.6, 352.2
-     - 396.8, 399.7, 414.6
-     - 214.7, 218.2, 224.5
-     - 216.8, 222.3, 224.3
-     - 269.0, 271.6, 280.2
+     - 341.8, 349.1, 369.9
+     - 351.8, 355.1, 368.1
+     - 392.9, 395.7, 410.6
+     - 218.8, 224.7, 242.2
+     - 227.4, 230.2, 240.6
+     - 265.2, 267.8, 276.4
    * - 2
-     - 340.5, 351.1, 358.0
-     - 349.2, 351.6, 360.9
-     - 379.4, 382.3, 397.2
-     - 216.5, 219.3, 224.8
-     - 218.5, 222.0, 226.5
-     - 253.3, 255.9, 264.5
+     - 342.7, 350.3, 373.2
+     - 351.8, 355.8, 360.9
+     - 384.6, 387.4, 402.3
+     - 219.2, 224.8, 249.4
+     - 224.9, 227.2, 230.1
+     - 257.8, 260.4, 269.0
    * - 3
-     - 331.8, 346.7, 351.3
-     - 332.9, 359.6, 361.8
-     - 377.3, 380.1, 395.0
-     - 205.4, 216.8, 219.7
-     - 206.6, 245.4, 248.2
-     - 251.2, 253.8, 262.4
+     - 345.0, 348.3, 367.9
+     - 335.4, 339.8, 367.1
+     - 382.4, 385.2, 400.1
+     - 220.5, 223.8, 240.5
+     - 219.9, 224.6, 239.9
+     - 255.6, 258.3, 266.8
 
 Resets
 ------
@@ -293,20 +294,20 @@ The supply is 0.7 V at TT, at which the currents below are given.
      - Run
    * - workload, all links at full rate
      - 280.0 (195.98 mW)
-     - 77.8 (54.4 mW)
-     - 1,195.5 (836.8 mW, each partition at the 195.6 mW that the top's check takes)
-     - q-signoff-1.4, t-signoff-1.4 (power check)
+     - 78.1 (54.7 mW)
+     - 1,195.9 (837.1 mW, each partition at the 195.6 mW that the top's check takes)
+     - q-signoff-1.5, t-signoff-1.5 (power check)
    * - concurrent BIST
      - 126.7 (88.7 mW)
-     - 75.3 (52.7 mW)
-     - 581.9 (407.4 mW)
-     - r18 (``make ir-bist``, run at 1.25 times the load and scaled back)
+     - 77.0 (53.9 mW)
+     - 583.6 (408.5 mW)
+     - r20 (``make ir-bist``, run at 1.25 times the load and scaled back)
 
 The workload figures are the power checks' own: each memory's simulated power from the kit's Liberty, with the memory estimates of doc/plan.rst (Power) added.
 Of each partition's 195.98 mW, the 24 memories draw 185.1 mW (132.3 mW simulated and 52.8 mW of estimates), and both parts are estimates.
 The workload nests every core past the frame cache, so every stack bank spills and fills, but the kit's memory Liberty charges every clock edge whether or not the memory is accessed, so the memories' power is the same as with the shallow workload of release 1.1.
-``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.7 mW (q-r16) and the top's own cells and lookup banks at 27.5 mW with the cell power of t-signoff-1.4 on t-r18.
-The top's own cells draw 11.5 mW at the workload in t-signoff-1.4.
+``make ir-workload`` takes each memory at its estimate alone, as the statement of work gives it for the drop analysis, which puts a partition at 63.7 mW (q-r16) and the top's own cells and lookup banks at 27.7 mW with the cell power of t-signoff-1.5 on t-r20.
+The top's own cells draw 11.7 mW at the workload in t-signoff-1.5.
 In both models concurrent BIST is the heavier load, and doc/plan.rst (Power) gives both loads in both.
 
 The static drop is held to 3% of the supply on each rail at 1.25 times the heavier load, shared as 0.75% inside a partition and 2.25% from the bumps to the partitions' pins (0.6% and 1.8% at the load itself), since the two drops add.
@@ -322,36 +323,36 @@ The static drop is held to 3% of the supply on each rail at 1.25 times the heavi
      - Run
    * - 1.25 times BIST, VDD
      - 0.675
-     - 0.880
-     - 1.555
-     - r18 (``make ir-bist``)
+     - 0.830
+     - 1.504
+     - r20 (``make ir-bist``)
    * - 1.25 times BIST, VSS
      - 0.535
-     - 0.832
-     - 1.367
-     - r18 (``make ir-bist``)
+     - 0.728
+     - 1.263
+     - r20 (``make ir-bist``)
    * - workload, VDD
      - 0.543
-     - 0.659
-     - 1.202
-     - r18 (``make ir-workload``)
+     - 0.594
+     - 1.136
+     - r20 (``make ir-workload``)
    * - workload, VSS
      - 0.545
-     - 0.529
-     - 1.075
-     - r18 (``make ir-workload``)
+     - 0.453
+     - 0.998
+     - r20 (``make ir-workload``)
    * - workload, VDD, sign-off's check
      - 0.435
      - 
      - 
-     - q-signoff-1.4
+     - q-signoff-1.5
    * - workload, VSS, sign-off's check
      - 0.383
      - 
      - 
-     - q-signoff-1.4
+     - q-signoff-1.5
 
-Every share and both sums are met at both loads in the project's analysis on r18.
+Every share and both sums are met at both loads in the project's analysis on r20.
 ``make ir-workload`` reads the cell power that the sign-off's power check writes for each level (``build/signoff/LEVEL/power/instances.tsv``), so it runs after both whole sign-off runs.
 At 1.25 times the BIST load the partition's peaks lie at memory clock buffers on both rails, since the clock stage moves every clock buffer to within about 1.1 um of a via stack of each rail (doc/plan.rst, Power).
 The sign-off's own check of the partition adds each memory's estimate to its Liberty power, 8.4 mW for each record bank, and passes at 0.435% VDD and 0.383% VSS, since every record bank has M5 straps of its own every 2.16 um (doc/plan.rst, Power).
@@ -361,7 +362,7 @@ Timing views and constraints
 
 Each mode is closed at SS (0.63 V, 100 C) and FF with 5% on-chip variation and 25 ps setup and 8 ps hold uncertainty, on extracted parasitics with propagated clocks.
 The SDC of a mode is the file that sign-off reads for it (signoff/LEVEL.toml, one file a mode), and the hand-off copy is the same constraints written out on the routed level.
-Flat timing of both levels passes every mode at all three corners on r18, with setup at 0.0 ps where lockup latches borrow and hold at +22.9 ps SS, +14.2 ps TT and +7.6 ps FF (``make flat-timing``). The top's flip-flops alone have +20.0 ps of setup slack at SS and +165.6 ps at FF in func.
+Flat timing of both levels passes every mode at all three corners on r20, with setup at 0.0 ps where lockup latches borrow and hold at +25.6 ps SS, +14.8 ps TT and +8.5 ps FF (``make flat-timing``). The top's flip-flops alone have +14.8 ps of setup slack at SS and +173.1 ps at FF in func.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +445,7 @@ The design has 64 chains, which shift at 200 MHz (5 ns on ``clk`` and ``aclk``) 
 Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16, leaves the partition through its exit latch, and runs through a segment of top flops that ends beside the north pins at ``scan_out[i]``.
 ``cgp_top_scan_flat.txt`` lists the order of every chain by instance, and ``LEVEL_scan.txt`` each level's own part.
 
-.. list-table:: Chains of run r18 (scripts/scan_definitions.py on both final DEFs)
+.. list-table:: Chains of run r20 (scripts/scan_definitions.py on both final DEFs)
    :header-rows: 1
 
    * - Figure
@@ -456,22 +457,22 @@ Chain i enters at ``scan_in[i]``, runs through chain i mod 16 of partition i/16,
    * - scan flops
      - 54,336, which are 10,796 in each partition and 11,152 at the top (11,058 on ``clk`` and 94 on ``aclk``)
    * - lockup latches
-     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 63 returns from ``aclk`` flops to ``clk`` flops
+     - 129, which are 64 partition exit latches, 64 top entry latches and one where chain 47 returns from ``aclk`` flops to ``clk`` flops
    * - inverting chains
-     - 36 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
+     - 38 of 64, since the scan flops shift through QN, and the JSON gives each chain's polarity
 
 Every partition exit latch opens in the low phase of ``clk`` and feeds the top's entry latch of the same phase.
-Chain 63 passes from its entry latch into all 94 ``aclk`` scan flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
+Chain 47 passes from its entry latch into all 94 ``aclk`` scan flops and back to ``clk`` flops through a latch on ``aclk``, and both clocks rise together in shift.
 ``test_mode`` is static for the whole test.
 ``scan_en`` is taken from the pin through a chain of ten ``HB4xp67_ASAP7_75t_L`` delay cells beside it (``scan_enable_delay*``), so that it changes after the clock has reached every scan flop of both levels.
-The ten cells add 836.6 ps at SS, 562.8 ps at TT and 418.9 ps at FF on the latest ``scan_en`` path of flat timing in shift (r18), which flat timing reports in each shift session.
+The ten cells add 835.8 ps at SS, 562.2 ps at TT and 418.5 ps at FF on the latest ``scan_en`` path of flat timing in shift (r20), which flat timing reports in each shift session.
 Each ``scan_in`` passes five such cells beside its pin (``scan_input_delay*``, 320 in all) for the same reason.
 The tester can therefore drive ``scan_en`` and ``scan_in`` up to 2 ns after the rising edge of ``clk`` at the pin, and must strobe ``scan_out`` no earlier than 2 ns before the next rising edge.
 The budgets that these ports leave at the partition's pins are derived in doc/plan.rst (Partition port budgets).
 
 ``scan_en`` reaches the SE pins and clock gate test enables of each level through a planned buffer tree, with leaves of at most 24 pins by region and branches of four (doc/plan.rst, Scan), and at the top the tree's root stands behind the delay cells.
 
-.. list-table:: ``scan_en`` trees of runs q-r16 and t-r18
+.. list-table:: ``scan_en`` trees of runs q-r16 and t-r20
    :header-rows: 1
 
    * - Level
@@ -490,7 +491,7 @@ The budgets that these ports leave at the partition's pins are derived in doc/pl
      - 160 ``BUFx12f_ASAP7_75t_L``
      - 474 ``BUFx6f_ASAP7_75t_L``
 
-The worst slew at the partition's SE pins was 133 ps at SS in the sign-off's extraction of an earlier layout with the same tree (run q-sec-2); it was not read again on q-r16, whose sign-off slew check passes (q-signoff-1.4).
+The worst slew at the partition's SE pins was 133 ps at SS in the sign-off's extraction of an earlier layout with the same tree (run q-sec-2); it was not read again on q-r16, whose sign-off slew check passes (q-signoff-1.5).
 The TAP's flops are not on any chain.
 
 BIST and TAP
@@ -498,7 +499,7 @@ BIST and TAP
 
 A BIST start runs March C- on all 104 macros at once, each partition by its own engine and the lookup banks by the top's.
 It is started over AXI4-Lite (``COMMAND`` = 5) or from the TAP, and only while the engine is frozen and not busy.
-The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r18 (``make netlist-bist``), against a limit of 10,000.
+The run took 2,573 ``clk`` cycles, 2.14 us at 1.2 GHz, in the BIST runs of the testbench on the routed netlists of r20 (``make netlist-bist``), against a limit of 10,000.
 A stuck bit planted in one macro of each type is reported in ``BIST_RESULT`` and in exactly the planted bits of the fail maps, after a start over AXI4-Lite and again from the TAP (the testbench's ``+test=bist_fault`` run on the RTL, tb/README.rst).
 At its end every macro holds zeros, so the tables, records and stacks must be loaded or cleared again.
 
@@ -553,8 +554,8 @@ Open items
 
 These items of signoff/pending stand against the views above, each with the run that found it.
 
-- The sign-off's ir check of the top reads 3.85% VDD (26.9 mV) at ``u_quadrant3`` and 3.95% VSS at ``u_quadrant0`` against 1.8% with each partition drawing 195.6 mW (t-signoff-1.4). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.659% VDD and 0.529% VSS at the top (r18).
-- The partition's mutant bar is open at 25 of 30 against 26 (q-signoff-1.4), and properties of the stack unit proven unbounded with ``CACHED_FRAMES`` at 4 hold all five survivors (tb/README.rst, Stack unit proofs). This changes no view.
+- The sign-off's ir check of the top reads 3.85% VDD (26.9 mV) at ``u_quadrant3`` and 3.95% VSS at ``u_quadrant0`` against 1.8% with each partition drawing 195.6 mW (t-signoff-1.5). The check draws each partition's current at the midpoint of each of its M6 pin straps (up to 5.1 mA in one M6 segment at x = 97.6 um), where the partition draws it along the straps over all its rows, so the item is held open against the check. ``make ir-workload``, which ties each partition to all of its pin shapes, reads 0.594% VDD and 0.453% VSS at the top (r20).
+- The partition's mutant bar is open at 25 of 30 against 26 (q-signoff-1.5), and properties of the stack unit proven unbounded with ``CACHED_FRAMES`` at 4 hold all five survivors (tb/README.rst, Stack unit proofs). This changes no view.
 - The top's levels check needs a passing whole sign-off run of the partition on the same GDS, which cannot come while the partition's mutant item is open.
 
 Two items of t-signoff-r8 are closed on t-r9 (run t9b-check, runs/top_reset_and_ports.rst).

@@ -122,6 +122,7 @@ One cell moves the top's flops by about 16 ps, which is wider than the room that
 The stage fails unless every partition's mean then lies 40 to 78 ps after the top flops' mean, the latest top flop at or below 366 ps and the skew across levels at or below 115 ps.
 These limits stand inside the plan's 30 to 80 ps, 380 ps and 120 ps by the estimate's error against the routed levels: over the gated tree (runs t-i4, t-i7 and t-i8, runs/top_clock_gates.rst) the routed latest top flop came 13 to 16 ps after the estimate, the nearest partition's gap 8 to 13 ps short of it, the farthest within 1 ps of it once the trunk's repeater stood aside (t-i7, t-i8), and the skew across levels 3 to 4 ps over it.
 The register tree's own root buffer at the pin is an SLVT ``BUFx16f``, and its leaves span at most 36 um, as in the partition.
+Its cells are ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, without the partition's weaker ``BUFx12``: on the netlist of the TAP's mend the builder set a ``BUFx12`` at the top of the tree, driving twelve loads over 170 um, and its slow edge made the control's gated branch about 50 ps late at FF, which cost 7,000 ps of hold misses on the global routes and a setup miss past the route stage's gate (t-r19, runs/release_1.5.rst).
 
 The estimate reads the latest top flops, two buffer levels below the gates of the widest groups, 13 to 22 ps early, so the top's ECO stage takes the routed tree in hand.
 Every top flop later than 372 ps at SS on the routed parasitics gets the SLVT twin of the cells of its gated branch, of its clock gate and of the buffer that feeds the gate, or of its leaf buffer where it has no gate, for up to three rounds.
@@ -181,6 +182,10 @@ The table gives the hand-set chains of the earlier releases and the rule's choic
      - 1, an SLVT ``BUFx12f`` by the rule (t-r18)
      - 330.5 to 364.0 ps
      - +38.3 to +60.6 ps
+   * - q-r16, the top's tree without ``BUFx12``
+     - 0 by the rule (t-r20)
+     - 335.4 to 374.5 ps
+     - +39.0 to +51.9 ps
 
 Both branches run on the clock layers, and their upper nets get the tree's double-width, double-spacing rule.
 The memories' clock pins hang on leaf buffers of the register tree, each stack bank of the partition one buffer lower, since the paths into the stack banks bind at SS and those that they launch have about 35 ps in hand; the port budgets of the partition assume the top's flops 30 to 80 ps ahead of the partition's mean.
@@ -634,6 +639,7 @@ The layout of release 1.3 grew the top by 64% to 62,706 cells (t-r14), against 2
 Most of them stood on scan links between gated branches of the tree, which the stitch had ordered by place alone.
 With the chains walking each gate's flops together (Scan, below) hold repair adds 6,666 buffers, and the top holds 53,441 cells in all (t-m3 and the release layout t-r15), 39% over its synthesized count.
 Release 1.4 adds the bridge's write turn (11,258 registers, 38,344 synthesized cells) and synthesizes the partition at high effort (52,903 cells); the routed levels hold 74,134 cells a partition (q-r16) and 51,783 at the top (t-r18), on the outline of the RTL freeze.
+Release 1.5 takes three registers out of the TAP (11,255 registers, 38,379 synthesized cells), and the routed top holds 50,845 cells (t-r20).
 
 .. list-table:: Top, synthesized cells of release 1.3 by unit
    :header-rows: 1
