@@ -93,11 +93,20 @@ module cgp_tb_axi
   // last handshake, never in the time step of a clock edge
   localparam realtime SKEW = 0.1;
 
-  // bready and rready stay low for up to three cycles of a waiting response
+  // bready and rready stay low for up to three cycles of a waiting response,
+  // or for the cycles that a test sets for the next one (-1 for the noise)
+  int bready_hold = -1;
+  int rready_hold = -1;
+
+  // a response still missing this many aclk cycles past its hold is reported
+  // as lost, and the access ends with RESP_NONE so that the test goes on
+  localparam int RESPONSE_LIMIT = 256;
+
   task automatic serve_write(input logic [19:0] address, input logic [31:0] data, output int response);
     logic address_done;
     logic data_done;
     int hold;
+    int limit;
     response = RESP_NONE;
     #(SKEW);
     noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
@@ -134,8 +143,10 @@ module cgp_tb_axi
       if (data_done)
         wvalid = 1'b0;
     end
-    hold = int'(noise[9:8]);
+    hold = (bready_hold >= 0) ? bready_hold : int'(noise[9:8]);
+    bready_hold = -1;
     bready = (hold == 0);
+    limit = hold + RESPONSE_LIMIT;
     do begin
       @(posedge aclk);
       if (!aresetn) begin
@@ -150,6 +161,14 @@ module cgp_tb_axi
           bready = 1'b1;
         end
       end
+      limit--;
+      if (!bvalid && limit <= 0) begin
+        $display("ERROR cycle %0d write %05h got no response", cycle, address);
+        protocol_errors++;
+        #(SKEW);
+        bready = 1'b1;
+        return;
+      end
     end while (!(bvalid && bready));
     response = int'(bresp);
     response_cycle = cycle;
@@ -158,6 +177,7 @@ module cgp_tb_axi
 
   task automatic serve_read(input logic [19:0] address, output logic [31:0] data, output int response);
     int hold;
+    int limit;
     response = RESP_NONE;
     data = 32'd0;
     #(SKEW);
@@ -179,8 +199,10 @@ module cgp_tb_axi
     check_clk_reset();
     #(SKEW);
     arvalid = 1'b0;
-    hold = int'(noise[9:8]);
+    hold = (rready_hold >= 0) ? rready_hold : int'(noise[9:8]);
+    rready_hold = -1;
     rready = (hold == 0);
+    limit = hold + RESPONSE_LIMIT;
     do begin
       @(posedge aclk);
       if (!aresetn) begin
@@ -194,6 +216,14 @@ module cgp_tb_axi
           #(SKEW);
           rready = 1'b1;
         end
+      end
+      limit--;
+      if (!rvalid && limit <= 0) begin
+        $display("ERROR cycle %0d read %05h got no response", cycle, address);
+        protocol_errors++;
+        #(SKEW);
+        rready = 1'b1;
+        return;
       end
     end while (!(rvalid && rready));
     data = rdata;
@@ -285,9 +315,15 @@ module cgp_tb_axi
   endproperty
 
   assert property (response_held(bvalid, bready, {32'd0, bresp}))
-    else protocol_errors++;
+    else begin
+      $display("ERROR cycle %0d write response dropped or changed before bready", cycle);
+      protocol_errors++;
+    end
   assert property (response_held(rvalid, rready, {rresp, rdata}))
-    else protocol_errors++;
+    else begin
+      $display("ERROR cycle %0d read response dropped or changed before rready", cycle);
+      protocol_errors++;
+    end
 
   assert property (@(posedge aclk) cycle > 4 && !aresetn && $past(!aresetn) |-> !(awready || wready || arready || bvalid || rvalid))
     else begin

@@ -879,14 +879,91 @@
     reg_expect(address, 32'h1fff, value);
   endtask
 
-  // once after a read and once after a write, so that both turns are seen
+  // a write and an IDENT read, one of whose responses is held for many round
+  // trips while the other access is presented. The other access waits until
+  // the held response shows, so that the slave has it outstanding.
+  localparam int RESPONSE_HOLD = 16;
+  localparam int HELD_CASE_CYCLES = 600;
+
+  task automatic access_beside_held(input logic hold_write, input logic [19:0] address, input logic [31:0] value,
+                                    output logic answered);
+    logic [31:0] data;
+    int write_response;
+    int read_response;
+    logic write_done;
+    logic read_done;
+    longint write_cycle;
+    longint read_cycle;
+    int waited;
+    string held;
+    held = hold_write ? "write" : "read";
+    write_response = RESP_NONE;
+    read_response = RESP_NONE;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    if (hold_write)
+      u_axi.bready_hold = RESPONSE_HOLD;
+    else
+      u_axi.rready_hold = RESPONSE_HOLD;
+    @(posedge aclk);
+    fork
+      begin
+        if (!hold_write)
+          do @(posedge aclk); while (!(rvalid && !rready) && !read_done);
+        u_axi.write(address, value, write_response);
+        write_cycle = cycle;
+        write_done = 1'b1;
+      end
+      begin
+        if (hold_write)
+          do @(posedge aclk); while (!(bvalid && !bready) && !write_done);
+        u_axi.read_beside(REG_IDENT, data, read_response);
+        read_cycle = cycle;
+        read_done = 1'b1;
+      end
+    join_none
+
+    // the master gives up on a lost response, but not on an address that
+    // is never taken
+    waited = 0;
+    while (!(write_done && read_done) && waited < HELD_CASE_CYCLES) begin
+      @(posedge aclk);
+      waited++;
+    end
+    answered = write_done && read_done;
+    if (!write_done)
+      fail($sformatf("write of %05h with the %0s held not ended after %0d aclk cycles", address, held,
+                     HELD_CASE_CYCLES));
+    if (!read_done)
+      fail($sformatf("IDENT read with the %0s held not ended after %0d aclk cycles", held, HELD_CASE_CYCLES));
+    if (!answered)
+      return;
+
+    $display("%0s held %0d cycles: write of %05h ended at cycle %0d, IDENT read at cycle %0d", held, RESPONSE_HOLD,
+             address, write_cycle, read_cycle);
+    if (read_response != RESP_OKAY || data != IDENT_VALUE)
+      fail($sformatf("IDENT read with the %0s held answered %0d with %08h", held, read_response, data));
+    if (write_response != RESP_OKAY)
+      fail($sformatf("write of %05h with the %0s held answered %0d", address, held, write_response));
+    else
+      model.write_register(address, value);
+    reg_expect(address, 32'h1fff, value);
+  endtask
+
+  // once after a read and once after a write, so that both turns are seen,
+  // then each response held with the other access presented
   task automatic test_axi_turns();
     logic [31:0] status;
+    logic answered;
     command(CMD_FREEZE, RESP_OKAY);
     wait_frozen(status);
     write_beside_reads(REG_GROUP, 32'(rng.below(1 << 13)));
     reg_write(REG_GROUP + 20'd4, 32'(rng.below(1 << 13)), RESP_OKAY);
     write_beside_reads(REG_GROUP, 32'(rng.below(1 << 13)));
+
+    access_beside_held(1'b1, REG_GROUP, 32'(rng.below(1 << 13)), answered);
+    if (answered)
+      access_beside_held(1'b0, REG_GROUP + 20'd8, 32'(rng.below(1 << 13)), answered);
   endtask
 
   // rst_n rises just after clk edge release_cycle, and STATUS is read with
